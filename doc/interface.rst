@@ -267,18 +267,22 @@ On a parse error the slice counts one in ``PARSE_ERRORS``, sets the sticky
 ``PARSE`` bit and enters its error state, in which it parses and stores
 nothing. The payload cycle in which the error is found adds nothing to the
 stream, so the words of that superframe that were complete before it are
-kept, and the rest are sent as zeros (and counted as short). The error state
-holds until both of these have happened, in this order:
+kept, and the rest are sent as zeros (and counted as short).
 
-1. software writes a 1 to the slice's bit in ``RESTART``;
-2. a superframe starts.
+The error state is left at a superframe start when software has written a 1
+to the slice's bit in ``RESTART`` since the previous superframe start, before
+or after the error. The slice then parses the new superframe from its start.
+Every superframe start drops the ``RESTART`` request, so a request that finds
+no error state at the next start has no effect. A ``RESTART`` written within 16 clocks of a superframe start can take
+effect at that start or at the next one (the order is free).
 
-The slice then parses that superframe from its start. A ``RESTART`` bit that is
-written while its slice is not in the error state is cleared by the next
-superframe start and has no effect. When a parse error is found in the last
-payload cycle of a superframe, the error is taken before the start of the
-following superframe, so that superframe too is not parsed (see the design
-review table for the change planned here).
+An error in payload cycle 255 is found in the clock after cycle 255 enters.
+When the alignment cycle enters in that same clock, the error and the start
+coincide and the error wins: the error state stays, and the new superframe is
+not parsed either, whatever ``RESTART`` did before. With at least one clock
+without ``sym_valid`` between them, the error comes first and a ``RESTART``
+written before the start ends it there. The design review table describes the
+change planned for the coinciding case.
 
 Output
 ------
