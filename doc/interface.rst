@@ -130,9 +130,11 @@ Aligner states
        superframe is still taken as aligned. The fourth miss in a row drops
        lock.
 
-Besides four misses, lock (and Confirm) is also dropped after 512 consecutive
-``clk`` cycles with ``sym_valid`` low, so a failed carrier that simply stops
-sending is noticed. Dropping lock sets the sticky ``LOF`` status bit, returns
+Lock drops in the alignment cycle of the fourth miss, so the superframe that
+ended there does not leave. Besides four misses, Lock (and Confirm) is also
+dropped in the 512th consecutive ``clk`` cycle with ``sym_valid`` low, so a
+failed carrier that simply stops sending is noticed. A gap of 511 clocks keeps
+lock. After a drop, Hunt compares from the next symbol cycle. Dropping Lock sets the sticky ``LOF`` status bit (leaving Confirm does not), returns
 the aligner to Hunt and ends traffic as described under Resync. The aligner
 runs whenever ``rst_n`` is high, whether the demapper is enabled or not.
 
@@ -238,7 +240,8 @@ where ``W`` is the ``WORDS`` register. Stream bits beyond ``256W`` are filler
 and are dropped. If a superframe's stream holds fewer than ``256W`` bits, the
 incomplete last word is dropped as well, and the superframe is short: its
 missing words are sent as zeros, and ``SHORT_FRAMES`` counts one per slice and
-superframe.
+superframe when the superframe leaves. A superframe whose stream reached
+``256W`` bits before a parse error is not short.
 
 Local-rate bound
 ~~~~~~~~~~~~~~~~
@@ -266,15 +269,18 @@ codeword, or a head codeword that would run past the end of payload cycle 255.
 On a parse error the slice counts one in ``PARSE_ERRORS``, sets the sticky
 ``PARSE`` bit and enters its error state, in which it parses and stores
 nothing. The payload cycle in which the error is found adds nothing to the
-stream, so the words of that superframe that were complete before it are
+stream (a no-match head that would run into the next cycle is an error of the
+cycle in which it starts), so the words of that superframe that were complete before it are
 kept, and the rest are sent as zeros (and counted as short).
 
 The error state is left at a superframe start when software has written a 1
 to the slice's bit in ``RESTART`` since the previous superframe start, before
 or after the error. The slice then parses the new superframe from its start.
 Every superframe start drops the ``RESTART`` request, so a request that finds
-no error state at the next start has no effect. A ``RESTART`` written within 16 clocks of a superframe start can take
-effect at that start or at the next one (the order is free).
+no error state at the next start has no effect. A ``RESTART`` written within
+16 clocks of the clock in which an alignment cycle enters can take effect at
+that start or at the next one (the order is free). A resync clears the error
+state and the request.
 
 An error in payload cycle 255 is found in the clock after cycle 255 enters.
 When the alignment cycle enters in that same clock, the error and the start
@@ -431,7 +437,8 @@ Register map
      - ``SUPERFRAMES``
      - RO, write clears
      - 0
-     - Superframe starts while in Lock.
+     - Alignment cycles in Lock, from the one on which lock is gained, less
+       the one with the fourth miss.
    * - ``0x040`` to ``0x05C``
      - ``PARITY0`` to ``PARITY7``
      - RW
