@@ -1,0 +1,1510 @@
+// Self-checking top-level testbench of demap_top
+`timescale 1ns/1ps
+module demap_tb;
+  import tb_pkg::*;
+
+  localparam int SCAN_CHAINS = demap_pkg::TOP_SCAN_CHAINS;
+  localparam int REPLAY_LINES = 16384;
+  localparam int CONFIG_LINES = 12;
+
+  // clocks
+  real period_ns = 0.912;
+  logic clk = 1'b0;
+  logic axi_aclk = 1'b0;
+  int cycle = 0;
+
+  // DUT ports
+  logic rst_n = 1'b0;
+  logic axi_aresetn;
+  logic sym_valid = 1'b0;
+  logic [1023:0] sym_amp = '0;
+  logic [511:0] sym_sign = '0;
+  logic [767:0] col_data;
+  logic [2:0] col_valid;
+  logic col_sf_start;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic alarm_lof;
+  logic alarm_parse;
+  logic alarm_lost_word;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  demap_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_aclk(axi_aclk),
+    .axi_aresetn(axi_aresetn),
+    .sym_valid(sym_valid),
+    .sym_amp(sym_amp),
+    .sym_sign(sym_sign),
+    .col_data(col_data),
+    .col_valid(col_valid),
+    .col_sf_start(col_sf_start),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .alarm_lof(alarm_lof),
+    .alarm_parse(alarm_parse),
+    .alarm_lost_word(alarm_lost_word),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  axi_lite_master u_axi (
+    .clk(clk),
+    .axi_aclk(axi_aclk),
+    .axi_aresetn(axi_aresetn),
+    .awaddr(s_axi_awaddr),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .wdata(s_axi_wdata),
+    .wstrb(s_axi_wstrb),
+    .wvalid(s_axi_wvalid),
+    .wready(s_axi_wready),
+    .bresp(s_axi_bresp),
+    .bvalid(s_axi_bvalid),
+    .bready(s_axi_bready),
+    .araddr(s_axi_araddr),
+    .arvalid(s_axi_arvalid),
+    .arready(s_axi_arready),
+    .rdata(s_axi_rdata),
+    .rresp(s_axi_rresp),
+    .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready)
+  );
+
+  // axi_aclk rises with every other rising edge of clk, in the same time step.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      note("no +period_ns given, clk period 0.912 ns");
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      axi_aclk = ~axi_aclk;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  function automatic real clock_time_ns(int clock);
+    return (clock - 1) * period_ns + period_ns / 2.0;
+  endfunction
+
+  // Bench state
+
+  scoreboard sb = new();
+  aligner_model aligner = new();
+  frame_plan plans [int];
+  superframe current = null;
+  int frame_count = 0;
+  int position = SF_CYCLES;
+  int driven_index = -1;
+  int driven_position = -1;
+  int default_mode = MODE_RANDOM;
+  int default_permille = 600;
+  bit traffic = 0;
+  bit restart_stream = 0;
+  int gap_left = 0;
+  int gap_permille = 0;
+  logic core_reset_level = 1'b0;
+  bit reset_timeline [TIMELINE_SIZE];
+  bit checks_armed = 0;
+  int watchdog_clocks = 20000;
+  string test_name = "workload";
+  int words_out = 0;
+  logic last_alarm_lof = 1'b0;
+  int alarm_lof_rise = -1;
+
+  // model of lock, sticky bits, counters and alarms
+  int lock_changed = 0;
+  int lof_clock = -1;
+  bit sticky [5];
+  int sticky_changed [5];
+  int sticky_latency [5];
+  int short_level = 0;
+  bit alarm_checking = 1;
+  bit lost_known = 1;
+  int superframe_count = 0;
+  int superframe_unsure = 0;
+  logic [2:0] expected_alarm = 3'b000;
+  int alarm_changed [3];
+  int alarm_latency [3];
+
+  // register model
+  bit shadow_enable = 0;
+  int shadow_codebook = 0;
+  int shadow_words = MAX_WORDS;
+  logic [255:0] shadow_parity = {8{PARITY_RESET}};
+  logic [2:0] shadow_mask = 3'b111;
+  int enable_change_clock = -1000;
+  logic [1:0] write_resp_expected [$];
+  logic [1:0] read_resp_expected [$];
+  logic [31:0] read_data_expected [$];
+  logic [31:0] read_data_mask [$];
+
+  // replay of model cases
+  bit replay_active = 0;
+  bit replay_checking = 0;
+  int replay_line = 0;
+  int replay_lines = 0;
+  int replay_words = 0;
+  int replay_seen = 0;
+  int replay_frame_left = 0;
+  int replay_frame_words = 0;
+  logic [1539:0] replay_symbols [REPLAY_LINES];
+  logic [255:0] replay_expected [REPLAY_LINES];
+  logic [31:0] replay_config [CONFIG_LINES];
+
+  initial begin
+    for (int i = 0; i < 5; i++) begin
+      sticky[i] = 0;
+      sticky_changed[i] = 0;
+      sticky_latency[i] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      alarm_changed[i] = 0;
+      alarm_latency[i] = EVENT_ALARM_LATENCY;
+    end
+    for (int t = 0; t < TIMELINE_SIZE; t++)
+      reset_timeline[t] = 1'b0;
+  end
+
+  // Status and alarm model
+
+  function automatic void update_alarms(int latency);
+    logic [2:0] wanted;
+    wanted = {sticky[STATUS_LOST], sticky[STATUS_PARSE], sticky[STATUS_LOF]} & shadow_mask;
+    for (int i = 0; i < 3; i++)
+      if (wanted[i] != expected_alarm[i]) begin
+        alarm_changed[i] = cycle;
+        alarm_latency[i] = latency;
+      end
+    expected_alarm = wanted;
+  endfunction
+
+  function automatic void set_sticky(int index, bit value, int latency);
+    if (sticky[index] != value) begin
+      sticky_changed[index] = cycle;
+      sticky_latency[index] = latency;
+    end
+    sticky[index] = value;
+    update_alarms(latency);
+  endfunction
+
+  function automatic void clear_status_model(int latency);
+    for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
+      if (sticky[i]) begin
+        sticky[i] = 0;
+        sticky_changed[i] = cycle;
+        sticky_latency[i] = latency;
+      end
+    superframe_count = 0;
+    superframe_unsure = 0;
+    sb.clear_counts();
+    update_alarms(latency);
+  endfunction
+
+  function automatic void check_alarms();
+    string alarm_names [3];
+    logic [2:0] seen;
+    alarm_names = '{"alarm_lof", "alarm_parse", "alarm_lost_word"};
+    if (!alarm_checking)
+      return;
+    seen = {alarm_lost_word, alarm_parse, alarm_lof};
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2 && !lost_known)
+        continue;
+      if (cycle - alarm_changed[i] > alarm_latency[i] && seen[i] !== expected_alarm[i])
+        fail($sformatf("%s is %b, expected %b since clock %0d", alarm_names[i],
+                       seen[i], expected_alarm[i], alarm_changed[i]));
+    end
+  endfunction
+
+  // Register model, at every rising axi_aclk edge
+
+  function automatic int enable_activity(int clock);
+    if (clock <= enable_change_clock + ENABLE_LATENCY)
+      return 2;
+    return shadow_enable ? 1 : 0;
+  endfunction
+
+  function automatic void set_enable(bit value);
+    if (value != shadow_enable)
+      enable_change_clock = cycle;
+    shadow_enable = value;
+  endfunction
+
+  function automatic void register_reset();
+    set_enable(0);
+    shadow_codebook = 0;
+    shadow_words = MAX_WORDS;
+    shadow_parity = {8{PARITY_RESET}};
+    shadow_mask = 3'b111;
+    write_resp_expected.delete();
+    read_resp_expected.delete();
+    read_data_expected.delete();
+    read_data_mask.delete();
+    clear_status_model(WRITE_ALARM_LATENCY);
+  endfunction
+
+  function automatic void register_write(logic [11:0] address, logic [31:0] data);
+    logic [1:0] resp;
+    logic [11:0] word_address;
+    word_address = {address[11:2], 2'b00};
+    resp = RESP_OKAY;
+    if (word_address >= REG_PARITY && word_address < REG_PARITY + 12'h020) begin
+      if (shadow_enable)
+        resp = RESP_SLVERR;
+      else
+        shadow_parity[32 * int'((word_address - REG_PARITY) >> 2) +: 32] = data;
+    end else begin
+      case (word_address)
+        REG_ID: resp = 2'bxx;
+        REG_CTRL: set_enable(data[0]);
+        REG_CODEBOOK: begin
+          if (shadow_enable)
+            resp = RESP_SLVERR;
+          else
+            shadow_codebook = int'(data[1:0]);
+        end
+        REG_WORDS: begin
+          if (shadow_enable || data > MAX_WORDS)
+            resp = RESP_SLVERR;
+          else
+            shadow_words = int'(data);
+        end
+        REG_RESTART: sb.restart_written(data[7:0], cycle, current);
+        REG_STATUS: begin
+          for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
+            if (data[i])
+              set_sticky(i, 0, WRITE_ALARM_LATENCY);
+        end
+        REG_ALARM_MASK: begin
+          shadow_mask = data[2:0];
+          update_alarms(WRITE_ALARM_LATENCY);
+        end
+        REG_PARSE_ERRORS: sb.parse_errors = 0;
+        REG_LOST_WORDS: ;
+        REG_SHORT_FRAMES: begin
+          sb.short_min = 0;
+          sb.short_max = 0;
+        end
+        REG_SUPERFRAMES: begin
+          superframe_count = 0;
+          superframe_unsure = 0;
+        end
+        default: resp = RESP_SLVERR;
+      endcase
+    end
+    write_resp_expected.push_back(resp);
+  endfunction
+
+  function automatic void register_read(logic [11:0] address);
+    logic [11:0] word_address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [1:0] resp;
+    word_address = {address[11:2], 2'b00};
+    data = '0;
+    mask = '1;
+    resp = RESP_OKAY;
+    if (word_address >= REG_PARITY && word_address < REG_PARITY + 12'h020) begin
+      data = shadow_parity[32 * int'((word_address - REG_PARITY) >> 2) +: 32];
+    end else begin
+      case (word_address)
+        REG_ID: data = ID_VALUE;
+        REG_CTRL: data = {31'd0, shadow_enable};
+        REG_CODEBOOK: data = 32'(shadow_codebook);
+        REG_WORDS: data = 32'(shadow_words);
+        REG_RESTART: data = '0;
+        REG_STATUS: mask = 32'hFFFF_FFE0;
+        REG_ALARM_MASK: data = {29'd0, shadow_mask};
+        REG_PARSE_ERRORS, REG_LOST_WORDS, REG_SHORT_FRAMES, REG_SUPERFRAMES: mask = 32'hFFFF_0000;
+        default: resp = RESP_SLVERR;
+      endcase
+    end
+    read_resp_expected.push_back(resp);
+    read_data_expected.push_back(data);
+    read_data_mask.push_back(mask);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge axi_aclk);
+      if (axi_aresetn !== 1'b1) begin
+        register_reset();
+        continue;
+      end
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+        register_write(s_axi_awaddr, s_axi_wdata);
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+        if (write_resp_expected.size() == 0)
+          fail("write response without a write");
+        else begin
+          logic [1:0] wanted;
+          wanted = write_resp_expected.pop_front();
+          if (!$isunknown(wanted) && s_axi_bresp !== wanted)
+            fail($sformatf("write response %b, expected %b", s_axi_bresp, wanted));
+        end
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+        register_read(s_axi_araddr);
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        if (read_resp_expected.size() == 0)
+          fail("read data without a read");
+        else begin
+          logic [1:0] resp;
+          logic [31:0] data;
+          logic [31:0] mask;
+          resp = read_resp_expected.pop_front();
+          data = read_data_expected.pop_front();
+          mask = read_data_mask.pop_front();
+          if (s_axi_rresp !== resp)
+            fail($sformatf("read response %b, expected %b", s_axi_rresp, resp));
+          if ((s_axi_rdata & mask) !== (data & mask))
+            fail($sformatf("read data %h, expected %h under mask %h", s_axi_rdata, data, mask));
+        end
+      end
+    end
+  end
+
+  // Clock work: check the outputs of the last edge, then drive the next one
+
+  function automatic int activity_at(int clock);
+    int enable;
+    if (!core_reset_level || aligner.state != LOCK)
+      return 0;
+    enable = enable_activity(clock);
+    return enable;
+  endfunction
+
+  function automatic void start_frame();
+    frame_plan plan;
+    current = new(frame_count);
+    frame_count++;
+    if (plans.exists(current.index))
+      plan = plans[current.index];
+    else
+      plan = new(default_mode, default_permille);
+    current.codebook = shadow_codebook;
+    current.words = shadow_words;
+    current.parity = shadow_parity;
+    sb.encoder.generate_symbols(current, plan, shadow_codebook);
+    position = 0;
+  endfunction
+
+  function automatic void drive_inputs();
+    int clock;
+    bit valid;
+    bit new_frame;
+    int position_now;
+    int event_code;
+    int activity;
+    logic [1023:0] amp;
+    logic [511:0] sign;
+    clock = cycle + 1;
+    valid = 0;
+    new_frame = 0;
+    position_now = -1;
+    amp = '0;
+    sign = '0;
+    rst_n = core_reset_level;
+    reset_timeline[clock] = core_reset_level;
+
+    if (replay_active) begin
+      if (replay_line < replay_lines) begin
+        logic [1539:0] line;
+        line = replay_symbols[replay_line];
+        valid = line[1536];
+        sign = line[1535:1024];
+        amp = line[1023:0];
+        replay_line++;
+      end else
+        replay_active = 0;
+    end else if (traffic) begin
+      if (restart_stream) begin
+        restart_stream = 0;
+        position = SF_CYCLES;
+        gap_left = 0;
+        valid = 1;
+      end else if (gap_left > 0)
+        gap_left--;
+      else if (gap_permille > 0 && $urandom_range(0, 999) < gap_permille)
+        gap_left = $urandom_range(0, 3);
+      else
+        valid = 1;
+      if (valid) begin
+        if (current == null)
+          position = SF_CYCLES;
+        if (position >= SF_CYCLES) begin
+          start_frame();
+          new_frame = 1;
+        end
+        amp = current.amp[position];
+        sign = current.sign[position];
+        current.entry[position] = clock;
+        current.sent_cycles = position + 1;
+        position_now = position;
+        position++;
+        if (position == LAST_CYCLE)
+          gap_left = current.gap_before_last;
+        if (position == SF_CYCLES)
+          gap_left = current.gap_after_last;
+        driven_index = current.index;
+        driven_position = position_now;
+      end
+    end
+
+    // reference aligner
+    event_code = EVENT_NONE;
+    if (!core_reset_level) begin
+      aligner.clear();
+      sb.core_reset();
+      if (sticky[STATUS_LOF] || sticky[STATUS_PARSE] || sticky[STATUS_LOST] || sticky[STATUS_SHORT]
+          || superframe_count != 0)
+        clear_status_model(EVENT_ALARM_LATENCY);
+    end else begin
+      int bit_errors;
+      bit_errors = valid ? $countones({sign[63:0], amp[127:0]} ^ {ALIGN_SIGN, ALIGN_AMP}) : 0;
+      event_code = aligner.step(valid, bit_errors);
+    end
+    if (event_code != EVENT_NONE && event_code != EVENT_LOST_CARRIER && !replay_active
+        && position_now != 0)
+      fail($sformatf("bench aligner model saw a superframe boundary at cycle %0d of the stimulus", position_now));
+    case (event_code)
+      EVENT_LOCK: begin
+        superframe_unsure++;
+        lock_changed = clock;
+      end
+      EVENT_START: superframe_count++;
+      EVENT_LOST_FRAME, EVENT_LOST_CARRIER: begin
+        if (event_code == EVENT_LOST_FRAME)
+          superframe_unsure++;
+        lock_changed = clock;
+        lof_clock = clock;
+        set_sticky(STATUS_LOF, 1, EVENT_ALARM_LATENCY);
+      end
+      default: ;
+    endcase
+
+    activity = activity_at(clock);
+    sb.record_activity(clock, activity);
+    if (new_frame)
+      sb.frame_started(current, clock, activity != 0);
+    else if (valid && position_now > 0 && !replay_active) begin
+      if (sb.payload_cycle(current, position_now, sb.activity[current.start_clock] != 0 && activity != 0))
+        set_sticky(STATUS_PARSE, 1, EVENT_ALARM_LATENCY);
+    end
+
+    sym_valid = valid;
+    if (valid) begin
+      sym_amp = amp;
+      sym_sign = sign;
+    end else begin
+      for (int i = 0; i < 32; i++)
+        sym_amp[32*i +: 32] = $urandom;
+      for (int i = 0; i < 16; i++)
+        sym_sign[32*i +: 32] = $urandom;
+    end
+  endfunction
+
+  function automatic void replay_observe();
+    int lanes;
+    lanes = (col_valid === 3'b111) ? 3 : (col_valid === 3'b011) ? 2 : (col_valid === 3'b001) ? 1 : 0;
+    if (col_valid !== 3'b000 && lanes == 0)
+      fail($sformatf("col_valid %b is not a lane prefix", col_valid));
+    for (int i = 0; i < LANES; i++)
+      if (i >= lanes && col_data[256*i +: 256] !== '0)
+        fail($sformatf("lane %0d without col_valid is not low", i));
+    if (col_sf_start === 1'b1) begin
+      if (lanes == 0)
+        fail("col_sf_start without a word in lane 0");
+      if (replay_frame_left != 0)
+        fail($sformatf("col_sf_start with %0d words of the last superframe missing", replay_frame_left));
+      replay_frame_left = replay_frame_words;
+    end
+    if (lanes > 0 && replay_frame_left < lanes)
+      fail("words leave outside a superframe");
+    if (replay_frame_left > 0 && lanes < (replay_frame_left < LANES ? replay_frame_left : LANES))
+      fail("superframe output is not in consecutive full clocks");
+    replay_frame_left -= (lanes < replay_frame_left) ? lanes : replay_frame_left;
+    for (int i = 0; i < lanes; i++) begin
+      if (replay_seen >= replay_words)
+        fail($sformatf("word %0d leaves, but the case expects only %0d", replay_seen, replay_words));
+      else if (col_data[256*i +: 256] !== replay_expected[replay_seen])
+        fail($sformatf("word %0d: got %h, expected %h", replay_seen, col_data[256*i +: 256],
+                       replay_expected[replay_seen]));
+      replay_seen++;
+    end
+  endfunction
+
+  function automatic void observe();
+    if (!checks_armed)
+      return;
+    if (reset_timeline[cycle] == 1'b0 && (col_valid !== 3'b000 || col_sf_start !== 1'b0))
+      fail("col_valid or col_sf_start high during core reset");
+    if (replay_checking)
+      replay_observe();
+    else begin
+      sb.check_clock(cycle, col_valid, col_data, col_sf_start);
+      sb.check_deadlines(cycle);
+    end
+    words_out += (col_valid === 3'b111) ? 3 : (col_valid === 3'b011) ? 2 : (col_valid === 3'b001) ? 1 : 0;
+    check_alarms();
+    if (alarm_lof === 1'b1 && last_alarm_lof !== 1'b1)
+      alarm_lof_rise = cycle;
+    last_alarm_lof = alarm_lof;
+    if (sb.short_min > short_level)
+      set_sticky(STATUS_SHORT, 1, EVENT_ALARM_LATENCY);
+    short_level = sb.short_min;
+    if (cycle > watchdog_clocks) begin
+      fail($sformatf("watchdog: run %s still going after %0d clocks", test_name, watchdog_clocks));
+      finish_run();
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      observe();
+      drive_inputs();
+    end
+  end
+
+  // Test helpers
+
+  task automatic wait_clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frame(int index, int cycle_in_frame);
+    while (driven_index < index || (driven_index == index && driven_position < cycle_in_frame))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_resolved(int index);
+    superframe frame;
+    forever begin
+      frame = sb.find(index);
+      if (frame != null)
+        if (frame.out_state >= OUT_DONE)
+          break;
+      @(posedge clk);
+    end
+  endtask
+
+  // Waits for the first superframe from 'index' on that leaves whole.
+  task automatic wait_sent(int index, output int sent);
+    sent = -1;
+    while (sent < 0) begin
+      foreach (sb.frames[i])
+        if (sent < 0 && sb.frames[i].index >= index && sb.frames[i].out_state == OUT_DONE)
+          sent = sb.frames[i].index;
+      if (sent < 0)
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_done(int index);
+    superframe frame;
+    frame = sb.find(index);
+    if (frame == null)
+      fail($sformatf("superframe %0d was never received", index));
+    else if (frame.out_state != OUT_DONE)
+      fail($sformatf("superframe %0d was not delivered whole", index));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [1:0] resp;
+    u_axi.write(address, data, resp);
+  endtask
+
+  task automatic reg_write_expect(logic [11:0] address, logic [31:0] data, logic [1:0] wanted);
+    logic [1:0] resp;
+    u_axi.write(address, data, resp);
+    if (resp !== wanted)
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, resp, wanted));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    u_axi.read(address, data, resp);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] wanted);
+    logic [31:0] data;
+    logic [1:0] resp;
+    u_axi.read(address, data, resp);
+    if (data !== wanted)
+      fail($sformatf("register %h reads %h, expected %h", address, data, wanted));
+  endtask
+
+  // STATUS against the model; bits that changed lately are not judged.
+  task automatic check_status();
+    logic [31:0] data;
+    logic [31:0] wanted;
+    logic [31:0] judged;
+    int asked;
+    asked = cycle;
+    reg_read(REG_STATUS, data);
+    wanted = '0;
+    judged = 32'h0000_001F;
+    wanted[STATUS_LOCKED] = (aligner.state == LOCK);
+    if (asked - lock_changed < EVENT_ALARM_LATENCY)
+      judged[STATUS_LOCKED] = 0;
+    for (int i = STATUS_LOF; i <= STATUS_SHORT; i++) begin
+      wanted[i] = sticky[i];
+      if (asked - sticky_changed[i] < sticky_latency[i])
+        judged[i] = 0;
+    end
+    if (!lost_known)
+      judged[STATUS_LOST] = 0;
+    if (!sticky[STATUS_SHORT] && !sb.short_exact())
+      judged[STATUS_SHORT] = 0;
+    if ((data & judged) !== (wanted & judged))
+      fail($sformatf("STATUS reads %h, expected %h on bits %h", data, wanted, judged));
+  endtask
+
+  task automatic check_counters(bit lost_zero);
+    logic [31:0] data;
+    reg_read(REG_PARSE_ERRORS, data);
+    if (data != 32'(sb.parse_errors))
+      fail($sformatf("PARSE_ERRORS reads %0d, expected %0d", data, sb.parse_errors));
+    reg_read(REG_SHORT_FRAMES, data);
+    if (int'(data) < sb.short_min || int'(data) > sb.short_max + sb.pending_shorts())
+      fail($sformatf("SHORT_FRAMES reads %0d, expected %0d to %0d", data, sb.short_min,
+                     sb.short_max + sb.pending_shorts()));
+    reg_read(REG_SUPERFRAMES, data);
+    if (int'(data) < superframe_count || int'(data) > superframe_count + superframe_unsure)
+      fail($sformatf("SUPERFRAMES reads %0d, expected %0d to %0d", data, superframe_count,
+                     superframe_count + superframe_unsure));
+    if (lost_zero) begin
+      reg_read(REG_LOST_WORDS, data);
+      if (data != 0)
+        fail($sformatf("LOST_WORDS reads %0d", data));
+    end
+  endtask
+
+  task automatic enable(bit value);
+    reg_write_expect(REG_CTRL, {31'd0, value}, RESP_OKAY);
+  endtask
+
+  task automatic configure(int codebook, int words, logic [255:0] parity);
+    reg_write_expect(REG_CODEBOOK, 32'(codebook), RESP_OKAY);
+    reg_write_expect(REG_WORDS, 32'(words), RESP_OKAY);
+    for (int k = 0; k < 8; k++)
+      reg_write_expect(REG_PARITY + 12'(4 * k), parity[32*k +: 32], RESP_OKAY);
+  endtask
+
+  // PARITY with the given number of ones in each quarter
+  function automatic logic [255:0] parity_pattern(int q0, int q1, int q2, int q3);
+    logic [255:0] pattern;
+    int counts [4];
+    counts = '{q0, q1, q2, q3};
+    pattern = '0;
+    for (int q = 0; q < 4; q++) begin
+      int placed;
+      placed = 0;
+      while (placed < counts[q]) begin
+        int d;
+        d = $urandom_range(0, DIMS - 1);
+        if (!pattern[64*q + d]) begin
+          pattern[64*q + d] = 1'b1;
+          placed++;
+        end
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic frame_plan plan_for(int index);
+    if (!plans.exists(index))
+      plans[index] = new(default_mode, default_permille);
+    return plans[index];
+  endfunction
+
+  task automatic reset_all();
+    core_reset_level = 1'b0;
+    u_axi.set_reset(1'b0);
+    wait_clocks(8);
+    checks_armed = 1;
+    u_axi.set_reset(1'b1);
+    core_reset_level = 1'b1;
+    wait_clocks(4);
+  endtask
+
+  task automatic start_traffic();
+    @(posedge clk);
+    traffic = 1;
+  endtask
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("NOTE run %s: %0d clocks, %0d words checked at the output, %0d register transfers",
+             test_name, cycle, words_out, u_axi.transfers);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    int first;
+    int last;
+    longint symbols;
+    longint clocks;
+    int lost;
+    logic [31:0] lost_register;
+    watchdog_clocks = 6000;
+    default_permille = 600;
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    enable(1);
+    start_traffic();
+    first = 2;
+    last = 4;
+    wait_resolved(last);
+
+    symbols = 0;
+    clocks = 0;
+    lost = 0;
+    for (int n = first; n <= last; n++) begin
+      superframe frame;
+      frame = sb.find(n);
+      clocks += frame.next_start - frame.start_clock;
+      if (frame.out_state == OUT_DONE && frame.wrong_words == 0)
+        symbols += SF_CYCLES * 128;
+      lost += frame.total_words() - (frame.words_seen - frame.wrong_words);
+      if (n > first && frame.first_clock != sb.find(n - 1).last_clock + 1)
+        fail($sformatf("output gap between superframes %0d and %0d", n - 1, n));
+      expect_done(n);
+      note($sformatf("superframe %0d: first word %0d clocks after the next alignment cycle entered",
+                     n, frame.first_clock - frame.next_start));
+    end
+    reg_read(REG_LOST_WORDS, lost_register);
+    lost += int'(lost_register);
+    check_status();
+    check_counters(1);
+    $display("FIGURE symbols_per_cycle %0d", clocks > 0 ? symbols / clocks : 0);
+    $display("FIGURE lost_words %0d", lost);
+    $display("FIGURE workload_from_ns %0.3f", clock_time_ns(sb.find(first).first_clock));
+    $display("FIGURE workload_to_ns %0.3f", clock_time_ns(sb.find(last).last_clock));
+  endtask
+
+  task automatic run_idle();
+    int loss_index;
+    int quiet_from;
+    int words_before;
+    watchdog_clocks = 6000;
+    wait_clocks(128);
+    words_before = words_out;
+    $display("FIGURE idle_from_ns %0.3f", clock_time_ns(cycle));
+    wait_clocks(512);
+    $display("FIGURE idle_to_ns %0.3f", clock_time_ns(cycle));
+    if (words_out != words_before)
+      fail("words left while the carrier was down");
+    check_status();
+
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    enable(1);
+    start_traffic();
+    loss_index = 4;
+    wait_frame(loss_index, 100);
+    traffic = 0;
+    wait_resolved(loss_index - 1);
+    expect_done(2);
+    expect_done(3);
+    wait_clocks(200);
+    check_status();
+    if (lof_clock >= 0)
+      fail("bench model lost lock too early");
+    while (lof_clock < 0)
+      @(posedge clk);
+    wait_clocks(64);
+    check_status();
+    if (alarm_lof !== 1'b1)
+      fail("alarm_lof low after loss of carrier");
+    words_before = words_out;
+    quiet_from = cycle;
+    $display("FIGURE idle_after_loss_from_ns %0.3f", clock_time_ns(cycle));
+    wait_clocks(512);
+    $display("FIGURE idle_after_loss_to_ns %0.3f", clock_time_ns(cycle));
+    if (words_out != words_before)
+      fail("words left after loss of carrier");
+    note($sformatf("carrier stopped after superframe %0d cycle 100; 512th clock without valid %0d, alarm_lof rose at %0d",
+                   loss_index, lof_clock, alarm_lof_rise));
+    check_counters(1);
+  endtask
+
+  task automatic run_core_reset();
+    logic [255:0] parity;
+    logic [31:0] data;
+    int base;
+    watchdog_clocks = 6000;
+    default_permille = 500;
+    parity = parity_pattern(40, 40, 40, 40);
+    configure(2, 90, parity);
+    reg_write_expect(REG_ALARM_MASK, 3, RESP_OKAY);
+    plan_for(2).set_error(5, ERROR_NO_MATCH, 80, 10);
+    enable(1);
+    start_traffic();
+    wait_resolved(2);
+    wait_frame(4, 100);
+    check_status();
+    if (!sticky[STATUS_PARSE] || !sticky[STATUS_SHORT])
+      fail("bench: PARSE and SHORT should be set before the core reset");
+
+    // core reset while superframe 3 leaves
+    core_reset_level = 1'b0;
+    wait_clocks(16);
+    do
+      @(posedge clk);
+    while (axi_aclk !== 1'b0);
+    core_reset_level = 1'b1;
+    restart_stream = 1;
+    base = frame_count;
+    reg_expect(REG_STATUS, 32'd0);
+
+    reg_expect(REG_CTRL, 32'd1);
+    reg_expect(REG_CODEBOOK, 32'd2);
+    reg_expect(REG_WORDS, 32'd90);
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_PARITY + 12'(4 * k), parity[32*k +: 32]);
+    reg_expect(REG_ALARM_MASK, 32'd3);
+    reg_expect(REG_PARSE_ERRORS, 32'd0);
+    reg_expect(REG_LOST_WORDS, 32'd0);
+    reg_expect(REG_SHORT_FRAMES, 32'd0);
+    reg_expect(REG_SUPERFRAMES, 32'd0);
+    reg_expect(REG_STATUS, 32'd0);
+    if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0 || alarm_lost_word !== 1'b0)
+      fail("an alarm is high after the core reset");
+
+    // lock on the alignment cycle taken right after the reset, two more, then out
+    wait_resolved(base + 2);
+    expect_done(base + 2);
+    if (sb.find(base + 2).first_clock - sb.find(base).start_clock > 3 * SF_CYCLES + FIRST_WORD_WINDOW)
+      fail("first superframe after the core reset left late");
+    check_status();
+    check_counters(1);
+  endtask
+
+  task automatic run_axi_reset();
+    logic [255:0] parity;
+    logic [1:0] resp;
+    int index;
+    int sent;
+    watchdog_clocks = 6000;
+    default_permille = 500;
+    parity = parity_pattern(40, 40, 40, 40);
+    configure(2, 90, parity);
+    reg_write_expect(REG_ALARM_MASK, 6, RESP_OKAY);
+    plan_for(2).set_error(3, ERROR_NO_MATCH, 60, 20);
+    enable(1);
+    start_traffic();
+    wait_frame(2, 150);
+    reg_write_expect(REG_RESTART, 32'h08, RESP_OKAY);
+    wait_frame(4, 120);
+    check_status();
+
+    // AXI reset while superframe 3 leaves, with a write waiting through it
+    u_axi.set_reset(1'b0);
+    fork
+      begin
+        u_axi.wait_edges(2);
+        u_axi.write(REG_ALARM_MASK, 32'd5, resp);
+      end
+      begin
+        u_axi.wait_edges(8);
+        u_axi.set_reset(1'b1);
+      end
+    join
+    if (resp !== RESP_OKAY)
+      fail("write waiting through the AXI reset was not answered OKAY");
+    if (u_axi.write_taken_edge - u_axi.reset_release_edge > 1)
+      fail($sformatf("write waiting through the AXI reset was taken %0d axi_aclk cycles after the reset ended",
+                     u_axi.write_taken_edge - u_axi.reset_release_edge));
+    reg_expect(REG_SUPERFRAMES, 32'd0);
+    reg_expect(REG_PARSE_ERRORS, 32'd0);
+    reg_expect(REG_LOST_WORDS, 32'd0);
+    reg_expect(REG_SHORT_FRAMES, 32'd0);
+    reg_expect(REG_STATUS, 32'd1);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'd0);
+    reg_expect(REG_CODEBOOK, 32'd0);
+    reg_expect(REG_WORDS, 32'd96);
+    reg_expect(REG_RESTART, 32'd0);
+    reg_expect(REG_ALARM_MASK, 32'd5);
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_PARITY + 12'(4 * k), PARITY_RESET);
+    if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0 || alarm_lost_word !== 1'b0)
+      fail("an alarm is high after the AXI reset");
+
+    // traffic again with the reset configuration and codebook 3
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    enable(1);
+    index = driven_index + 1;
+    wait_sent(index, sent);
+    if (sent != index)
+      fail($sformatf("first superframe after re-enable is %0d, expected %0d", sent, index));
+    check_status();
+    check_counters(1);
+  endtask
+
+  task automatic run_gaps();
+    int lengths [6];
+    watchdog_clocks = 6000;
+    default_permille = 600;
+    gap_permille = 30;
+    lengths = '{1, 2, 9, 1, 17, 3};
+    for (int n = 0; n < 6; n++) begin
+      plan_for(n).set_gaps(lengths[n], lengths[5 - n]);
+    end
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    enable(1);
+    start_traffic();
+    wait_resolved(5);
+    for (int n = 2; n <= 5; n++) begin
+      superframe frame;
+      frame = sb.find(n);
+      expect_done(n);
+      note($sformatf("superframe %0d took %0d clocks at the input, gaps %0d and %0d around cycle 255",
+                     n, frame.next_start - frame.start_clock,
+                     frame.entry[LAST_CYCLE] - frame.entry[LAST_CYCLE - 1] - 1,
+                     frame.next_start - frame.entry[LAST_CYCLE] - 1));
+    end
+    check_status();
+    check_counters(1);
+  endtask
+
+  task automatic run_worst_rate();
+    logic [255:0] parity;
+    int peak;
+    watchdog_clocks = 6000;
+    default_mode = MODE_WORST;
+    parity = parity_pattern(17, 18, 17, 18);
+    configure(3, 96, parity);
+    enable(1);
+    start_traffic();
+    wait_resolved(4);
+    peak = 0;
+    for (int n = 2; n <= 4; n++) begin
+      expect_done(n);
+      if (sb.find(n).max_pair_bits > peak)
+        peak = sb.find(n).max_pair_bits;
+    end
+    if (peak != 256)
+      fail($sformatf("bench: worst-case stimulus peaks at %0d stream bits in two cycles, not 256", peak));
+    $display("NOTE most stream bits in two adjacent payload cycles: %0d", peak);
+    check_status();
+    check_counters(1);
+  endtask
+
+  // Many words are lost in superframe n, so they fall on both phases of
+  // axi_aclk; the counter must still see every one of them.
+  task automatic run_overflow();
+    logic [31:0] lost;
+    superframe frame;
+    watchdog_clocks = 6000;
+    default_mode = MODE_FILL;
+    for (int k = 0; k < SLICES; k++)
+      plan_for(3).set_slice(k, MODE_WORST, 0);
+    sb.count_losses = 1;
+    lost_known = 0;
+    configure(3, 96, '0);
+    enable(1);
+    start_traffic();
+    wait_resolved(4);
+    expect_done(2);
+    expect_done(3);
+    expect_done(4);
+    if (sb.find(2).wrong_words != 0 || sb.find(4).wrong_words != 0)
+      fail($sformatf("words wrong outside the overflowing superframe: %0d before, %0d after",
+                     sb.find(2).wrong_words, sb.find(4).wrong_words));
+    frame = sb.find(3);
+    reg_read(REG_LOST_WORDS, lost);
+    $display("NOTE superframe 3: %0d words differ from expected, LOST_WORDS reads %0d", frame.wrong_words, lost);
+    if (frame.wrong_words == 0)
+      fail("the illegal setting lost no word");
+    if (int'(lost) != frame.wrong_words)
+      fail($sformatf("LOST_WORDS reads %0d, but %0d words of superframe 3 differ", lost, frame.wrong_words));
+
+    // sticky LOST and its alarm
+    set_sticky(STATUS_LOST, 1, 0);
+    lost_known = 1;
+    check_status();
+    if (alarm_lost_word !== 1'b1)
+      fail("alarm_lost_word low after lost words");
+    reg_write_expect(REG_ALARM_MASK, 3, RESP_OKAY);
+    wait_clocks(WRITE_ALARM_LATENCY + 2);
+    if (alarm_lost_word !== 1'b0)
+      fail("alarm_lost_word high with its mask bit clear");
+    reg_write_expect(REG_ALARM_MASK, 7, RESP_OKAY);
+    wait_clocks(WRITE_ALARM_LATENCY + 2);
+    if (alarm_lost_word !== 1'b1)
+      fail("alarm_lost_word low with its mask bit set");
+    reg_write_expect(REG_STATUS, 32'h8, RESP_OKAY);
+    wait_clocks(WRITE_ALARM_LATENCY + 2);
+    check_status();
+    if (alarm_lost_word !== 1'b0)
+      fail("alarm_lost_word high after STATUS.LOST was cleared");
+    reg_write_expect(REG_LOST_WORDS, 32'hFFFF_FFFF, RESP_OKAY);
+    reg_expect(REG_LOST_WORDS, 32'd0);
+    check_counters(0);
+  endtask
+
+  task automatic run_parse_errors();
+    watchdog_clocks = 8000;
+    default_permille = 600;
+    plan_for(2).set_error(1, ERROR_NO_MATCH, 1, 0);
+    plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, 60));
+    plan_for(4).set_error(6, ERROR_NO_MATCH, 128, $urandom_range(0, 60));
+    plan_for(4).set_error(7, ERROR_PAST_END, LAST_CYCLE, $urandom_range(61, 63));
+    plan_for(4).set_slice(7, MODE_RANDOM, 9);
+    plan_for(5).set_error(0, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, 60));
+    plan_for(5).set_slice(0, MODE_RANDOM, 9);
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    enable(1);
+    start_traffic();
+
+    // error in cycle 1 of superframe 2, then STATUS.PARSE cleared and set again
+    wait_frame(3, 40);
+    check_status();
+    if (alarm_parse !== 1'b1)
+      fail("alarm_parse low after a parse error");
+    reg_write_expect(REG_STATUS, 32'h4, RESP_OKAY);
+    wait_clocks(WRITE_ALARM_LATENCY + 2);
+    check_status();
+    if (alarm_parse !== 1'b0)
+      fail("alarm_parse high after STATUS.PARSE was cleared");
+
+    // slice 1 restarts; slice 6 is not in error, so its bit has no effect
+    wait_frame(3, 100);
+    reg_write_expect(REG_RESTART, 32'h42, RESP_OKAY);
+    // slice 4 restarts; slice 7 is not in error yet and fails in cycle 255
+    wait_frame(4, 100);
+    reg_write_expect(REG_RESTART, 32'h90, RESP_OKAY);
+    wait_frame(5, 100);
+    reg_write_expect(REG_RESTART, 32'h40, RESP_OKAY);
+    wait_frame(6, 100);
+    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
+    wait_resolved(7);
+
+    for (int n = 2; n <= 7; n++)
+      expect_done(n);
+    begin
+      superframe frame;
+      frame = sb.find(4);
+      note($sformatf("superframe 4 slice 7 kept %0d of %0d words before its cycle 255 error",
+                     frame.stream_bits[7] / WORD_BITS, frame.words));
+      if (!frame.short_slice[7])
+        fail("bench: the cycle 255 error of superframe 4 does not cost a word");
+      frame = sb.find(5);
+      if (!frame.unparsed[7] || !sb.find(6).unparsed[7] || sb.find(7).unparsed[7])
+        fail("bench: slice 7 restart sequence not as planned");
+      if (!frame.short_slice[0])
+        fail("bench: the cycle 255 error of superframe 5 does not cost a word");
+    end
+    if (sb.parse_errors != 5)
+      fail($sformatf("bench: %0d parse errors planned to count, not 5", sb.parse_errors));
+    check_status();
+    check_counters(1);
+  endtask
+
+  // Re-enables at several points; each time the first superframe out must be
+  // whole and exact, and nothing stale may leave.
+  task automatic reenable_at(string where, int index, int cycle_in_frame);
+    int sent;
+    superframe frame;
+    wait_frame(index, cycle_in_frame);
+    enable(1);
+    wait_sent(index, sent);
+    frame = sb.find(sent);
+    note($sformatf("%s: enable taken at clock %0d, superframe %0d (alignment at clock %0d) is the first out",
+                   where, enable_change_clock, sent, frame.start_clock));
+    for (int n = index; n < sent; n++) begin
+      frame = sb.find(n);
+      if (frame != null)
+        if (frame.send == SEND_MUST)
+          fail($sformatf("%s: superframe %0d was skipped", where, n));
+    end
+  endtask
+
+  task automatic run_relock();
+    logic [255:0] parity;
+    int index;
+    int sent;
+    watchdog_clocks = 12000;
+    default_permille = 200;
+    wait_clocks(300);
+    parity = parity_pattern(16, 16, 16, 16);
+    configure(1, 96, parity);
+    enable(1);
+    start_traffic();
+    wait_resolved(2);
+    expect_done(2);
+
+    // middle: disable while superframe 3 leaves, enable at cycle 128 of 4
+    wait_frame(4, 60);
+    enable(0);
+    reenable_at("middle", 4, 128);
+
+    // just before an alignment cycle
+    index = driven_index;
+    wait_frame(index, 60);
+    enable(0);
+    reenable_at("just before alignment", index, SF_CYCLES - 12);
+
+    // just after an alignment cycle
+    index = driven_index;
+    wait_frame(index, 60);
+    enable(0);
+    reenable_at("just after alignment", index + 1, 1);
+
+    // early in a superframe
+    index = driven_index;
+    wait_frame(index, 60);
+    enable(0);
+    reenable_at("early", index + 1, 16);
+
+    // loss of frame: four corrupted alignment words while a superframe leaves
+    index = driven_index + 2;
+    for (int n = index; n < index + LOCK_MISSES; n++)
+      plan_for(n).set_align_errors($urandom_range(ALIGN_ERRORS + 1, 20));
+    wait_frame(index + LOCK_MISSES, 100);
+    if (lof_clock < 0)
+      fail("bench model did not lose the frame");
+    check_status();
+    wait_sent(index + LOCK_MISSES, sent);
+    if (sent != index + LOCK_MISSES + 2)
+      fail($sformatf("first superframe after relock is %0d, expected %0d", sent, index + LOCK_MISSES + 2));
+    check_status();
+    check_counters(1);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    logic [255:0] parity;
+    logic [11:0] unmapped [6];
+    watchdog_clocks = 8000;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 0);
+    reg_expect(REG_CODEBOOK, 0);
+    reg_expect(REG_WORDS, 96);
+    reg_expect(REG_RESTART, 0);
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_ALARM_MASK, 7);
+    reg_expect(REG_PARSE_ERRORS, 0);
+    reg_expect(REG_LOST_WORDS, 0);
+    reg_expect(REG_SHORT_FRAMES, 0);
+    reg_expect(REG_SUPERFRAMES, 0);
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_PARITY + 12'(4 * k), PARITY_RESET);
+
+    // unmapped addresses
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h100, 12'hFFC};
+    foreach (unmapped[i]) begin
+      logic [1:0] resp;
+      u_axi.read(unmapped[i], data, resp);
+      if (resp !== RESP_SLVERR || data !== 0)
+        fail($sformatf("read of unmapped %h gave %h with %b", unmapped[i], data, resp));
+      reg_write_expect(unmapped[i], $urandom, RESP_SLVERR);
+    end
+
+    // every RW register
+    for (int codebook = 0; codebook < 4; codebook++) begin
+      reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
+      reg_expect(REG_CODEBOOK, codebook);
+    end
+    foreach (unmapped[i])
+      reg_write_expect(unmapped[i], 0, RESP_SLVERR);
+    for (int i = 0; i < 6; i++) begin
+      int words;
+      words = (i == 0) ? 0 : (i == 1) ? 96 : $urandom_range(1, 95);
+      reg_write_expect(REG_WORDS, words, RESP_OKAY);
+      reg_expect(REG_WORDS, words);
+    end
+    reg_write_expect(REG_WORDS, 97, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, 127, RESP_SLVERR);
+    reg_expect(REG_WORDS, shadow_words);
+    for (int k = 0; k < 8; k++) begin
+      data = $urandom;
+      reg_write_expect(REG_PARITY + 12'(4 * k), data, RESP_OKAY);
+      reg_expect(REG_PARITY + 12'(4 * k), data);
+    end
+    for (int mask = 0; mask < 8; mask++) begin
+      reg_write_expect(REG_ALARM_MASK, mask, RESP_OKAY);
+      reg_expect(REG_ALARM_MASK, mask);
+    end
+    reg_write_expect(REG_CTRL, 32'hFFFF_FFFE, RESP_OKAY);
+    reg_expect(REG_CTRL, 0);
+    reg_write_expect(REG_RESTART, 32'hFF, RESP_OKAY);
+    reg_expect(REG_RESTART, 0);
+
+    // wstrb is ignored and address bits 1:0 too
+    data = $urandom;
+    u_axi.write_strobed(REG_PARITY + 12'h00C, data, 4'b0000, write_resp);
+    reg_expect(REG_PARITY + 12'h00C, data);
+    data = $urandom;
+    u_axi.write_strobed(REG_PARITY + 12'h010, data, 4'b0001, write_resp);
+    reg_expect(REG_PARITY + 12'h010, data);
+    reg_expect(12'h003, ID_VALUE);
+    reg_write_expect(REG_ALARM_MASK + 12'h2, 32'd6, RESP_OKAY);
+    reg_expect(REG_ALARM_MASK + 12'h1, 32'd6);
+
+    // write and read offered in the same cycle
+    u_axi.write_and_read(REG_ALARM_MASK, 32'd2, REG_ALARM_MASK, write_resp, read_data, read_resp);
+    if (read_data !== 32'd2 || write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
+      fail($sformatf("write and read in one cycle: read %h, responses %b %b", read_data, write_resp, read_resp));
+    data = $urandom;
+    u_axi.write_and_read(REG_PARITY + 12'h014, data, REG_PARITY + 12'h014, write_resp, read_data, read_resp);
+    if (read_data !== data)
+      fail($sformatf("write and read in one cycle: PARITY5 read %h, written %h", read_data, data));
+    reg_write_expect(REG_ALARM_MASK, 7, RESP_OKAY);
+
+    // configuration is locked while enabled
+    parity = parity_pattern(40, 40, 40, 40);
+    configure(2, 96, parity);
+    enable(1);
+    reg_expect(REG_CTRL, 1);
+    reg_write_expect(REG_CODEBOOK, 1, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, 50, RESP_SLVERR);
+    for (int k = 0; k < 8; k++)
+      reg_write_expect(REG_PARITY + 12'(4 * k), ~parity[32*k +: 32], RESP_SLVERR);
+    reg_expect(REG_CODEBOOK, 2);
+    reg_expect(REG_WORDS, 96);
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_PARITY + 12'(4 * k), parity[32*k +: 32]);
+    reg_write_expect(REG_ALARM_MASK, 7, RESP_OKAY);
+
+    // traffic: a parse error, short superframes, then loss of carrier
+    default_permille = 500;
+    plan_for(2).set_error(3, ERROR_NO_MATCH, 50, 0);
+    start_traffic();
+    wait_frame(3, 60);
+    reg_write_expect(REG_SUPERFRAMES, 32'h1234, RESP_OKAY);
+    reg_expect(REG_SUPERFRAMES, 0);
+    wait_frame(5, 60);
+    reg_expect(REG_SUPERFRAMES, 2);
+    wait_frame(5, 100);
+    traffic = 0;
+    wait_resolved(4);
+    while (lof_clock < 0)
+      @(posedge clk);
+    wait_clocks(EVENT_ALARM_LATENCY);
+    check_status();
+    reg_expect(REG_STATUS, 32'h16);
+    check_counters(1);
+
+    // alarm mask, one bit at a time
+    for (int mask = 0; mask < 8; mask++) begin
+      reg_write_expect(REG_ALARM_MASK, mask, RESP_OKAY);
+      wait_clocks(WRITE_ALARM_LATENCY + 2);
+      if (alarm_lof !== mask[0] || alarm_parse !== mask[1] || alarm_lost_word !== 1'b0)
+        fail($sformatf("alarms %b%b%b with mask %0d", alarm_lost_word, alarm_parse, alarm_lof, mask));
+    end
+
+    // W1C of each sticky bit
+    reg_write_expect(REG_STATUS, 32'h0000_0001, RESP_OKAY);
+    reg_expect(REG_STATUS, 32'h16);
+    reg_write_expect(REG_STATUS, 32'h0000_0002, RESP_OKAY);
+    reg_expect(REG_STATUS, 32'h14);
+    reg_write_expect(REG_STATUS, 32'h0000_0004, RESP_OKAY);
+    reg_expect(REG_STATUS, 32'h10);
+    reg_write_expect(REG_STATUS, 32'h0000_0010, RESP_OKAY);
+    reg_expect(REG_STATUS, 32'h00);
+    wait_clocks(WRITE_ALARM_LATENCY + 2);
+    if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0)
+      fail("alarms high after STATUS was cleared");
+
+    // counters cleared by a write
+    reg_expect(REG_PARSE_ERRORS, 1);
+    reg_write_expect(REG_PARSE_ERRORS, 32'h0, RESP_OKAY);
+    reg_expect(REG_PARSE_ERRORS, 0);
+    reg_read(REG_SHORT_FRAMES, data);
+    if (data == 0)
+      fail("SHORT_FRAMES is 0 after short superframes");
+    reg_write_expect(REG_SHORT_FRAMES, 32'hFFFF_FFFF, RESP_OKAY);
+    reg_expect(REG_SHORT_FRAMES, 0);
+    reg_read(REG_SUPERFRAMES, data);
+    if (data == 0)
+      fail("SUPERFRAMES is 0 after superframes in lock");
+    reg_write_expect(REG_SUPERFRAMES, 32'h1, RESP_OKAY);
+    reg_expect(REG_SUPERFRAMES, 0);
+    check_counters(1);
+  endtask
+
+  // Replays a case written by the reference model.
+  task automatic replay_case(string name);
+    string base;
+    logic [255:0] parity;
+    base = {"tests/cases/", name};
+    for (int i = 0; i < CONFIG_LINES; i++)
+      replay_config[i] = 32'hDEAD_BEEF;
+    $readmemh({base, ".cfg.hex"}, replay_config);
+    if (replay_config[CONFIG_LINES - 1] === 32'hDEAD_BEEF || replay_config[0] === 32'hDEAD_BEEF) begin
+      fail($sformatf("model case %s: %s.cfg.hex missing or short", name, base));
+      return;
+    end
+    replay_lines = int'(replay_config[10]);
+    replay_words = int'(replay_config[11]);
+    if (replay_lines <= 0 || replay_lines > REPLAY_LINES || replay_words < 0 || replay_words > REPLAY_LINES) begin
+      fail($sformatf("model case %s: %0d stimulus lines and %0d words do not fit", name, replay_lines, replay_words));
+      return;
+    end
+    replay_symbols[replay_lines - 1] = '1;
+    $readmemh({base, ".sym.hex"}, replay_symbols);
+    if (replay_symbols[replay_lines - 1][1539:1537] !== 3'b000) begin
+      fail($sformatf("model case %s: %s.sym.hex missing or shorter than %0d lines", name, base, replay_lines));
+      return;
+    end
+    if (replay_words > 0) begin
+      replay_expected[replay_words - 1] = {8{32'hDEAD_BEEF}};
+      $readmemh({base, ".col.hex"}, replay_expected);
+      if (replay_expected[replay_words - 1] === {8{32'hDEAD_BEEF}}) begin
+        fail($sformatf("model case %s: %s.col.hex missing or shorter than %0d words", name, base, replay_words));
+        return;
+      end
+    end
+    for (int k = 0; k < 8; k++)
+      parity[32*k +: 32] = replay_config[2 + k];
+    note($sformatf("model case %s: codebook %0d, %0d words, %0d stimulus lines, %0d expected words",
+                   name, replay_config[0], replay_config[1], replay_lines, replay_words));
+
+    reset_all();
+    configure(int'(replay_config[0]), int'(replay_config[1]), parity);
+    enable(1);
+    replay_seen = 0;
+    replay_frame_left = 0;
+    replay_frame_words = SLICES * int'(replay_config[1]);
+    replay_checking = 1;
+    @(posedge clk);
+    replay_line = 0;
+    replay_active = 1;
+    while (replay_active)
+      @(posedge clk);
+    wait_clocks(600);
+    if (replay_seen != replay_words)
+      fail($sformatf("model case %s: %0d words left, expected %0d", name, replay_seen, replay_words));
+    note($sformatf("model case %s: %0d words compared", name, replay_seen));
+    replay_checking = 0;
+  endtask
+
+  task automatic run_model_case();
+    watchdog_clocks = 2 * REPLAY_LINES + 8000;
+    alarm_checking = 0;
+    replay_case("model_cb3");
+    replay_case("model_cb1");
+  endtask
+
+  task automatic run_codebooks();
+    int codebooks [5];
+    int words [5];
+    int per_quarter [5];
+    int permille [5];
+    int sent;
+    watchdog_clocks = 9000;
+    codebooks = '{3, 0, 1, 2, 3};
+    words = '{0, 95, 40, 1, 96};
+    per_quarter = '{40, 32, 20, 12, 20};
+    permille = '{600, 300, 500, 500, 700};
+
+    // WORDS 0 on the superframe where lock is gained
+    configure(codebooks[0], words[0], parity_pattern(per_quarter[0], per_quarter[0], per_quarter[0], per_quarter[0]));
+    default_permille = permille[0];
+    enable(1);
+    start_traffic();
+    wait_frame(3, 100);
+
+    for (int i = 1; i < 5; i++) begin
+      logic [255:0] parity;
+      int first;
+      parity = parity_pattern(per_quarter[i], $urandom_range(per_quarter[i] - 2, per_quarter[i] + 2),
+                              per_quarter[i], $urandom_range(per_quarter[i] - 2, per_quarter[i] + 2));
+      enable(0);
+      configure(codebooks[i], words[i], parity);
+      default_permille = permille[i];
+      enable(1);
+      first = driven_index + 1;
+      wait_sent(first, sent);
+      if (sent != first)
+        fail($sformatf("codebook %0d: superframe %0d left first, expected %0d", codebooks[i], sent, first));
+      begin
+        int shorts;
+        shorts = 0;
+        for (int k = 0; k < SLICES; k++)
+          shorts += sb.find(sent).short_slice[k];
+        note($sformatf("codebook %0d, WORDS %0d: superframe %0d out, %0d short slices", codebooks[i], words[i],
+                       sent, shorts));
+      end
+    end
+    check_status();
+    check_counters(1);
+  endtask
+
+  // Main
+
+  initial begin
+    build_codebooks();
+    check_codebooks();
+    void'($value$plusargs("test=%s", test_name));
+    $display("NOTE run %s, clk period %0.3f ns", test_name, period_ns);
+    reset_all();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "gaps": run_gaps();
+      "worst_rate": run_worst_rate();
+      "overflow": run_overflow();
+      "parse_errors": run_parse_errors();
+      "relock": run_relock();
+      "registers": run_registers();
+      "model_case": run_model_case();
+      "codebooks": run_codebooks();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
