@@ -1,0 +1,95 @@
+{
+  "top": "demap_slice",
+  "files": [
+    "rtl/demap_codebook_pkg.sv",
+    "rtl/demap_pkg.sv",
+    "rtl/lib/buffer_ram.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/slice/codeword_decoder.sv",
+    "rtl/slice/demap_slice.sv",
+    "rtl/slice/merge_level.sv",
+    "rtl/slice/parse_carry.sv",
+    "rtl/slice/payload_compactor.sv",
+    "rtl/slice/read_port.sv",
+    "rtl/slice/reassembly_buffer.sv",
+    "rtl/slice/sign_extractor.sv",
+    "rtl/slice/slice_datapath.sv",
+    "rtl/slice/slice_status.sv",
+    "rtl/slice/start_resolver.sv",
+    "rtl/slice/symbol_window.sv",
+    "rtl/slice/word_packer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.912,
+      "target_ns": 0.912
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "demap_tb",
+    "files": [
+      "rtl/top/alarm_outputs.sv",
+      "rtl/top/axi_lite_slave.sv",
+      "rtl/top/demap_top.sv",
+      "rtl/top/frame_aligner.sv",
+      "rtl/top/gearbox.sv",
+      "rtl/top/register_block.sv",
+      "rtl/top/reset_pipeline.sv",
+      "rtl/top/slice_distribution.sv",
+      "rtl/top/status_counters.sv",
+      "rtl/top/symbol_input.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/tb_pkg.sv",
+      "tb/axi_lite_master.sv",
+      "tb/demap_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=gaps",
+      "+test=worst_rate",
+      "+test=overflow",
+      "+test=parse_errors",
+      "+test=relock",
+      "+test=registers",
+      "+test=model_case",
+      "+test=codebooks"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/psdm_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/demap_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

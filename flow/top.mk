@@ -1,0 +1,121 @@
+# Top layout stages, included by the root Makefile after the tools include
+
+# keeps the including Makefile's default goal
+top_default_goal := $(.DEFAULT_GOAL)
+
+include flow/top/config.mk
+
+TOP_BUILD ?= build/demap_top
+TOP_NETLIST ?= build/demap_top/synth/demap_top.v
+TOP_SDC ?= constraints/demap_top.func.sdc
+SLICE_SDC ?= constraints/demap_slice.func.sdc
+THREADS ?= 4
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+# Slice abstract, from the slice's latest layout database
+SLICE_ABSTRACT_STAGES ?= final route cts place
+SLICE_ABSTRACT_DB ?= $(firstword $(wildcard $(foreach stage,$(SLICE_ABSTRACT_STAGES),build/demap_slice/$(stage)/demap_slice.odb)))
+slice_abstract_stage = $(notdir $(patsubst %/,%,$(dir $(SLICE_ABSTRACT_DB))))
+TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
+TOP_ABSTRACT_CORNERS ?= SS TT FF
+TOP_SLICE_LEF ?= $(TOP_ABSTRACT_DIR)/demap_slice.lef
+TOP_SLICE_LIB ?= $(TOP_ABSTRACT_DIR)/demap_slice_SS.lib
+
+.PHONY: top-abstract top-floorplan top-pdn top-place top-picture top-layout FORCE
+top-abstract: $(TOP_SLICE_LEF) $(foreach corner,$(TOP_ABSTRACT_CORNERS),$(TOP_ABSTRACT_DIR)/demap_slice_$(corner).lib)
+top-floorplan: $(TOP_BUILD)/floorplan/demap_top.odb
+top-pdn: $(TOP_BUILD)/pdn/demap_top.odb
+top-place: $(TOP_BUILD)/place/demap_top.odb
+top-picture: $(TOP_BUILD)/place/demap_top.png
+top-layout: top-place top-picture
+
+FORCE:
+
+# stamps
+# A stage reruns when the hash of its inputs and settings changes. The stamp file is
+# rewritten only then, so new file dates alone (a fresh checkout) redo nothing.
+define top_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_stage
+	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
+	@rm -f $(@D)/demap_top.odb $(@D)/demap_top.def
+	@echo "top $(1): log in $(@D)/$(1).log"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) DESIGN=demap_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) INPUT_DB=$(2) \
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+	  $(PNR) flow/top/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
+	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
+endef
+
+# slice abstract
+# Each corner's view is written in a session of its own, and the LEF with the slow one.
+$(TOP_ABSTRACT_DIR)/inputs.sha256: FORCE
+	$(if $(SLICE_ABSTRACT_DB),,$(error no slice layout database under build/demap_slice: place the slice first))
+	$(call top_stamp,$(SLICE_ABSTRACT_DB) $(SLICE_SDC) flow/top/abstract.tcl,PLATFORM_DIR SLICE_ABSTRACT_DB)
+
+$(TOP_ABSTRACT_DIR)/demap_slice_%.lib: $(TOP_ABSTRACT_DIR)/inputs.sha256
+	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
+	@rm -f $@ $(if $(filter SS,$*),$(@D)/demap_slice.lef)
+	@echo "slice abstract $* from $(SLICE_ABSTRACT_DB): log in $(@D)/abstract_$*.log"
+	@STAGE_DIR=$(@D) CORNER=$* SLICE_STAGE=$(slice_abstract_stage) INPUT_DB=$(SLICE_ABSTRACT_DB) \
+	SDC=$(SLICE_SDC) LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_slice.lef) \
+	  $(PNR) flow/top/abstract.tcl > $(@D)/abstract_$*.log 2>&1 || { tail -30 $(@D)/abstract_$*.log; exit 1; }
+	@test -s $@
+
+$(TOP_ABSTRACT_DIR)/demap_slice.lef: $(TOP_ABSTRACT_DIR)/demap_slice_SS.lib
+	@test -s $@
+
+# floorplan
+top_floorplan_files = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl \
+                      flow/common/platform.tcl flow/common/scan_insert.tcl
+top_floorplan_settings = PLATFORM_DIR TOP_ASPECT TOP_CORE_MARGIN TOP_SLICE_CHANNEL TOP_CHANNEL_LIMIT \
+                         TOP_SLICE_HALO_Y TOP_SOUTH_STRIP TOP_TAP_DISTANCE TOP_CORRIDOR_TRACKS_PER_UM \
+                         TOP_WEST_UNITS TOP_EAST_UNITS TOP_IO_H TOP_IO_V TOP_PIN_SPARE_PCT \
+                         TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER
+
+$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) FORCE
+	$(call top_stamp,$(top_floorplan_files),$(top_floorplan_settings))
+
+$(TOP_BUILD)/floorplan/demap_top.odb: $(TOP_BUILD)/floorplan/inputs.sha256
+	$(call top_stage,floorplan,)
+
+# power grid
+top_pdn_files = $(TOP_BUILD)/floorplan/inputs.sha256 flow/top/pdn.tcl flow/common/platform.tcl
+top_pdn_settings = TOP_STRAP_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE
+
+$(TOP_BUILD)/pdn/inputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256 FORCE
+	$(call top_stamp,$(top_pdn_files),$(top_pdn_settings))
+
+$(TOP_BUILD)/pdn/demap_top.odb: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_BUILD)/floorplan/demap_top.odb
+	$(call top_stage,pdn,$(TOP_BUILD)/floorplan/demap_top.odb)
+
+# placement
+top_place_files = $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) flow/top/place.tcl \
+                  flow/top/scan_chains.tcl flow/common/platform.tcl flow/common/scan_insert.tcl \
+                  flow/common/report.tcl flow/common/path_summary.py
+top_place_settings = TOP_PLACE_DENSITY TOP_SCAN_MAX_LENGTH
+
+$(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SLICE_LIB) FORCE
+	$(call top_stamp,$(top_place_files),$(top_place_settings))
+
+$(TOP_BUILD)/place/demap_top.odb: $(TOP_BUILD)/place/inputs.sha256 $(TOP_BUILD)/pdn/demap_top.odb
+	$(call top_stage,place,$(TOP_BUILD)/pdn/demap_top.odb)
+	$(PYTHON) flow/common/path_summary.py $(@D)/reports/setup_paths.json --out $(@D)/reports/setup_paths.tsv
+	@cat $(@D)/reports/summary.txt
+
+# picture
+$(TOP_BUILD)/place/demap_top.png: $(TOP_BUILD)/place/demap_top.odb
+	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
+	PICTURE_DEF=$(@D)/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
+	QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+
+.DEFAULT_GOAL := $(top_default_goal)

@@ -1,0 +1,46 @@
+# Top layout settings, read by the stage scripts
+
+# floorplan
+export TOP_ASPECT = 1.6
+export TOP_CORE_MARGIN = 0.54
+export TOP_SLICE_CHANNEL = 8.0
+export TOP_CHANNEL_LIMIT = 12.0
+export TOP_TAP_DISTANCE = 25
+
+# rows kept off the slices' pin edges
+export TOP_SLICE_HALO_Y = 1.08
+
+# strip under the south row for the AXI slave and the south pins' buffers
+export TOP_SOUTH_STRIP = 20.0
+
+# Of the 62 horizontal tracks per um on M2, M4 and M6 we count about half as free for
+# corridor wires, after cell pins, rails and the via stacks of the grid.
+export TOP_CORRIDOR_TRACKS_PER_UM = 33
+
+# Register groups that live at the ends of the corridor, by instance prefix. Their flop
+# counts share out the width left over beside the slice rows.
+export TOP_WEST_UNITS = u_symbol_input u_aligner
+export TOP_EAST_UNITS = u_gearbox
+
+# pins
+export TOP_IO_H = M4 M6
+export TOP_IO_V = M5 M7
+export TOP_PIN_SPARE_PCT = 10
+
+# routing layers
+export TOP_MIN_ROUTING_LAYER = M2
+export TOP_MAX_ROUTING_LAYER = M7
+export TOP_MIN_CLK_ROUTING_LAYER = M4
+
+# power grid and bumps
+export TOP_STRAP_PITCH = 10.8
+export TOP_MESH_WIDTH = 1.6
+export TOP_MESH_PITCH = 10.0
+export TOP_BUMP_PITCH = 30.0
+export TOP_BUMP_SIZE = 10.0
+
+# scan
+export TOP_SCAN_MAX_LENGTH = 300
+
+# placement
+export TOP_PLACE_DENSITY = 0.6

@@ -1,0 +1,145 @@
+# Top power grid: straps for the cells, M7 onto the slices and an M8 and M9 mesh under the bumps
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set design $::env(DESIGN)
+set results $::env(STAGE_DIR)
+
+read_db $::env(INPUT_DB)
+source $flow_dir/common/platform.tcl
+
+set block [ord::get_db_block]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell grid and mesh
+# The corridor's wires run on M2, M4 and M6, so M6 gets only a few straps there, which
+# join the M5 straps over the rails to the M7 straps under the mesh. pdngen puts V6
+# cuts closer than the 45 nm that the rules ask, and V8 cuts too close for the GDS check,
+# so both connections get a cut pitch.
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set mesh_pitch $::env(TOP_MESH_PITCH)
+set mesh_width $::env(TOP_MESH_WIDTH)
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch [expr {2 * $strap_pitch}] -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch -offset [expr {3 * $strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slice grid
+# M7 straps cross the slices' M6 supply pins and take them up to the mesh. They are the
+# top's only wires over a slice besides its M7 signals.
+set slice_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name slices -macro -cells [lsort -unique $slice_masters] -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -pitch [expr {$strap_pitch / 2}] -offset [expr {$strap_pitch / 8}]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
+pdngen
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021). These
+# are the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# bump array
+# Each rail has a bump every TOP_BUMP_PITCH in x and y, VSS offset by half a pitch both
+# ways from VDD. A bump sits on one M9 strap of its net, and its feed is spread over three
+# points along that strap under the bump.
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set core [$block getCoreArea]
+proc strap_boxes {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  return [lsort -real -index 0 $boxes]
+}
+proc on_boxes {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set every [expr {int(round($bump_pitch / $mesh_pitch))}]
+set spread [expr {0.4 * $::env(TOP_BUMP_SIZE)}]
+set sources [dict create]
+set bumps [dict create VDD 0 VSS 0]
+foreach net {VDD VSS} shift {0.25 0.75} {
+  set boxes [strap_boxes $net M9]
+  if {[llength $boxes] == 0} {
+    error "pdn: no M9 straps on $net"
+  }
+  set centres [lsort -real -unique [lmap box $boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]
+  if {$net eq "VDD"} {
+    set first 0
+    set vdd_first [lindex $centres 0]
+  } else {
+    # VSS bump columns sit midway between those of VDD
+    set target [expr {$vdd_first + $bump_pitch / 2}]
+    set first 0
+    foreach x $centres {
+      if {abs($x - $target) < abs([lindex $centres $first] - $target)} {
+        set first [lsearch -exact $centres $x]
+      }
+    }
+  }
+  for {set column $first} {$column < [llength $centres]} {incr column $every} {
+    set x [lindex $centres $column]
+    for {set y [expr {[um [$core yMin]] + $shift * $bump_pitch}]} {$y < [um [$core yMax]]} {set y [expr {$y + $bump_pitch}]} {
+      foreach offset [list [expr {-$spread}] 0 $spread] {
+        set point_y [expr {$y + $offset}]
+        if {![on_boxes $boxes $x $point_y]} {
+          error "pdn: feed point at $x $point_y of a $net bump is on no $net strap"
+        }
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $point_y]
+      }
+      dict incr bumps $net
+    }
+  }
+}
+
+set out [open $results/power_sources.toml w]
+puts $out "# Bump feed points of the top on M9, written by flow/top/pdn.tcl for the IR analysis"
+puts $out [format "# %d VDD and %d VSS bumps, %.0f um apart per rail, three points under each" \
+  [dict get $bumps VDD] [dict get $bumps VSS] $bump_pitch]
+puts $out "\[power\]"
+foreach net {VDD VSS} {
+  puts $out "sources.$net = \["
+  puts $out "  [join [dict get $sources $net] ",\n  "]"
+  puts $out "\]"
+}
+close $out
+puts [format "pdn: %d VDD and %d VSS bumps written to %s" [dict get $bumps VDD] [dict get $bumps VSS] $results/power_sources.toml]
+
+write_db $results/$design.odb
+write_def $results/$design.def

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs each continuous-integration step, keeps going after a failure, and ends with
+# one summary line. A step passes only on exit status 0.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "   FAILED in $(( $(date +%s) - start )) s; last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+step model_tests python3 -m pytest -q tests/model
+step model_cases python3 model/gen_cases.py --check
+step codebook_package make check-codebook-package
+step slice_function signoff run signoff/demap_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_slice
+step top_function signoff run signoff/demap_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top
+step slice_layout make slice-place
+step slice_floorplan make slice-check-floorplan
+step slice_equivalence make equiv-slice
+step slice_early make early-slice
+step top_early make early-top
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
