@@ -9,6 +9,11 @@ def = "build/demap_top/place/demap_top.def"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[macro]]
+name = "demap_slice"
+lef = "build/demap_top/abstract/demap_slice.lef"
+lib = { slow = "build/demap_top/abstract/demap_slice_SS.lib", typical = "build/demap_top/abstract/demap_slice_TT.lib", fast = "build/demap_top/abstract/demap_slice_FF.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/demap_top.func.sdc"]
@@ -16,6 +21,65 @@ sdc = ["constraints/demap_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/demap_top.shift.sdc"]
+
+# Ports that the locked limits leave out
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "axi_aresetn"
+modes = ["func"]
+input_ns = [0.0, 0.820]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "alarm_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_aresetn"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }
