@@ -158,8 +158,9 @@ Codewords
 ~~~~~~~~~
 
 The amplitude indices of a group are read in dimension order (0 to 63), cycle
-after cycle, and cut into codewords. Every codebook has ``L = 4`` as its
-longest codeword length (the parameter ``LONGEST``) and two kinds of codeword:
+after cycle, and cut into codewords. Every codebook has ``L = 5`` as its
+longest codeword length (the parameter ``LONGEST``; the plan allowed 3 to 6,
+and 5 was chosen from the first synthesis) and two kinds of codeword:
 
 * the fill codeword, a single amplitude index 0, which carries the one payload
   bit ``0``;
@@ -174,16 +175,23 @@ energy, the sum of ``(2a+1)^2`` over the sequence, and sequences of equal
 energy by their indices read as a number, first index most significant. The
 head codeword's index is its place in that order, from 0. An ``L``-index
 sequence with a nonzero first index that is not among them matches no
-codeword. Writing a sequence as its indices, first index first, the head
-codewords of codebook 3 for ``L = 4`` are, from index 0: ``1000``, ``1001``,
-``1010``, ``1100``, ``1011``, ``1101``, ``1110``, ``2000``, ``1002``,
-``1020``, ``1111``, ``1200``, ``2001``, ``2010``, ``2100`` and ``1012``.
-Codebook ``b`` uses the first ``2^(m-1)`` of this order, so codebook 1 has
-``1000``, ``1001``, ``1010`` and ``1100``. Index 3 is too costly in energy
-for any head codeword at ``L = 4``, so a start whose ``L`` indices hold a 3
-is always a no-match.
+codeword. Writing a sequence as its indices, first index first, the 32 head
+codewords of codebook 3 are, from index 0:
 
-.. list-table:: Codebooks for ``L = 4``
+.. code-block:: text
+
+   10000 10001 10010 10100 11000 10011 10101 10110
+   11001 11010 11100 20000 10002 10020 10111 10200
+   11011 11101 11110 12000 20001 20010 20100 21000
+   10012 10021 10102 10120 10201 10210 11002 11020
+
+Codebook ``b`` uses the first ``2^(m-1)`` of this order, so codebook 0 has
+the first four and codebook 1 the first eight. For example, in codebook 1
+the sequence ``10010`` is index 2 and carries the payload bits ``1010``.
+Index 3 is too costly in energy for any head codeword, so a start whose ``L``
+indices hold a 3 is always a no-match.
+
+.. list-table:: Codebooks for ``L = 5``
    :header-rows: 1
 
    * - ``CODEBOOK``
@@ -192,25 +200,30 @@ is always a no-match.
      - Mean payload bits per amplitude
      - Parity signs needed in any two adjacent quarters
    * - 0
-     - 2
-     - 2
-     - 0.6
-     - 1
-   * - 1
      - 3
      - 4
-     - 0.8
+     - 0.67
      - 2
-   * - 2
+   * - 1
      - 4
      - 8
-     - 1.0
+     - 0.83
      - 3
-   * - 3
+   * - 2
      - 5
      - 16
-     - 1.2
-     - 35
+     - 1.0
+     - 4
+   * - 3
+     - 6
+     - 32
+     - 1.17
+     - 30
+
+The mean rate counts fill and head codewords as equally likely, as they are
+for random payload. The parity column follows from the local-rate bound
+below: codebook 3 can put 158 amplitude payload bits into the codewords that
+start in two payload cycles, so at most 98 data signs may follow them.
 
 Parsing starts at dimension 0 of payload cycle 1. A head codeword that starts
 near the end of a payload cycle takes its remaining indices from the start of
@@ -239,9 +252,11 @@ The stream of one slice in one superframe is cut into 256-bit words: bit
 where ``W`` is the ``WORDS`` register. Stream bits beyond ``256W`` are filler
 and are dropped. If a superframe's stream holds fewer than ``256W`` bits, the
 incomplete last word is dropped as well, and the superframe is short: its
-missing words are sent as zeros, and ``SHORT_FRAMES`` counts one per slice and
-superframe when the superframe leaves. A superframe whose stream reached
-``256W`` bits before a parse error is not short.
+missing words are sent as zeros. A slice's superframe is counted once in
+``SHORT_FRAMES`` when its word ``W-1`` was not stored: its stream was too
+short, a parse error stopped it first, or that word was lost. The count is
+made at the latest when the superframe leaves. A superframe whose stream
+reached ``256W`` bits before a parse error is not short.
 
 Local-rate bound
 ~~~~~~~~~~~~~~~~
@@ -364,6 +379,9 @@ Transfers
   says. A write that gets SLVERR changes nothing. A read of an address not in
   the table gets SLVERR with data 0, and a write to one gets SLVERR.
 * Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored.
+* A write to ``ID`` gets SLVERR. Bits that a register does not define read 0
+  and are not stored. The test of ``WORDS`` against 96 takes the whole 32-bit
+  value.
 
 Register map
 ~~~~~~~~~~~~
@@ -454,6 +472,10 @@ whose event comes in the same ``axi_aclk`` cycle as the write that clears it
 stays set.
 
 ``CODEBOOK``, ``WORDS`` and ``PARITY`` can change only while ``ENABLE`` is 0.
+A write of ``ENABLE`` reaches the symbol path within 16 ``clk`` cycles after
+its response, and a loss of lock within 16 cycles after the clock in which it
+happens, so an alignment cycle within that window may or may not start a
+superframe that leaves (when it leaves, it is exact).
 The reset value of ``PARITY`` (32 parity signs in each quarter) is legal for
 every codebook.
 

@@ -3,7 +3,7 @@
 import itertools
 
 CODEBOOKS = 4
-DEFAULT_LONGEST = 4
+DEFAULT_LONGEST = 5
 
 
 def level_energy(sequence):

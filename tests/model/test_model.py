@@ -59,13 +59,15 @@ def run(config, clocks, restarts=()):
 # codebooks
 
 def test_codebook_three_order():
-    expected = ["1000", "1001", "1010", "1100", "1011", "1101", "1110", "2000",
-                "1002", "1020", "1111", "1200", "2001", "2010", "2100", "1012"]
+    expected = ["10000", "10001", "10010", "10100", "11000", "10011", "10101", "10110",
+                "11001", "11010", "11100", "20000", "10002", "10020", "10111", "10200",
+                "11011", "11101", "11110", "12000", "20001", "20010", "20100", "21000",
+                "10012", "10021", "10102", "10120", "10201", "10210", "11002", "11020"]
     heads = psdm.Codebook(3).heads
+    assert psdm.LONGEST == 5
     assert ["".join(map(str, sequence)) for sequence, _ in heads] == expected
-    assert [bits for _, bits in heads][:3] == ["10000", "10001", "10010"]
-    assert [sequence for sequence, _ in psdm.Codebook(1).heads] == [
-        (1, 0, 0, 0), (1, 0, 0, 1), (1, 0, 1, 0), (1, 1, 0, 0)]
+    assert [bits for _, bits in heads][:3] == ["100000", "100001", "100010"]
+    assert ["".join(map(str, sequence)) for sequence, _ in psdm.Codebook(1).heads] == expected[:8]
 
 
 def test_index_three_never_matches():
@@ -155,7 +157,7 @@ def test_bit_order_in_word():
 
 # parse errors
 
-@pytest.mark.parametrize("cycle, position", [(1, 0), (128, 37), (200, 61), (254, 63), (255, 60)])
+@pytest.mark.parametrize("cycle, position", [(1, 0), (128, 37), (200, 61), (254, 63), (255, 59)])
 def test_no_match(cycle, position):
     rng = random.Random(cycle * 64 + position)
     book = psdm.Codebook(3)
@@ -169,12 +171,12 @@ def test_no_match(cycle, position):
 
 def test_no_match_needs_next_cycle():
     book = psdm.Codebook(1)
-    amplitudes = [0] * 62 + [1, 0]
+    amplitudes = [0] * 61 + [1, 0, 0]
     assert psdm.parse_cycle(book, amplitudes, [0, 0] + [0] * 62, 0)[2] is None
-    assert psdm.parse_cycle(book, amplitudes, [0, 1] + [0] * 62, 0)[2] is None
-    assert psdm.parse_cycle(book, amplitudes, [1, 1] + [0] * 62, 0)[2] == "no-match"
-    bits, entry, kind = psdm.parse_cycle(book, amplitudes, [0, 1] + [0] * 62, 0)
-    assert (bits, entry) == ("0" * 62 + "101", 2)
+    assert psdm.parse_cycle(book, amplitudes, [1, 0] + [0] * 62, 0)[2] is None
+    assert psdm.parse_cycle(book, amplitudes, [2, 2] + [0] * 62, 0)[2] == "no-match"
+    bits, entry, kind = psdm.parse_cycle(book, amplitudes, [1, 0] + [0] * 62, 0)
+    assert (bits, entry) == ("0" * 61 + "1010", 2)
 
 
 @pytest.mark.parametrize("position", [61, 62, 63])
@@ -191,9 +193,9 @@ def test_overrun_needs_a_head():
     book = psdm.Codebook(0)
     assert psdm.parse_cycle(book, [0] * 64, None, 0)[2] is None
     assert psdm.parse_cycle(book, [0] * 63 + [1], None, 0)[2] == "overrun"
-    assert psdm.parse_cycle(book, [0] * 60 + [1, 0, 0, 0], None, 0)[2] is None
+    assert psdm.parse_cycle(book, [0] * 59 + [1, 0, 0, 0, 0], None, 0)[2] is None
     with pytest.raises(ValueError):
-        psdm.encode_group(0, psdm.PARITY_RESET, random.Random(0), overrun=60)
+        psdm.encode_group(0, psdm.PARITY_RESET, random.Random(0), overrun=59)
 
 
 def test_parse_error_keeps_complete_words():
@@ -500,12 +502,14 @@ def test_local_rate_bound():
 
 
 def test_worst_sequence_reaches_the_bound():
-    payload = psdm.encode_group(3, psdm.spread_parity(35), random.Random(1), "worst")
+    parity = psdm.spread_parity(30)
+    payload = psdm.encode_group(3, parity, random.Random(1), "worst")
     pairs = psdm.pair_bits(payload)
-    assert pairs[0] == 163 + 128 - 35
+    assert pairs[0] == 158 + 128 - 30
     assert max(pairs) == 256
-    # heads back to back after the window: 16 of 5 bits in payload cycle 100
-    assert len(payload.cycle_bits[99]) == 16 * 5 + 64 - psdm.quarter_counts(psdm.spread_parity(35))[3]
+    # heads of 6 bits back to back after the window: 12 or 13 start in payload cycle 100
+    signs = 64 - psdm.quarter_counts(parity)[3]
+    assert len(payload.cycle_bits[99]) in (12 * 6 + signs, 13 * 6 + signs)
 
 
 # generated cases
