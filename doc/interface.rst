@@ -472,10 +472,11 @@ whose event comes in the same ``axi_aclk`` cycle as the write that clears it
 stays set.
 
 ``CODEBOOK``, ``WORDS`` and ``PARITY`` can change only while ``ENABLE`` is 0.
-A write of ``ENABLE`` reaches the symbol path within 16 ``clk`` cycles after
-its response, and a loss of lock within 16 cycles after the clock in which it
-happens, so an alignment cycle within that window may or may not start a
-superframe that leaves (when it leaves, it is exact).
+A write of ``ENABLE`` takes effect on the symbol path in some clock from the
+one in which the write is accepted to 16 ``clk`` cycles after its response,
+and a loss of lock within 16 cycles after the clock in which it happens. An
+alignment cycle within such a window may or may not start a superframe that
+leaves (when it leaves, it is exact).
 The reset value of ``PARITY`` (32 parity signs in each quarter) is legal for
 every codebook.
 

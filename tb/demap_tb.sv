@@ -144,6 +144,7 @@ module demap_tb;
   bit checks_armed = 0;
   int watchdog_clocks = 20000;
   string test_name = "workload";
+  bit verbose = 0;
   int words_out = 0;
   logic last_alarm_lof = 1'b0;
   int alarm_lof_rise = -1;
@@ -170,7 +171,10 @@ module demap_tb;
   logic [255:0] shadow_parity = {8{PARITY_RESET}};
   logic [2:0] shadow_mask = 3'b111;
   int enable_change_clock = -1000;
+  bit enable_pending = 0;
+  int enable_settle_clock = -1000;
   logic [1:0] write_resp_expected [$];
+  bit write_enable_change [$];
   logic [1:0] read_resp_expected [$];
   logic [31:0] read_data_expected [$];
   logic [31:0] read_data_mask [$];
@@ -234,6 +238,7 @@ module demap_tb;
     superframe_count = 0;
     superframe_unsure = 0;
     sb.clear_counts();
+    sb.short_status_cleared();
     update_alarms(latency);
   endfunction
 
@@ -255,25 +260,42 @@ module demap_tb;
 
   // Register model, at every rising axi_aclk edge
 
+  // An ENABLE change may act from the clock in which its write is taken
+  // until ENABLE_LATENCY clocks after its response; an AXI reset counts from
+  // its first edge.
   function automatic int enable_activity(int clock);
-    if (clock <= enable_change_clock + ENABLE_LATENCY)
+    if (enable_pending || clock <= enable_settle_clock)
       return 2;
     return shadow_enable ? 1 : 0;
   endfunction
 
-  function automatic void set_enable(bit value);
-    if (value != shadow_enable)
+  function automatic bit set_enable(bit value, bit by_write);
+    bit changed;
+    changed = (value != shadow_enable);
+    if (changed) begin
       enable_change_clock = cycle;
+      sb.make_unsure(cycle, current);
+      if (by_write)
+        enable_pending = 1;
+      else
+        enable_settle_clock = cycle + ENABLE_LATENCY;
+    end
     shadow_enable = value;
+    return changed;
   endfunction
 
   function automatic void register_reset();
-    set_enable(0);
+    if (enable_pending) begin
+      enable_pending = 0;
+      enable_settle_clock = cycle + ENABLE_LATENCY;
+    end
+    void'(set_enable(0, 0));
     shadow_codebook = 0;
     shadow_words = MAX_WORDS;
     shadow_parity = {8{PARITY_RESET}};
     shadow_mask = 3'b111;
     write_resp_expected.delete();
+    write_enable_change.delete();
     read_resp_expected.delete();
     read_data_expected.delete();
     read_data_mask.delete();
@@ -283,8 +305,10 @@ module demap_tb;
   function automatic void register_write(logic [11:0] address, logic [31:0] data);
     logic [1:0] resp;
     logic [11:0] word_address;
+    bit enable_changed;
     word_address = {address[11:2], 2'b00};
     resp = RESP_OKAY;
+    enable_changed = 0;
     if (word_address >= REG_PARITY && word_address < REG_PARITY + 12'h020) begin
       if (shadow_enable)
         resp = RESP_SLVERR;
@@ -292,8 +316,8 @@ module demap_tb;
         shadow_parity[32 * int'((word_address - REG_PARITY) >> 2) +: 32] = data;
     end else begin
       case (word_address)
-        REG_ID: resp = 2'bxx;
-        REG_CTRL: set_enable(data[0]);
+        REG_ID: resp = RESP_SLVERR;
+        REG_CTRL: enable_changed = set_enable(data[0], 1);
         REG_CODEBOOK: begin
           if (shadow_enable)
             resp = RESP_SLVERR;
@@ -306,11 +330,13 @@ module demap_tb;
           else
             shadow_words = int'(data);
         end
-        REG_RESTART: sb.restart_written(data[7:0], cycle, current);
+        REG_RESTART: sb.restart_written(data[7:0], current);
         REG_STATUS: begin
           for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
             if (data[i])
               set_sticky(i, 0, WRITE_ALARM_LATENCY);
+          if (data[STATUS_SHORT])
+            sb.short_status_cleared();
         end
         REG_ALARM_MASK: begin
           shadow_mask = data[2:0];
@@ -318,10 +344,7 @@ module demap_tb;
         end
         REG_PARSE_ERRORS: sb.parse_errors = 0;
         REG_LOST_WORDS: ;
-        REG_SHORT_FRAMES: begin
-          sb.short_min = 0;
-          sb.short_max = 0;
-        end
+        REG_SHORT_FRAMES: sb.clear_short_frames();
         REG_SUPERFRAMES: begin
           superframe_count = 0;
           superframe_unsure = 0;
@@ -330,6 +353,7 @@ module demap_tb;
       endcase
     end
     write_resp_expected.push_back(resp);
+    write_enable_change.push_back(enable_changed);
   endfunction
 
   function automatic void register_read(logic [11:0] address);
@@ -376,8 +400,12 @@ module demap_tb;
         else begin
           logic [1:0] wanted;
           wanted = write_resp_expected.pop_front();
-          if (!$isunknown(wanted) && s_axi_bresp !== wanted)
+          if (s_axi_bresp !== wanted)
             fail($sformatf("write response %b, expected %b", s_axi_bresp, wanted));
+          if (write_enable_change.pop_front()) begin
+            enable_pending = 0;
+            enable_settle_clock = cycle + ENABLE_LATENCY;
+          end
         end
       end
       if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
@@ -433,6 +461,7 @@ module demap_tb;
     int position_now;
     int event_code;
     int activity;
+    bit settled;
     logic [1023:0] amp;
     logic [511:0] sign;
     clock = cycle + 1;
@@ -520,12 +549,18 @@ module demap_tb;
       default: ;
     endcase
 
+    // Words may still leave for LOCK_LOSS_LATENCY clocks after lock is lost.
     activity = activity_at(clock);
-    sb.record_activity(clock, activity);
+    settled = (activity == 0)
+              && !(core_reset_level && enable_activity(clock) != 0
+                   && lof_clock >= 0 && clock - lof_clock <= LOCK_LOSS_LATENCY);
+    sb.record_activity(clock, activity, settled);
+    if (activity == 0)
+      sb.resync();
     if (new_frame)
       sb.frame_started(current, clock, activity != 0);
     else if (valid && position_now > 0 && !replay_active) begin
-      if (sb.payload_cycle(current, position_now, sb.activity[current.start_clock] != 0 && activity != 0))
+      if (sb.payload_cycle(current, position_now, clock, sb.activity[current.start_clock] != 0 && activity != 0))
         set_sticky(STATUS_PARSE, 1, EVENT_ALARM_LATENCY);
     end
 
@@ -587,9 +622,9 @@ module demap_tb;
     if (alarm_lof === 1'b1 && last_alarm_lof !== 1'b1)
       alarm_lof_rise = cycle;
     last_alarm_lof = alarm_lof;
-    if (sb.short_min > short_level)
+    if (sb.short_sticky_events > short_level)
       set_sticky(STATUS_SHORT, 1, EVENT_ALARM_LATENCY);
-    short_level = sb.short_min;
+    short_level = sb.short_sticky_events;
     if (cycle > watchdog_clocks) begin
       fail($sformatf("watchdog: run %s still going after %0d clocks", test_name, watchdog_clocks));
       finish_run();
@@ -692,7 +727,7 @@ module demap_tb;
     end
     if (!lost_known)
       judged[STATUS_LOST] = 0;
-    if (!sticky[STATUS_SHORT] && !sb.short_exact())
+    if (!sticky[STATUS_SHORT] && (sb.short_status_unknown || !sb.short_exact()))
       judged[STATUS_SHORT] = 0;
     if ((data & judged) !== (wanted & judged))
       fail($sformatf("STATUS reads %h, expected %h on bits %h", data, wanted, judged));
@@ -720,6 +755,9 @@ module demap_tb;
 
   task automatic enable(bit value);
     reg_write_expect(REG_CTRL, {31'd0, value}, RESP_OKAY);
+    if (verbose)
+      note($sformatf("ENABLE %0d taken at clock %0d, settles by clock %0d", value, enable_change_clock,
+                     enable_settle_clock));
   endtask
 
   task automatic configure(int codebook, int words, logic [255:0] parity);
@@ -1011,38 +1049,54 @@ module demap_tb;
     check_counters(1);
   endtask
 
+  // Codebook 3 with the least legal PARITY, and windows of two payload
+  // cycles that carry the most payload, starting in every quarter.
   task automatic run_worst_rate();
     logic [255:0] parity;
-    int peak;
+    int least;
+    int low;
+    int peak [4];
     watchdog_clocks = 6000;
     default_mode = MODE_WORST;
-    parity = parity_pattern(17, 18, 17, 18);
+    least = least_parity_table[3];
+    low = $urandom_range(least / 2 - 2, least / 2 + 2);
+    parity = parity_pattern(low, least - low, low, least - low);
+    if (least_pair_parity(parity) != least || !parity_legal(3, parity))
+      fail($sformatf("bench: PARITY has %0d ones in its sparsest quarter pair, not %0d", least_pair_parity(parity), least));
     configure(3, 96, parity);
     enable(1);
     start_traffic();
     wait_resolved(4);
-    peak = 0;
+    for (int q = 0; q < 4; q++)
+      peak[q] = 0;
     for (int n = 2; n <= 4; n++) begin
       expect_done(n);
-      if (sb.find(n).max_pair_bits > peak)
-        peak = sb.find(n).max_pair_bits;
+      for (int q = 0; q < 4; q++)
+        if (sb.find(n).quarter_pair_bits[q] > peak[q])
+          peak[q] = sb.find(n).quarter_pair_bits[q];
     end
-    if (peak != 256)
-      fail($sformatf("bench: worst-case stimulus peaks at %0d stream bits in two cycles, not 256", peak));
-    $display("NOTE most stream bits in two adjacent payload cycles: %0d", peak);
+    for (int q = 0; q < 4; q++)
+      if (peak[q] != WORD_BITS)
+        fail($sformatf("bench: worst-case stimulus peaks at %0d stream bits in two cycles from quarter %0d, not %0d",
+                       peak[q], q, WORD_BITS));
+    $display("NOTE PARITY quarters %0d %0d %0d %0d; most stream bits in two adjacent payload cycles from quarter 0 to 3: %0d %0d %0d %0d",
+             low, least - low, low, least - low, peak[0], peak[1], peak[2], peak[3]);
     check_status();
     check_counters(1);
   endtask
 
-  // Many words are lost in superframe n, so they fall on both phases of
-  // axi_aclk; the counter must still see every one of them.
+  // Many words are lost in superframe 3, so they fall on both phases of
+  // axi_aclk; the counter must still see every one of them. The slices start
+  // their worst-case payload 3 cycles apart, so they lose different words.
   task automatic run_overflow();
     logic [31:0] lost;
     superframe frame;
     watchdog_clocks = 6000;
     default_mode = MODE_FILL;
-    for (int k = 0; k < SLICES; k++)
+    for (int k = 0; k < SLICES; k++) begin
       plan_for(3).set_slice(k, MODE_WORST, 0);
+      plan_for(3).set_worst_from(k, 1 + 3 * k);
+    end
     sb.count_losses = 1;
     lost_known = 0;
     configure(3, 96, '0);
@@ -1062,6 +1116,27 @@ module demap_tb;
       fail("the illegal setting lost no word");
     if (int'(lost) != frame.wrong_words)
       fail($sformatf("LOST_WORDS reads %0d, but %0d words of superframe 3 differ", lost, frame.wrong_words));
+
+    // a slice whose last word was lost is short
+    begin
+      logic [31:0] shorts;
+      int last_lost;
+      last_lost = 0;
+      for (int k = 0; k < SLICES; k++)
+        last_lost += frame.last_word_lost[k];
+      reg_read(REG_SHORT_FRAMES, shorts);
+      note($sformatf("superframe 3: %0d slices lost word %0d, SHORT_FRAMES reads %0d", last_lost,
+                     frame.words - 1, shorts));
+      if (verbose)
+        foreach (frame.lost_positions[i])
+          note($sformatf("superframe 3 lost slice %0d word %0d", frame.lost_positions[i] % SLICES,
+                         frame.lost_positions[i] / SLICES));
+      if (!sb.short_exact())
+        fail($sformatf("bench: SHORT_FRAMES not known exactly (%0d to %0d, %0d pending)", sb.short_min,
+                       sb.short_max, sb.pending_shorts()));
+      if (int'(shorts) != sb.short_min)
+        fail($sformatf("SHORT_FRAMES reads %0d, expected %0d", shorts, sb.short_min));
+    end
 
     // sticky LOST and its alarm
     set_sticky(STATUS_LOST, 1, 0);
@@ -1087,16 +1162,26 @@ module demap_tb;
     check_counters(0);
   endtask
 
+  // RESTART before and after an error, in its own superframe or a later one,
+  // a request that finds no error, and cycle 255 errors that coincide with
+  // the next start or come before it. The no-match start of slice 6 runs
+  // into cycle 129.
   task automatic run_parse_errors();
-    watchdog_clocks = 8000;
+    logic [7:0] planned_unparsed [9];
+    watchdog_clocks = 9000;
     default_permille = 600;
     plan_for(2).set_error(1, ERROR_NO_MATCH, 1, 0);
-    plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, 60));
-    plan_for(4).set_error(6, ERROR_NO_MATCH, 128, $urandom_range(0, 60));
-    plan_for(4).set_error(7, ERROR_PAST_END, LAST_CYCLE, $urandom_range(61, 63));
+    plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, DIMS - 1));
+    plan_for(4).set_error(3, ERROR_NO_MATCH, 100, $urandom_range(0, DIMS - 1));
+    plan_for(4).set_error(6, ERROR_NO_MATCH, 128, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+    plan_for(4).set_error(7, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
     plan_for(4).set_slice(7, MODE_RANDOM, 9);
-    plan_for(5).set_error(0, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, 60));
+    plan_for(5).set_error(0, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, DIMS - LONGEST));
     plan_for(5).set_slice(0, MODE_RANDOM, 9);
+    plan_for(5).set_gaps(0, $urandom_range(1, 3));
+    plan_for(6).set_error(2, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+    plan_for(6).set_gaps(0, $urandom_range(1, 3));
+    planned_unparsed = '{8'h00, 8'h00, 8'h00, 8'h02, 8'h00, 8'hC0, 8'h80, 8'h04, 8'h00};
     reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
     enable(1);
     start_traffic();
@@ -1112,20 +1197,39 @@ module demap_tb;
     if (alarm_parse !== 1'b0)
       fail("alarm_parse high after STATUS.PARSE was cleared");
 
-    // slice 1 restarts; slice 6 is not in error, so its bit has no effect
-    wait_frame(3, 100);
-    reg_write_expect(REG_RESTART, 32'h42, RESP_OKAY);
-    // slice 4 restarts; slice 7 is not in error yet and fails in cycle 255
-    wait_frame(4, 100);
-    reg_write_expect(REG_RESTART, 32'h90, RESP_OKAY);
-    wait_frame(5, 100);
-    reg_write_expect(REG_RESTART, 32'h40, RESP_OKAY);
-    wait_frame(6, 100);
-    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
-    wait_resolved(7);
+    // slice 1 after its error, slice 4 before its error in cycle 128, and
+    // slice 6 with no error, whose request the next start drops
+    wait_frame(3, 60);
+    reg_write_expect(REG_RESTART, 32'h52, RESP_OKAY);
+    if (driven_index != 3 || driven_position >= 128)
+      fail("bench test construction: RESTART of slice 4 not before its error");
 
-    for (int n = 2; n <= 7; n++)
+    // slice 3 after its error in this superframe, slice 7 before its cycle
+    // 255 error, which coincides with the next start and wins
+    wait_frame(4, 200);
+    reg_write_expect(REG_RESTART, 32'h88, RESP_OKAY);
+
+    // slice 6 a superframe after its error, slice 0 before its cycle 255
+    // error, which comes before the next start
+    wait_frame(5, 100);
+    reg_write_expect(REG_RESTART, 32'h41, RESP_OKAY);
+    wait_frame(6, 100);
+    reg_write_expect(REG_RESTART, 32'h80, RESP_OKAY);
+    wait_frame(7, 100);
+    reg_write_expect(REG_RESTART, 32'h04, RESP_OKAY);
+    wait_resolved(8);
+
+    for (int n = 2; n <= 8; n++) begin
+      logic [7:0] unparsed;
+      superframe frame;
+      frame = sb.find(n);
       expect_done(n);
+      for (int k = 0; k < SLICES; k++)
+        unparsed[k] = frame.unparsed[k];
+      if (unparsed != planned_unparsed[n])
+        fail($sformatf("bench: superframe %0d starts with slices %b in error, planned %b", n, unparsed,
+                       planned_unparsed[n]));
+    end
     begin
       superframe frame;
       frame = sb.find(4);
@@ -1133,14 +1237,22 @@ module demap_tb;
                      frame.stream_bits[7] / WORD_BITS, frame.words));
       if (!frame.short_slice[7])
         fail("bench: the cycle 255 error of superframe 4 does not cost a word");
+      if (sb.find(5).start_clock != frame.entry[LAST_CYCLE] + 1)
+        fail("bench: the cycle 255 error of superframe 4 does not coincide with the next start");
       frame = sb.find(5);
-      if (!frame.unparsed[7] || !sb.find(6).unparsed[7] || sb.find(7).unparsed[7])
-        fail("bench: slice 7 restart sequence not as planned");
       if (!frame.short_slice[0])
         fail("bench: the cycle 255 error of superframe 5 does not cost a word");
+      note($sformatf("superframes 5 and 6 end with %0d and %0d clocks without sym_valid",
+                     sb.find(6).start_clock - frame.entry[LAST_CYCLE] - 1,
+                     sb.find(7).start_clock - sb.find(6).entry[LAST_CYCLE] - 1));
+      if (sb.find(6).start_clock - frame.entry[LAST_CYCLE] < 2)
+        fail("bench: the cycle 255 error of superframe 5 does not come before the next start");
+      frame = sb.find(6);
+      if (frame.short_slice[2] || frame.error_cycle[2] != LAST_CYCLE)
+        fail("bench: slice 2 of superframe 6 should fill its words before its cycle 255 error");
     end
-    if (sb.parse_errors != 5)
-      fail($sformatf("bench: %0d parse errors planned to count, not 5", sb.parse_errors));
+    if (sb.parse_errors != 7)
+      fail($sformatf("bench: %0d parse errors planned to count, not 7", sb.parse_errors));
     check_status();
     check_counters(1);
   endtask
@@ -1173,15 +1285,23 @@ module demap_tb;
     wait_clocks(300);
     parity = parity_pattern(16, 16, 16, 16);
     configure(1, 96, parity);
+    plan_for(3).set_error(2, ERROR_NO_MATCH, 30, $urandom_range(0, DIMS - 1));
+    plan_for(3).set_error(5, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
     enable(1);
     start_traffic();
     wait_resolved(2);
     expect_done(2);
 
-    // middle: disable while superframe 3 leaves, enable at cycle 128 of 4
+    // middle: disable while superframe 3 leaves, enable at cycle 128 of 4;
+    // the resync ends the error state of slices 2 and 5
     wait_frame(4, 60);
     enable(0);
     reenable_at("middle", 4, 128);
+    if (!sb.find(4).unparsed[2] || !sb.find(4).unparsed[5])
+      fail("bench: slices 2 and 5 should be in error at the start of superframe 4");
+    if (sb.find(5).unparsed[2] || sb.find(5).unparsed[5])
+      fail("bench: the resync should end the error state of slices 2 and 5");
+    expect_done(5);
 
     // just before an alignment cycle
     index = driven_index;
@@ -1250,9 +1370,18 @@ module demap_tb;
       reg_write_expect(unmapped[i], $urandom, RESP_SLVERR);
     end
 
-    // every RW register
+    // ID is read only
+    reg_write_expect(REG_ID, 32'h0, RESP_SLVERR);
+    reg_write_expect(REG_ID, $urandom, RESP_SLVERR);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // every RW register; undefined bits are not stored
     for (int codebook = 0; codebook < 4; codebook++) begin
       reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
+      reg_expect(REG_CODEBOOK, codebook);
+      reg_write_expect(REG_CODEBOOK, 32'hFFFF_FFFC | codebook, RESP_OKAY);
+      reg_expect(REG_CODEBOOK, codebook);
+      reg_write_expect(REG_CODEBOOK, ({$urandom} & 32'hFFFF_FFFC) | codebook, RESP_OKAY);
       reg_expect(REG_CODEBOOK, codebook);
     end
     foreach (unmapped[i])
@@ -1266,6 +1395,14 @@ module demap_tb;
     reg_write_expect(REG_WORDS, 97, RESP_SLVERR);
     reg_write_expect(REG_WORDS, 127, RESP_SLVERR);
     reg_expect(REG_WORDS, shadow_words);
+
+    // WORDS is checked against 96 as a whole 32-bit value
+    reg_write_expect(REG_WORDS, 32'h0000_0080, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, 32'h0000_0105, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, 32'h8000_0000, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, {25'($urandom_range(1, 32'h01FF_FFFF)), 7'($urandom_range(0, 96))}, RESP_SLVERR);
+    reg_write_expect(REG_WORDS, 32'hFFFF_FFFF, RESP_SLVERR);
+    reg_expect(REG_WORDS, shadow_words);
     for (int k = 0; k < 8; k++) begin
       data = $urandom;
       reg_write_expect(REG_PARITY + 12'(4 * k), data, RESP_OKAY);
@@ -1274,10 +1411,18 @@ module demap_tb;
     for (int mask = 0; mask < 8; mask++) begin
       reg_write_expect(REG_ALARM_MASK, mask, RESP_OKAY);
       reg_expect(REG_ALARM_MASK, mask);
+      reg_write_expect(REG_ALARM_MASK, ({$urandom} & 32'hFFFF_FFF8) | mask, RESP_OKAY);
+      reg_expect(REG_ALARM_MASK, mask);
     end
     reg_write_expect(REG_CTRL, 32'hFFFF_FFFE, RESP_OKAY);
     reg_expect(REG_CTRL, 0);
+    reg_write_expect(REG_CTRL, 32'hFFFF_FFFF, RESP_OKAY);
+    reg_expect(REG_CTRL, 1);
+    reg_write_expect(REG_CTRL, ({$urandom} & 32'hFFFF_FFFE), RESP_OKAY);
+    reg_expect(REG_CTRL, 0);
     reg_write_expect(REG_RESTART, 32'hFF, RESP_OKAY);
+    reg_expect(REG_RESTART, 0);
+    reg_write_expect(REG_RESTART, 32'hFFFF_FFFF, RESP_OKAY);
     reg_expect(REG_RESTART, 0);
 
     // wstrb is ignored and address bits 1:0 too
@@ -1343,8 +1488,8 @@ module demap_tb;
         fail($sformatf("alarms %b%b%b with mask %0d", alarm_lost_word, alarm_parse, alarm_lof, mask));
     end
 
-    // W1C of each sticky bit
-    reg_write_expect(REG_STATUS, 32'h0000_0001, RESP_OKAY);
+    // W1C of each sticky bit; LOCKED and the undefined bits take no write
+    reg_write_expect(REG_STATUS, 32'hFFFF_FFE1, RESP_OKAY);
     reg_expect(REG_STATUS, 32'h16);
     reg_write_expect(REG_STATUS, 32'h0000_0002, RESP_OKAY);
     reg_expect(REG_STATUS, 32'h14);
@@ -1436,17 +1581,22 @@ module demap_tb;
     replay_case("model_cb1");
   endtask
 
+  // At these head rates and PARITY counts a slice's stream holds about 78,
+  // 97, 115 and 119 words in codebooks 0 to 3, so every codebook 0 slice is
+  // short of its 95 words and the other steps fill theirs.
   task automatic run_codebooks();
     int codebooks [5];
     int words [5];
     int per_quarter [5];
     int permille [5];
+    int planned_shorts [5];
     int sent;
     watchdog_clocks = 9000;
     codebooks = '{3, 0, 1, 2, 3};
     words = '{0, 95, 40, 1, 96};
     per_quarter = '{40, 32, 20, 12, 20};
     permille = '{600, 300, 500, 500, 700};
+    planned_shorts = '{0, SLICES, 0, 0, 0};
 
     // WORDS 0 on the superframe where lock is gained
     configure(codebooks[0], words[0], parity_pattern(per_quarter[0], per_quarter[0], per_quarter[0], per_quarter[0]));
@@ -1470,11 +1620,19 @@ module demap_tb;
         fail($sformatf("codebook %0d: superframe %0d left first, expected %0d", codebooks[i], sent, first));
       begin
         int shorts;
+        int longest_stream;
         shorts = 0;
-        for (int k = 0; k < SLICES; k++)
+        longest_stream = 0;
+        for (int k = 0; k < SLICES; k++) begin
           shorts += sb.find(sent).short_slice[k];
-        note($sformatf("codebook %0d, WORDS %0d: superframe %0d out, %0d short slices", codebooks[i], words[i],
-                       sent, shorts));
+          if (sb.find(sent).stream_bits[k] > longest_stream)
+            longest_stream = sb.find(sent).stream_bits[k];
+        end
+        note($sformatf("codebook %0d, WORDS %0d: superframe %0d out, %0d short slices, longest stream %0d words",
+                       codebooks[i], words[i], sent, shorts, longest_stream / WORD_BITS));
+        if (shorts != planned_shorts[i])
+          fail($sformatf("bench: codebook %0d step has %0d short slices, planned %0d", codebooks[i], shorts,
+                         planned_shorts[i]));
       end
     end
     check_status();
@@ -1487,6 +1645,7 @@ module demap_tb;
     build_codebooks();
     check_codebooks();
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
     $display("NOTE run %s, clk period %0.3f ns", test_name, period_ns);
     reset_all();
     case (test_name)

@@ -7,7 +7,11 @@ package tb_pkg;
   localparam int DIMS = 64;
   localparam int SF_CYCLES = 256;
   localparam int LAST_CYCLE = 255;
-  localparam int LONGEST = 4;
+  localparam int LONGEST = 5;
+  localparam int KEY_BITS = 2 * LONGEST;
+  localparam int SEQUENCES = 1 << KEY_BITS;
+  localparam int HEADS = 1 << LONGEST;
+  localparam int CODEBOOKS = 4;
   localparam int MAX_WORDS = 96;
   localparam int WORD_BITS = 256;
   localparam int LANES = 3;
@@ -18,10 +22,12 @@ package tb_pkg;
   localparam logic [127:0] ALIGN_AMP = 128'hae822674_121e4f14_ad8a8a93_0c0041f4;
   localparam logic [63:0] ALIGN_SIGN = 64'h8f9c1493_725652af;
 
-  // No exact latency is given from an ENABLE write or a loss of lock to the
-  // last word at the port, so we allow these bounds (clocks).
+  // ENABLE acts within 16 clocks after its write response and a loss of lock
+  // within 16 clocks after the clock in which it happens. A RESTART written
+  // within 16 clocks of an alignment cycle may act at either of two starts.
   localparam int ENABLE_LATENCY = 16;
-  localparam int OUTPUT_LATENCY = 16;
+  localparam int LOCK_LOSS_LATENCY = 16;
+  localparam int RESTART_GUARD = 16;
   localparam int EVENT_ALARM_LATENCY = 40;
   localparam int WRITE_ALARM_LATENCY = 12;
 
@@ -99,11 +105,12 @@ package tb_pkg;
 
   // Codebooks
 
-  // Sequences are written first index first, so the first index is in bits 7:6.
-  int rank_of [256];
-  logic [7:0] head_order [16];
+  // Sequences are written first index first, so the first index is in the top two bits.
+  int rank_of [SEQUENCES];
+  logic [KEY_BITS-1:0] head_order [HEADS];
+  int least_parity_table [CODEBOOKS];
 
-  function automatic int sequence_energy(logic [7:0] indices);
+  function automatic int sequence_energy(logic [KEY_BITS-1:0] indices);
     int energy;
     energy = 0;
     for (int i = 0; i < LONGEST; i++) begin
@@ -114,28 +121,55 @@ package tb_pkg;
     return energy;
   endfunction
 
-  function automatic void build_codebooks();
-    int keys [$];
-    for (int value = 0; value < 256; value++)
-      rank_of[value] = -1;
-    for (int value = 64; value < 256; value++)
-      keys.push_back(sequence_energy(8'(value)) * 256 + value);
-    keys.sort();
-    for (int rank = 0; rank < 16; rank++) begin
-      head_order[rank] = 8'(keys[rank] % 256);
-      rank_of[keys[rank] % 256] = rank;
-    end
-  endfunction
-
   function automatic int head_count(int codebook);
-    return 1 << (codebook + 1);
+    return 1 << (LONGEST - 3 + codebook);
   endfunction
 
   function automatic int head_bits(int codebook);
     return LONGEST - 2 + codebook;
   endfunction
 
-  function automatic int head_rank(logic [7:0] indices, int codebook);
+  // Most amplitude payload bits of the codewords that start in two payload
+  // cycles, over every entry point a head of the cycle before can leave.
+  function automatic int pair_payload_worst(int codebook);
+    int best;
+    best = 0;
+    for (int entry = 0; entry < LONGEST; entry++) begin
+      int gain [2*DIMS+1];
+      for (int p = 0; p <= 2 * DIMS; p++)
+        gain[p] = 0;
+      for (int p = 2 * DIMS - 1; p >= entry; p--) begin
+        int fill;
+        int head;
+        fill = 1 + gain[p + 1];
+        head = head_bits(codebook) + ((p + LONGEST < 2 * DIMS) ? gain[p + LONGEST] : 0);
+        gain[p] = (head > fill) ? head : fill;
+      end
+      if (gain[entry] > best)
+        best = gain[entry];
+    end
+    return best;
+  endfunction
+
+  function automatic void build_codebooks();
+    longint keys [$];
+    for (int value = 0; value < SEQUENCES; value++)
+      rank_of[value] = -1;
+    for (int value = SEQUENCES / 4; value < SEQUENCES; value++)
+      keys.push_back(longint'(sequence_energy(KEY_BITS'(value))) * SEQUENCES + value);
+    keys.sort();
+    for (int rank = 0; rank < HEADS; rank++) begin
+      head_order[rank] = KEY_BITS'(keys[rank] % SEQUENCES);
+      rank_of[int'(keys[rank] % SEQUENCES)] = rank;
+    end
+    for (int codebook = 0; codebook < CODEBOOKS; codebook++) begin
+      int least;
+      least = pair_payload_worst(codebook) + 2 * DIMS - WORD_BITS;
+      least_parity_table[codebook] = (least > 0) ? least : 0;
+    end
+  endfunction
+
+  function automatic int head_rank(logic [KEY_BITS-1:0] indices, int codebook);
     int rank;
     rank = rank_of[indices];
     if (rank >= head_count(codebook))
@@ -143,36 +177,89 @@ package tb_pkg;
     return rank;
   endfunction
 
-  function automatic logic [7:0] digits_to_sequence(string digits);
-    logic [7:0] indices;
-    for (int i = 0; i < LONGEST; i++)
-      indices[7 - 2*i -: 2] = 2'(digits.getc(i) - "0");
+  function automatic logic [KEY_BITS-1:0] digits_to_sequence(string digits);
+    logic [KEY_BITS-1:0] indices;
+    indices = '0;
+    for (int i = 0; i < LONGEST && i < digits.len(); i++)
+      indices[KEY_BITS - 1 - 2*i -: 2] = 2'(digits.getc(i) - "0");
     return indices;
   endfunction
 
-  // Our table against the listed codewords and the RTL package
-  function automatic void check_codebooks();
-    string listed [16];
-    listed = '{"1000", "1001", "1010", "1100", "1011", "1101", "1110", "2000",
-               "1002", "1020", "1111", "1200", "2001", "2010", "2100", "1012"};
-    if (demap_codebook_pkg::LONGEST != LONGEST)
-      fail($sformatf("codebook package has LONGEST %0d", demap_codebook_pkg::LONGEST));
-    for (int rank = 0; rank < 16; rank++)
-      if (head_order[rank] != digits_to_sequence(listed[rank]))
-        fail($sformatf("head codeword %0d is %h, specification lists %s", rank, head_order[rank], listed[rank]));
-    for (int value = 0; value < 256; value++) begin
-      logic [7:0] key;
-      logic [4:0] packaged;
-      for (int i = 0; i < LONGEST; i++)
-        key[2*i +: 2] = value[7 - 2*i -: 2];
-      packaged = demap_codebook_pkg::head_rank(key);
-      if (packaged[4] != (rank_of[value] >= 0) || (packaged[4] && int'(packaged[3:0]) != rank_of[value]))
-        fail($sformatf("codebook package disagrees on sequence %h", value[7:0]));
+  function automatic string sequence_text(logic [KEY_BITS-1:0] indices);
+    string text;
+    text = "";
+    for (int i = 0; i < LONGEST; i++)
+      text = {text, $sformatf("%0d", indices[KEY_BITS - 1 - 2*i -: 2])};
+    return text;
+  endfunction
+
+  // PARITY ones in every pair of adjacent quarters
+  function automatic int least_pair_parity(logic [255:0] parity);
+    int least;
+    least = 2 * DIMS;
+    for (int q = 0; q < 4; q++) begin
+      int ones;
+      ones = $countones(parity[64*q +: 64]) + $countones(parity[64*((q + 1) % 4) +: 64]);
+      if (ones < least)
+        least = ones;
     end
-    for (int codebook = 0; codebook < 4; codebook++)
+    return least;
+  endfunction
+
+  function automatic bit parity_legal(int codebook, logic [255:0] parity);
+    return least_pair_parity(parity) >= least_parity_table[codebook];
+  endfunction
+
+  // Our table against the listed codewords, the codebook table and the RTL package
+  function automatic void check_codebooks();
+    string listed [32];
+    int listed_least [CODEBOOKS];
+    listed = '{"10000", "10001", "10010", "10100", "11000", "10011", "10101", "10110",
+               "11001", "11010", "11100", "20000", "10002", "10020", "10111", "10200",
+               "11011", "11101", "11110", "12000", "20001", "20010", "20100", "21000",
+               "10012", "10021", "10102", "10120", "10201", "10210", "11002", "11020"};
+    listed_least = '{2, 3, 4, 30};
+    if (head_count(CODEBOOKS - 1) != 32)
+      fail($sformatf("codebook 3 has %0d head codewords, specification lists 32", head_count(CODEBOOKS - 1)));
+    for (int rank = 0; rank < 32 && rank < HEADS; rank++)
+      if (listed[rank].len() != LONGEST || head_order[rank] != digits_to_sequence(listed[rank]))
+        fail($sformatf("head codeword %0d is %s, specification lists %s", rank,
+                       sequence_text(head_order[rank]), listed[rank]));
+    for (int codebook = 0; codebook < CODEBOOKS; codebook++)
+      if (least_parity_table[codebook] != listed_least[codebook])
+        fail($sformatf("codebook %0d needs %0d parity signs per quarter pair, specification lists %0d",
+                       codebook, least_parity_table[codebook], listed_least[codebook]));
+
+    if (demap_codebook_pkg::LONGEST != LONGEST || demap_codebook_pkg::KEY_BITS != KEY_BITS
+        || demap_codebook_pkg::RANK_BITS != LONGEST) begin
+      fail($sformatf("codebook package has LONGEST %0d, KEY_BITS %0d, RANK_BITS %0d; the bench has LONGEST %0d",
+                     demap_codebook_pkg::LONGEST, demap_codebook_pkg::KEY_BITS,
+                     demap_codebook_pkg::RANK_BITS, LONGEST));
+      return;
+    end
+    for (int value = 0; value < SEQUENCES; value++) begin
+      logic [demap_codebook_pkg::KEY_BITS-1:0] key;
+      logic [demap_codebook_pkg::RANK_BITS:0] packaged;
+      for (int i = 0; i < LONGEST; i++)
+        key[2*i +: 2] = value[KEY_BITS - 1 - 2*i -: 2];
+      packaged = demap_codebook_pkg::head_rank(key);
+      if (packaged[demap_codebook_pkg::RANK_BITS] != (rank_of[value] >= 0)
+          || (packaged[demap_codebook_pkg::RANK_BITS]
+              && int'(packaged[demap_codebook_pkg::RANK_BITS-1:0]) != rank_of[value]))
+        fail($sformatf("codebook package disagrees on sequence %s", sequence_text(KEY_BITS'(value))));
+    end
+    for (int codebook = 0; codebook < CODEBOOKS; codebook++) begin
       if (demap_codebook_pkg::head_bits(2'(codebook)) != head_bits(codebook))
         fail($sformatf("codebook package gives %0d head bits for codebook %0d",
                        demap_codebook_pkg::head_bits(2'(codebook)), codebook));
+      for (int rank = 0; rank < HEADS; rank++) begin
+        logic [demap_codebook_pkg::RANK_BITS-1:0] place;
+        place = rank[demap_codebook_pkg::RANK_BITS-1:0];
+        if (demap_codebook_pkg::head_in_codebook(2'(codebook), place) != (rank < head_count(codebook)))
+          fail($sformatf("codebook package has rank %0d %0s codebook %0d", rank,
+                         demap_codebook_pkg::head_in_codebook(2'(codebook), place) ? "in" : "outside of", codebook));
+      end
+    end
   endfunction
 
   // Stimulus plan of one superframe
@@ -182,6 +269,7 @@ package tb_pkg;
     int error_kind [SLICES];
     int error_cycle [SLICES];
     int error_dim [SLICES];
+    int worst_from [SLICES];
     int align_errors;
     int gap_before_last;
     int gap_after_last;
@@ -193,6 +281,7 @@ package tb_pkg;
         error_kind[k] = ERROR_NONE;
         error_cycle[k] = 0;
         error_dim[k] = 0;
+        worst_from[k] = 1;
       end
       align_errors = $urandom_range(0, ALIGN_ERRORS);
       gap_before_last = 0;
@@ -202,6 +291,11 @@ package tb_pkg;
     function void set_slice(int slice, int slice_mode, int permille);
       mode[slice] = slice_mode;
       head_permille[slice] = permille;
+    endfunction
+
+    // The worst mode sends fill codewords before payload cycle 'cycle'.
+    function void set_worst_from(int slice, int cycle);
+      worst_from[slice] = cycle;
     endfunction
 
     function void set_gaps(int ahead, int behind);
@@ -243,8 +337,18 @@ package tb_pkg;
     int error_cycle [SLICES];
     bit unparsed [SLICES];
     bit short_slice [SLICES];
-    bit lossy_slice [SLICES];
+    int slice_pair_bits [SLICES];
     int max_pair_bits;
+    int quarter_pair_bits [4];
+    bit legal;
+
+    // SHORT_FRAMES and STATUS.SHORT accounting
+    bit counts_shorts;
+    bit short_settled;
+    bit count_unsure;
+    bit status_unsure;
+    bit last_word_lost [SLICES];
+    int lost_positions [$];
 
     int send;
     int out_state;
@@ -265,6 +369,13 @@ package tb_pkg;
       words = 0;
       parity = '0;
       max_pair_bits = 0;
+      legal = 1;
+      counts_shorts = 0;
+      short_settled = 0;
+      count_unsure = 0;
+      status_unsure = 0;
+      for (int q = 0; q < 4; q++)
+        quarter_pair_bits[q] = 0;
       send = SEND_UNKNOWN;
       out_state = OUT_WAITING;
       words_seen = 0;
@@ -282,7 +393,8 @@ package tb_pkg;
         error_cycle[k] = 0;
         unparsed[k] = 0;
         short_slice[k] = 0;
-        lossy_slice[k] = 0;
+        slice_pair_bits[k] = 0;
+        last_word_lost[k] = 0;
         for (int j = 0; j < MAX_WORDS; j++)
           expected[k][j] = '0;
       end
@@ -304,22 +416,28 @@ package tb_pkg;
       return SLICES * words;
     endfunction
 
-    // Slices that may count as short: short ones, and with an illegal
-    // setting also those that lost words.
+    // Words can be lost only with an illegal setting and more than one
+    // word of stream in two adjacent payload cycles.
+    function bit may_lose(int slice);
+      return !legal && slice_pair_bits[slice] > WORD_BITS;
+    endfunction
+
+    // Short slices once every word has been seen: word W-1 missing or lost
     function int short_count();
       int count;
       count = 0;
       for (int k = 0; k < SLICES; k++)
-        if (short_slice[k] || lossy_slice[k])
+        if (short_slice[k] || last_word_lost[k])
           count++;
       return count;
     endfunction
 
-    function int sure_short_count();
+    // Slices that may count as short before the words have been seen
+    function int possible_short_count();
       int count;
       count = 0;
       for (int k = 0; k < SLICES; k++)
-        if (short_slice[k])
+        if (short_slice[k] || (words > 0 && may_lose(k)))
           count++;
       return count;
     endfunction
@@ -333,24 +451,43 @@ package tb_pkg;
   class frame_encoder;
     bit stream [STREAM_SIZE];
     int cycle_bits [SF_CYCLES];
+    bit worst_heads [2*DIMS];
 
-    function logic [7:0] no_match_sequence(int codebook);
-      logic [7:0] indices;
+    // Half of the no-match starts are heads of a larger codebook, the closest misses.
+    function logic [KEY_BITS-1:0] no_match_sequence(int codebook);
+      logic [KEY_BITS-1:0] indices;
+      if (codebook < CODEBOOKS - 1 && $urandom_range(0, 1) == 1)
+        return head_order[$urandom_range(head_count(codebook), HEADS - 1)];
       do
-        indices = 8'($urandom_range(64, 255));
+        indices = KEY_BITS'($urandom_range(SEQUENCES / 4, SEQUENCES - 1));
       while (head_rank(indices, codebook) >= 0);
       return indices;
     endfunction
 
     // Writes a sequence from (cycle, dim) on, spilling into the next cycle.
-    function void put_sequence(superframe frame, int cycle, int slice, int dim, logic [7:0] indices);
+    function void put_sequence(superframe frame, int cycle, int slice, int dim, logic [KEY_BITS-1:0] indices);
       for (int i = 0; i < LONGEST; i++) begin
         logic [1:0] index;
-        index = indices[7 - 2*i -: 2];
+        index = indices[KEY_BITS - 1 - 2*i -: 2];
         if (dim + i < DIMS)
           frame.set_amp(cycle, slice, dim + i, index);
         else
           frame.set_amp(cycle + 1, slice, dim + i - DIMS, index);
+      end
+    endfunction
+
+    // Head or fill at each place of a window that gives the most payload
+    // bits to the codewords starting in it; spill lets a head run past it.
+    function void plan_worst(int codebook, int window, bit spill);
+      int gain [2*DIMS+1];
+      gain[window] = 0;
+      for (int p = window - 1; p >= 0; p--) begin
+        int fill;
+        int head;
+        fill = 1 + gain[p + 1];
+        head = head_bits(codebook) + ((p + LONGEST <= window) ? gain[p + LONGEST] : 0);
+        worst_heads[p] = (p + LONGEST <= window || spill) && head >= fill;
+        gain[p] = worst_heads[p] ? head : fill;
       end
     endfunction
 
@@ -390,6 +527,10 @@ package tb_pkg;
         generate_slice(frame, plan, codebook, k);
     endfunction
 
+    // The worst mode repeats three cycles: two that carry the most payload
+    // the codebook allows, then one of heads that ends on the cycle boundary,
+    // so the next window starts at dimension 0 again. The windows start in
+    // every quarter in turn.
     function void generate_slice(superframe frame, frame_plan plan, int codebook, int slice);
       int entry;
       bit placed;
@@ -400,22 +541,26 @@ package tb_pkg;
       frame.planned_error_cycle[slice] = (kind == ERROR_NONE) ? 0 : plan.error_cycle[slice];
       for (int c = 1; c < SF_CYCLES; c++) begin
         int dim;
+        int phase;
         dim = entry;
+        phase = (c - 1) % 3;
+        if (plan.mode[slice] == MODE_WORST && phase == 0)
+          plan_worst(codebook, (c < LAST_CYCLE) ? 2 * DIMS : DIMS, c + 1 < LAST_CYCLE);
         while (dim < DIMS) begin
           bit head;
           int limit;
-          if (!placed && kind == ERROR_NO_MATCH && c == plan.error_cycle[slice]
-              && dim >= plan.error_dim[slice] && dim <= DIMS - LONGEST) begin
+          if (!placed && kind == ERROR_NO_MATCH && c == plan.error_cycle[slice] && dim >= plan.error_dim[slice]
+              && dim <= ((c < LAST_CYCLE) ? DIMS - 1 : DIMS - LONGEST)) begin
             put_sequence(frame, c, slice, dim, no_match_sequence(codebook));
             dim += LONGEST;
             placed = 1;
             continue;
           end
           if (!placed && kind == ERROR_PAST_END && c == LAST_CYCLE && dim == plan.error_dim[slice]) begin
-            logic [7:0] indices;
+            logic [KEY_BITS-1:0] indices;
             indices = head_order[$urandom_range(0, head_count(codebook) - 1)];
             for (int i = 0; dim + i < DIMS; i++)
-              frame.set_amp(c, slice, dim + i, indices[7 - 2*i -: 2]);
+              frame.set_amp(c, slice, dim + i, indices[KEY_BITS - 1 - 2*i -: 2]);
             dim = DIMS;
             placed = 1;
             continue;
@@ -429,8 +574,8 @@ package tb_pkg;
           if (dim + LONGEST <= limit) begin
             case (plan.mode[slice])
               MODE_RANDOM: head = ($urandom_range(0, 999) < plan.head_permille[slice]);
-              MODE_WORST: head = (dim % LONGEST == LONGEST - 1)
-                                 && !(dim == DIMS - 1 && $urandom_range(0, 3) == 0);
+              MODE_WORST: head = (c < plan.worst_from[slice]) ? 0
+                                 : (phase == 2) ? (dim + LONGEST <= DIMS) : worst_heads[phase * DIMS + dim];
               default: head = 0;
             endcase
           end
@@ -449,6 +594,8 @@ package tb_pkg;
     // Expected stream and words of every slice, from the symbols alone
     function void reference(superframe frame);
       frame.max_pair_bits = 0;
+      for (int q = 0; q < 4; q++)
+        frame.quarter_pair_bits[q] = 0;
       for (int k = 0; k < SLICES; k++) begin
         int kept;
         int complete;
@@ -456,6 +603,7 @@ package tb_pkg;
           frame.expected[k][j] = '0;
         frame.error_cycle[k] = 0;
         frame.stream_bits[k] = 0;
+        frame.slice_pair_bits[k] = 0;
         if (frame.unparsed[k]) begin
           frame.short_slice[k] = (frame.words > 0);
           continue;
@@ -488,7 +636,7 @@ package tb_pkg;
         dim = entry;
         error = 0;
         while (dim < DIMS) begin
-          logic [7:0] indices;
+          logic [KEY_BITS-1:0] indices;
           int rank;
           if (frame.amp_at(c, slice, dim) == 2'd0) begin
             stream[length] = 1'b0;
@@ -501,8 +649,8 @@ package tb_pkg;
             break;
           end
           for (int i = 0; i < LONGEST; i++)
-            indices[7 - 2*i -: 2] = (dim + i < DIMS) ? frame.amp_at(c, slice, dim + i)
-                                                     : frame.amp_at(c + 1, slice, dim + i - DIMS);
+            indices[KEY_BITS - 1 - 2*i -: 2] = (dim + i < DIMS) ? frame.amp_at(c, slice, dim + i)
+                                                                : frame.amp_at(c + 1, slice, dim + i - DIMS);
           rank = head_rank(indices, frame.codebook);
           if (rank < 0) begin
             error = 1;
@@ -531,9 +679,18 @@ package tb_pkg;
         cycle_bits[c] = length - cycle_start;
       end
       frame.stream_bits[slice] = length;
-      for (int c = 1; c < LAST_CYCLE; c++)
-        if (cycle_bits[c] + cycle_bits[c + 1] > frame.max_pair_bits)
-          frame.max_pair_bits = cycle_bits[c] + cycle_bits[c + 1];
+
+      // stream bits of two adjacent payload cycles, by the quarter of the first
+      for (int c = 1; c < LAST_CYCLE; c++) begin
+        int pair;
+        pair = cycle_bits[c] + cycle_bits[c + 1];
+        if (pair > frame.slice_pair_bits[slice])
+          frame.slice_pair_bits[slice] = pair;
+        if (pair > frame.quarter_pair_bits[(c - 1) % 4])
+          frame.quarter_pair_bits[(c - 1) % 4] = pair;
+      end
+      if (frame.slice_pair_bits[slice] > frame.max_pair_bits)
+        frame.max_pair_bits = frame.slice_pair_bits[slice];
     endfunction
   endclass
 
@@ -618,6 +775,7 @@ package tb_pkg;
     byte activity [TIMELINE_SIZE];
     int inactive_sum [TIMELINE_SIZE];
     int unsure_sum [TIMELINE_SIZE];
+    int settled_sum [TIMELINE_SIZE];
     int last_clock;
 
     superframe frames [$];
@@ -630,11 +788,16 @@ package tb_pkg;
     bit in_error [SLICES];
     bit restart_armed [SLICES];
     bit error_at_end [SLICES];
+    int error_at_end_clock [SLICES];
 
     // counts since the last clear
     int parse_errors;
     int short_min;
     int short_max;
+
+    // STATUS.SHORT: sure settings, and whether a clear left it unknown
+    int short_sticky_events;
+    bit short_status_unknown;
 
     frame_encoder encoder;
 
@@ -645,10 +808,13 @@ package tb_pkg;
       last_sent_index = -1;
       sending_position = 0;
       count_losses = 0;
+      short_sticky_events = 0;
+      short_status_unknown = 0;
       for (int t = 0; t < TIMELINE_SIZE; t++) begin
         activity[t] = 0;
         inactive_sum[t] = 0;
         unsure_sum[t] = 0;
+        settled_sum[t] = 0;
       end
       clear_slices();
       clear_counts();
@@ -659,17 +825,33 @@ package tb_pkg;
         in_error[k] = 0;
         restart_armed[k] = 0;
         error_at_end[k] = 0;
+        error_at_end_clock[k] = -1;
       end
     endfunction
 
     function void clear_counts();
       parse_errors = 0;
+      clear_short_frames();
+    endfunction
+
+    function void clear_short_frames();
       short_min = 0;
       short_max = 0;
+      foreach (frames[i])
+        if (!frames[i].short_settled)
+          frames[i].count_unsure = 1;
+    endfunction
+
+    function void short_status_cleared();
+      short_status_unknown = 0;
+      foreach (frames[i])
+        if (!frames[i].short_settled)
+          frames[i].status_unsure = 1;
     endfunction
 
     // Activity of the demapper per clock: 0 inactive, 1 active, 2 either.
-    function void record_activity(int clock, int value);
+    // Settled marks inactive clocks from which on no old word may leave.
+    function void record_activity(int clock, int value, bit settled);
       if (clock <= last_clock || clock >= TIMELINE_SIZE) begin
         fail($sformatf("bench timeline out of order at clock %0d", clock));
         return;
@@ -679,11 +861,29 @@ package tb_pkg;
         activity[last_clock] = 0;
         inactive_sum[last_clock] = (last_clock > 0 ? inactive_sum[last_clock - 1] : 0) + 1;
         unsure_sum[last_clock] = (last_clock > 0 ? unsure_sum[last_clock - 1] : 0) + 1;
+        settled_sum[last_clock] = (last_clock > 0 ? settled_sum[last_clock - 1] : 0) + 1;
       end
       activity[clock] = byte'(value);
       inactive_sum[clock] = (clock > 0 ? inactive_sum[clock - 1] : 0) + (value == 0);
       unsure_sum[clock] = (clock > 0 ? unsure_sum[clock - 1] : 0) + (value != 1);
+      settled_sum[clock] = (clock > 0 ? settled_sum[clock - 1] : 0) + (value == 0 && settled);
       last_clock = clock;
+    endfunction
+
+    // The clock in which an ENABLE write is taken was recorded before the
+    // write was seen, and a cycle entering then may see either value.
+    function void make_unsure(int clock, superframe current);
+      if (clock != last_clock || activity[clock] == 2)
+        return;
+      if (activity[clock] == 0) begin
+        inactive_sum[clock]--;
+        settled_sum[clock] = (clock > 0 ? settled_sum[clock - 1] : 0);
+      end
+      unsure_sum[clock] = (clock > 0 ? unsure_sum[clock - 1] : 0) + 1;
+      activity[clock] = 2;
+      if (current != null)
+        if (current.start_clock == clock)
+          current.counts_shorts = 1;
     endfunction
 
     function int inactive_between(int first, int last);
@@ -700,6 +900,21 @@ package tb_pkg;
       if (last < first)
         return 0;
       return unsure_sum[last] - (first > 0 ? unsure_sum[first - 1] : 0);
+    endfunction
+
+    function int first_inactive(int first, int last);
+      for (int t = first; t <= last && t <= last_clock; t++)
+        if (activity[t] == 0)
+          return t;
+      return -1;
+    endfunction
+
+    function int settled_between(int first, int last);
+      if (last > last_clock)
+        last = last_clock;
+      if (last < first)
+        return 0;
+      return settled_sum[last] - (first > 0 ? settled_sum[first - 1] : 0);
     endfunction
 
     function void classify(superframe frame);
@@ -728,17 +943,21 @@ package tb_pkg;
         end
       end
       frame.start_clock = clock;
+      frame.counts_shorts = active;
+      frame.legal = parity_legal(frame.codebook, frame.parity);
       frames.push_back(frame);
 
-      // slice states at the superframe start
+      // Slice states at the superframe start. An error of payload cycle 255
+      // found in this very clock wins over the start and over RESTART.
       if (active) begin
         for (int k = 0; k < SLICES; k++) begin
-          if (error_at_end[k]) begin
+          bit coinciding;
+          coinciding = error_at_end[k] && error_at_end_clock[k] == clock;
+          if (error_at_end[k])
             in_error[k] = 1;
-            error_at_end[k] = 0;
-          end else if (in_error[k] && restart_armed[k]) begin
+          error_at_end[k] = 0;
+          if (in_error[k] && restart_armed[k] && !coinciding)
             in_error[k] = 0;
-          end
           restart_armed[k] = 0;
           frame.unparsed[k] = in_error[k];
         end
@@ -750,8 +969,9 @@ package tb_pkg;
                          frame.index, k, frame.error_cycle[k], frame.planned_error_cycle[k]));
     endfunction
 
-    // A payload cycle entered; a parse error found in it takes effect now.
-    function bit payload_cycle(superframe frame, int cycle, bit active);
+    // A payload cycle entered at clock; a parse error in it takes effect now,
+    // one in payload cycle 255 in the next clock.
+    function bit payload_cycle(superframe frame, int cycle, int clock, bit active);
       bit error_found;
       error_found = 0;
       if (!active)
@@ -760,37 +980,82 @@ package tb_pkg;
         if (!frame.unparsed[k] && frame.error_cycle[k] == cycle) begin
           error_found = 1;
           parse_errors++;
-          if (cycle == LAST_CYCLE)
+          if (cycle == LAST_CYCLE) begin
             error_at_end[k] = 1;
-          else
+            error_at_end_clock[k] = clock + 1;
+          end else
             in_error[k] = 1;
         end
       return error_found;
     endfunction
 
-    // The bench keeps RESTART writes clear of parse errors and superframe starts.
-    function void restart_written(logic [7:0] mask, int clock, superframe current);
+    // A resync clears the error state and the RESTART requests.
+    function void resync();
+      clear_slices();
+    endfunction
+
+    // A RESTART within 16 clocks of an alignment cycle may act at either of
+    // two starts, so the bench keeps its writes well clear of the starts.
+    function void restart_written(logic [7:0] mask, superframe current);
       if (current != null)
-        if (current.sent_cycles < 32 || current.sent_cycles > SF_CYCLES - 32)
+        if (current.sent_cycles < 2 * RESTART_GUARD || current.sent_cycles > SF_CYCLES - 2 * RESTART_GUARD)
           fail("bench test construction: RESTART written too close to a superframe start");
-      for (int k = 0; k < SLICES; k++) begin
-        if (!mask[k])
-          continue;
-        restart_armed[k] = 1;
-        if (current == null)
-          continue;
-        if (!current.unparsed[k] && current.error_cycle[k] > 0 && current.error_cycle[k] < LAST_CYCLE) begin
-          int error_clock;
-          error_clock = current.entry[current.error_cycle[k]];
-          if (error_clock < 0 || error_clock > clock - 32)
-            fail($sformatf("bench test construction: RESTART of slice %0d too close to its parse error", k));
-        end
-      end
+      for (int k = 0; k < SLICES; k++)
+        if (mask[k])
+          restart_armed[k] = 1;
     endfunction
 
     function void core_reset();
       clear_slices();
       clear_counts();
+      short_status_cleared();
+    endfunction
+
+    // SHORT_FRAMES counts a slice's superframe at the latest when it leaves.
+    // A superframe that left whole is known exactly; one that did not may
+    // have been counted before it was dropped.
+    function void settle_shorts(superframe frame);
+      int count;
+      if (frame.short_settled)
+        return;
+      frame.short_settled = 1;
+      if (!frame.counts_shorts)
+        return;
+      if (frame.out_state == OUT_DONE) begin
+        count = frame.short_count();
+        short_max += count;
+        if (!frame.count_unsure)
+          short_min += count;
+        if (count > 0 && !frame.status_unsure)
+          short_sticky_events++;
+        else if (count > 0)
+          short_status_unknown = 1;
+      end else begin
+        count = frame.possible_short_count();
+        short_max += count;
+        if (count > 0)
+          short_status_unknown = 1;
+      end
+    endfunction
+
+    function void settle(superframe frame, int state);
+      frame.out_state = state;
+      settle_shorts(frame);
+    endfunction
+
+    // Short slices of superframes not settled yet, which the demapper may
+    // already have counted.
+    function int pending_shorts();
+      int count;
+      count = 0;
+      foreach (frames[i])
+        if (!frames[i].short_settled && frames[i].counts_shorts)
+          count += frames[i].possible_short_count();
+      return count;
+    endfunction
+
+    function bit short_exact();
+      return short_min == short_max && pending_shorts() == 0;
     endfunction
 
     // Output side, once per clock, with the outputs that edge 'clock' produced
@@ -828,57 +1093,31 @@ package tb_pkg;
         wanted = (remaining < LANES) ? remaining : LANES;
         if (lanes > wanted)
           fail($sformatf("superframe %0d: %0d words in a clock where %0d remain", sending.index, lanes, remaining));
-        if (inactive_between(sending.start_clock, clock - OUTPUT_LATENCY) > 0)
-          fail($sformatf("superframe %0d: stale word after the demapper stopped being active", sending.index));
+        if (lanes > 0 && settled_between(sending.start_clock, clock) > 0)
+          fail($sformatf("superframe %0d: stale word at clock %0d, the demapper was inactive from clock %0d",
+                         sending.index, clock, first_inactive(sending.start_clock, clock)));
         for (int i = 0; i < lanes && i < wanted; i++)
           compare_word(data[256*i +: 256], clock, i);
         if (lanes < wanted) begin
           if (unsure_between(sending.start_clock, clock) > 0) begin
-            cut_short(sending);
             sending.last_clock = clock;
             note($sformatf("superframe %0d cut after %0d of %0d words", sending.index,
                            sending_position, sending.total_words()));
+            settle(sending, OUT_TRUNCATED);
           end else begin
             fail($sformatf("superframe %0d broken after %0d of %0d words (%0d lanes in a clock)",
                            sending.index, sending_position, sending.total_words(), lanes));
-            sending.out_state = OUT_TRUNCATED;
+            settle(sending, OUT_TRUNCATED);
           end
         end else if (sending_position == sending.total_words()) begin
-          sending.out_state = OUT_DONE;
           sending.last_clock = clock;
-          short_min += sending.sure_short_count();
-          short_max += sending.short_count();
+          settle(sending, OUT_DONE);
         end
       end
     endfunction
 
-    // A cut superframe may or may not have counted its short slices.
-    function void cut_short(superframe frame);
-      frame.out_state = OUT_TRUNCATED;
-      short_max += frame.short_count();
-    endfunction
-
-    // Short slices of superframes received but not yet out, which the
-    // demapper may count as soon as they are received.
-    function int pending_shorts();
-      int count;
-      count = 0;
-      foreach (frames[i]) begin
-        superframe frame;
-        frame = frames[i];
-        if (frame.next_start < 0 || frame.out_state > OUT_SENDING)
-          continue;
-        classify(frame);
-        if (frame.send != SEND_NO)
-          count += frame.short_count();
-      end
-      return count;
-    endfunction
-
-    function bit short_exact();
-      return short_min == short_max && pending_shorts() == 0;
-    endfunction
-
+    // With an illegal setting a word that can be lost may differ; all
+    // other words must match.
     function void compare_word(logic [255:0] observed, int clock, int lane);
       logic [255:0] wanted;
       int slice;
@@ -888,9 +1127,11 @@ package tb_pkg;
       wanted = sending.word_in_order(sending_position);
       if (observed !== wanted) begin
         sending.wrong_words++;
-        if (count_losses)
-          sending.lossy_slice[slice] = 1;
-        else
+        if (count_losses && sending.may_lose(slice)) begin
+          sending.lost_positions.push_back(sending_position);
+          if (word == sending.words - 1)
+            sending.last_word_lost[slice] = 1;
+        end else
           fail($sformatf("superframe %0d slice %0d word %0d (lane %0d): got %h, expected %h",
                          sending.index, slice, word, lane, observed, wanted));
       end
@@ -902,12 +1143,12 @@ package tb_pkg;
       superframe found;
       if (is_sending()) begin
         if (unsure_between(sending.start_clock, clock) > 0) begin
-          cut_short(sending);
           sending.last_clock = clock - 1;
+          settle(sending, OUT_TRUNCATED);
         end else begin
           fail($sformatf("col_sf_start while superframe %0d had %0d of %0d words out",
                          sending.index, sending_position, sending.total_words()));
-          sending.out_state = OUT_TRUNCATED;
+          settle(sending, OUT_TRUNCATED);
         end
       end
       found = null;
@@ -923,9 +1164,12 @@ package tb_pkg;
       end
       classify(found);
       if (found.send == SEND_NO)
-        fail($sformatf("superframe %0d leaves although it was not received whole while active", found.index));
-      else if (inactive_between(found.start_clock, clock - OUTPUT_LATENCY) > 0)
-        fail($sformatf("superframe %0d leaves after the demapper stopped being active", found.index));
+        fail($sformatf("superframe %0d (alignment cycles at clocks %0d and %0d) leaves at clock %0d although the demapper was inactive at clock %0d",
+                       found.index, found.start_clock, found.next_start, clock,
+                       first_inactive(found.start_clock, found.next_start)));
+      else if (settled_between(found.start_clock, clock) > 0)
+        fail($sformatf("superframe %0d leaves at clock %0d after the demapper stopped being active at clock %0d",
+                       found.index, clock, first_inactive(found.start_clock, clock)));
       if (found.index <= last_sent_index || found.out_state != OUT_WAITING)
         fail($sformatf("superframe %0d leaves out of order", found.index));
       if (found.words == 0)
@@ -943,15 +1187,6 @@ package tb_pkg;
       return sending.out_state == OUT_SENDING;
     endfunction
 
-    function bit sending_short();
-      if (!is_sending())
-        return 0;
-      for (int k = 0; k < SLICES; k++)
-        if (sending.short_slice[k])
-          return 1;
-      return 0;
-    endfunction
-
     // Superframes whose first word is overdue
     function void check_deadlines(int clock);
       foreach (frames[i]) begin
@@ -960,19 +1195,17 @@ package tb_pkg;
         if (frame.out_state != OUT_WAITING)
           continue;
         if (frame.abandoned) begin
-          frame.out_state = OUT_NOT_SENT;
+          settle(frame, OUT_NOT_SENT);
           continue;
         end
         if (frame.next_start < 0 || clock <= frame.next_start + FIRST_WORD_WINDOW)
           continue;
         classify(frame);
-        if (frame.send != SEND_NO)
-          short_max += frame.short_count();
         if (frame.send == SEND_MUST && frame.words > 0
             && unsure_between(frame.start_clock, frame.next_start + FIRST_WORD_WINDOW) == 0)
           fail($sformatf("superframe %0d (alignment at clock %0d) did not leave within %0d clocks of the next alignment cycle",
                          frame.index, frame.start_clock, FIRST_WORD_WINDOW));
-        frame.out_state = OUT_NOT_SENT;
+        settle(frame, OUT_NOT_SENT);
       end
       while (frames.size() > 64 && frames[0].out_state >= OUT_DONE)
         void'(frames.pop_front());

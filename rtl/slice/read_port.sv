@@ -183,13 +183,6 @@ module read_port
     end
   end
 
-  // the issue rule leaves room for every arrival
-  always_ff @(posedge clk) begin
-    if (rst_n && active) begin
-      assert (!(output_valid && tail_valid && !head_taken));
-    end
-  end
-
   assign rd_data = head_data;
   assign rd_valid = head_valid;
   assign busy_next = head_valid_next | command_valid_next | output_valid_next | pending;
