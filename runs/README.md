@@ -1,0 +1,10 @@
+# Runs
+
+One row per run that decided something. Slack in ps at the slow corner
+(SS, 5% derates, 30 ps setup uncertainty); "ideal" means before the clock
+tree. Records are the `.rst` files named in the last column.
+
+| Run | Commit | Level | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| trial synthesis, L = 3 to 6 | c3e7ffe | slice | synthesis | see record | | | | | 5,036 to 6,364 | trial_synthesis.rst |
+| slice placement, L = 5 | c3e7ffe | slice | detailed placement | +49.9 (ideal) | 0 | +4.0 (ideal) | not routed | not routed | 3,417 cells, die 9,336 | slice_place.rst |
