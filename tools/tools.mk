@@ -68,3 +68,11 @@ define check_equivalence
 	@work=$$(realpath $(8)); cd $$work && { $(EQCHECK) --config job.yaml > verdict.txt 2>&1; status=$$?; \
 	    grep -h 'Verdict' verdict.txt || tail -5 verdict.txt; exit $$status; }
 endef
+
+# Simulation of the testbench
+# $(call simulate,file list,bench top,run name,seed,log)
+define simulate
+	@mkdir -p $(dir $(5))
+	@$(POPPY) sim -f $(1) --top $(2) +test=$(3) +period_ns=0.912 --seed $(4) > $(5) 2>&1; status=$$?; \
+	    tail -n 3 $(5); exit $$status
+endef
