@@ -173,5 +173,21 @@ check-codebook-package:
 	python3 model/gen_codebook_pkg.py --out build/codebook/demap_codebook_pkg.sv
 	cmp build/codebook/demap_codebook_pkg.sv $(CODEBOOK_PKG)
 
+# Testbench runs in the simulator
+SIM_DIR ?= build/sim
+TEST ?= workload
+SEED ?= 1
+BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_TESTS = $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(a.split('=')[1] for a in d['bench']['plusargs']))")
+
+.PHONY: sim sim-all
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/files.f
+	$(call simulate,$(SIM_DIR)/files.f,demap_tb,$(TEST),$(SEED),$(SIM_DIR)/$(TEST).log)
+
+sim-all:
+	@for test in $(BENCH_TESTS); do $(MAKE) --no-print-directory sim TEST=$$test || exit 1; done
+
 clean-synth:
 	rm -rf $(SLICE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(SLICE_EQUIV_DIR) $(SLICE_EQUIV_DIR).sha256 $(SLICE_EQUIV_DIR).passed
