@@ -68,6 +68,7 @@ SLICE_TIMING_VIEW ?=
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+include checks/checks.mk
 
 SYNTH_SETTINGS = $(synthesis_version) | $(SYNTH_VT) | $(SYNTH_DONT_USE)
 

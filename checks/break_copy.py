@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Deliberately broken copies of check inputs, for the runs that must see each check fail."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def tie_scan_input(args):
+    text = Path(args.source).read_text()
+    broken, count = re.subn(r"\.SI\(\s*[^()\s]+\s*\)", ".SI(1'b0)", text, count=1)
+    if count != 1:
+        sys.exit(f"break copy: no scan input found in {args.source}")
+    Path(args.out).write_text(broken)
+
+
+def lengthen_chain(args):
+    lines = Path(args.source).read_text().splitlines()
+    for number, line in enumerate(lines):
+        cells = line.split("\t")
+        if number > 0 and len(cells) > 2 and cells[2].isdigit():
+            cells[2] = str(args.length)
+            lines[number] = "\t".join(cells)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            return
+    sys.exit(f"break copy: no chain found in {args.source}")
+
+
+def drop_line(args):
+    lines = Path(args.source).read_text().splitlines(keepends=True)
+    for number, line in enumerate(lines):
+        if line.strip() == args.text:
+            del lines[number]
+            Path(args.out).write_text("".join(lines))
+            return
+    sys.exit(f"break copy: no line '{args.text}' in {args.source}")
+
+
+def idle_from_workload(args):
+    # The idle windows become the workload's, so idle shows full-load power.
+    runs = Path(args.source).resolve()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    log = (runs / "workload.log").read_text()
+    window = re.findall(r"^FIGURE workload_(from|to)_ns .*$", log, re.M)
+    if len(window) != 2:
+        sys.exit(f"break copy: no workload window in {runs / 'workload.log'}")
+    for name in ("idle", "idle_after_loss"):
+        log = re.sub(r"^FIGURE workload_(from|to)_ns (\S+)$",
+                     rf"FIGURE workload_\1_ns \2\nFIGURE {name}_\1_ns \2", log, flags=re.M)
+    (out / "idle.log").write_text(log)
+    for name, target in (("idle.vcd", "workload.vcd"), ("workload.vcd", "workload.vcd"),
+                         ("workload.log", "workload.log")):
+        link = out / name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to(runs / target)
+
+
+def hide_nets(args):
+    # The generated net names (_01234_) of the dump get another name, so most pins of the
+    # layout find no signal while the ports and clock nets still do.
+    runs = Path(args.source).resolve()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    definition = re.compile(r"^(\$var\s+\S+\s+\d+\s+\S+\s+)(_\w+)(.*)$")
+    for run in ("idle", "workload"):
+        hidden = 0
+        with open(runs / f"{run}.vcd") as source, open(out / f"{run}.vcd", "w") as target:
+            in_header = True
+            for line in source:
+                if in_header:
+                    match = definition.match(line)
+                    if match:
+                        line = f"{match.group(1)}{match.group(2)}hidden{match.group(3)}\n"
+                        hidden += 1
+                    in_header = not line.startswith("$enddefinitions")
+                target.write(line)
+        if not hidden:
+            sys.exit(f"break copy: no generated net name in {runs / f'{run}.vcd'}")
+        (out / f"{run}.log").write_text((runs / f"{run}.log").read_text())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name, function in (("tie-scan-input", tie_scan_input), ("lengthen-chain", lengthen_chain),
+                           ("drop-line", drop_line), ("idle-from-workload", idle_from_workload),
+                           ("hide-nets", hide_nets)):
+        command = commands.add_parser(name)
+        command.add_argument("source")
+        command.add_argument("out")
+        command.set_defaults(function=function)
+        if name == "lengthen-chain":
+            command.add_argument("--length", type=int, required=True)
+        if name == "drop-line":
+            command.add_argument("--text", required=True)
+    args = parser.parse_args()
+    args.function(args)
+
+
+if __name__ == "__main__":
+    main()

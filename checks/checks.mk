@@ -1,0 +1,226 @@
+# The project's own checks on one level: scan flush, four-state reset and idle power
+
+SHELL := bash
+THREADS ?= 4
+PYTHON ?= python3
+
+# The failure runs call make on this file alone, so it brings the tool commands itself.
+ifndef POPPY
+include tools/tools.mk
+endif
+include tools/checks_tools.mk
+check_make = $(MAKE) --no-print-directory -f checks/checks.mk
+
+CHECK_LEVEL ?= demap_slice
+CHECK_DIR ?= build/checks/$(CHECK_LEVEL)
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Limits of the specification
+CHECK_CHAIN_LIMIT = 300
+CHECK_IDLE_LIMIT_PCT = 15
+CHECK_ANNOTATION_PCT = 95
+
+# Simulation models
+# The kit has models for its RVT cells only, and the clock gate and the SRAM have models of our own.
+CHECK_KIT_MODELS ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+    SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+CHECK_OWN_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+
+# $(call check_cell_models,netlists,output)
+define check_cell_models
+	$(PYTHON) checks/cell_models.py $(foreach netlist,$(1),--netlist $(netlist)) \
+	    $(foreach model,$(CHECK_KIT_MODELS),--kit-model $(model)) \
+	    $(foreach model,$(CHECK_OWN_MODELS),--own-model $(model)) --out $(2)
+endef
+
+# $(call check_inputs,target,files)
+define check_inputs
+	@for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+endef
+
+# Levels
+# The top's netlists leave the slice as a black box, so the slice's netlist of the same
+# stage comes with them. The layout netlist is the router's, without fill or tap cells.
+check_design = $(if $(filter demap_top,$(1)),design.json,designs/$(1).json)
+check_blocks = $(if $(filter demap_top,$(1)),demap_slice)
+check_layout_netlist = build/$(1)/route/$(1).v
+check_synth_netlist = build/$(1)/synth/$(1).v
+check_sdc = constraints/$(1).func.sdc
+
+CHECK_DESIGN ?= $(call check_design,$(CHECK_LEVEL))
+CHECK_NETLIST ?= $(call check_layout_netlist,$(CHECK_LEVEL))
+CHECK_BLOCK_NETLISTS ?= $(foreach block,$(call check_blocks,$(CHECK_LEVEL)),$(call check_layout_netlist,$(block)))
+CHECK_SYNTH_NETLIST ?= $(call check_synth_netlist,$(CHECK_LEVEL))
+CHECK_SYNTH_BLOCK_NETLISTS ?= $(foreach block,$(call check_blocks,$(CHECK_LEVEL)),$(call check_synth_netlist,$(block)))
+
+.PHONY: checks checks-fail check-scan check-scan-fail check-reset check-reset-fail check-power check-power-fail
+
+checks: check-scan check-reset check-power
+
+checks-fail: check-scan-fail check-reset-fail check-power-fail
+
+# Scan flush
+# The chains of the layout netlist are shifted with a pattern from the chain list, which
+# must cover every scan port and every scan flop.
+CHECK_CHAINS ?= build/$(CHECK_LEVEL)/place/scan_chains.tsv
+CHECK_SCAN_DIR ?= $(CHECK_DIR)/scan
+
+check-scan:
+	$(call check_inputs,$@,$(CHECK_DESIGN) $(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(CHECK_CHAINS))
+	@rm -rf $(CHECK_SCAN_DIR)
+	@mkdir -p $(CHECK_SCAN_DIR)
+	@$(call check_cell_models,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS),$(CHECK_SCAN_DIR)/cells.v)
+	@$(PYTHON) checks/scan_flush.py prepare --level $(CHECK_LEVEL) --design $(CHECK_DESIGN) \
+	    $(foreach netlist,$(CHECK_NETLIST),--netlist $(netlist)) \
+	    $(foreach netlist,$(CHECK_BLOCK_NETLISTS),--block-netlist $(netlist)) \
+	    --chains $(CHECK_CHAINS) --max-length $(CHECK_CHAIN_LIMIT) \
+	    --model $(CHECK_SCAN_DIR)/cells.v $(foreach model,$(CHECK_OWN_MODELS),--model $(model)) \
+	    --bench checks/scan_flush_tb.sv --out $(CHECK_SCAN_DIR)
+	$(call simulate_check,$(CHECK_SCAN_DIR)/files.f,scan_flush_tb,,$(CHECK_SCAN_DIR)/sim.log)
+	@$(PYTHON) checks/scan_flush.py judge --out $(CHECK_SCAN_DIR) --log $(CHECK_SCAN_DIR)/sim.log
+
+# One scan input of a netlist copy tied low, and a chain list copy with one chain too long
+check_scan_bad = $(CHECK_DIR)/bad/scan
+
+check-scan-fail:
+	$(call check_inputs,$@,$(CHECK_NETLIST) $(CHECK_CHAINS))
+	@rm -rf $(check_scan_bad)
+	@mkdir -p $(check_scan_bad)
+	@$(PYTHON) checks/break_copy.py tie-scan-input $(CHECK_NETLIST) $(check_scan_bad)/$(notdir $(CHECK_NETLIST))
+	@$(PYTHON) checks/break_copy.py lengthen-chain $(CHECK_CHAINS) $(check_scan_bad)/long_chain.tsv \
+	    --length $$(( $(CHECK_CHAIN_LIMIT) + 1 ))
+	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/$(notdir $(CHECK_NETLIST)) \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/tied > $(check_scan_bad)/tied.log 2>&1; \
+	status=$$?; tail -4 $(check_scan_bad)/tied.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/tied/sim.log; then \
+	    echo "check-scan-fail: the flush passed a netlist with a scan input tied low"; exit 1; fi
+	@$(check_make) check-scan CHECK_CHAINS=$(check_scan_bad)/long_chain.tsv \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/long > $(check_scan_bad)/long.log 2>&1; \
+	status=$$?; tail -2 $(check_scan_bad)/long.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'more than $(CHECK_CHAIN_LIMIT)' $(check_scan_bad)/long.log; then \
+	    echo "check-scan-fail: the flush passed a chain of $(CHECK_CHAIN_LIMIT) + 1 flops"; exit 1; fi
+	@echo "check-scan-fail: the scan flush failed on both broken copies, as it must"
+
+# Four-state reset
+# Each view runs from X through reset in functional operation, where scan_out must be
+# known as well.
+CHECK_RESET_VIEWS ?= rtl synth layout
+CHECK_RESET_DIR ?= $(CHECK_DIR)/reset
+# RTL files replaced by others, as FILE=REPLACEMENT
+CHECK_RESET_RTL ?=
+check_reset_bench = $(if $(filter demap_top,$(CHECK_LEVEL)),reset_x_top_tb,reset_x_slice_tb)
+
+check-reset: $(foreach view,$(CHECK_RESET_VIEWS),check-reset-$(view))
+
+.PHONY: check-reset-rtl check-reset-synth check-reset-layout
+check-reset-rtl:
+	@rm -rf $(CHECK_RESET_DIR)/rtl
+	@$(PYTHON) checks/file_list.py --design $(CHECK_DESIGN) --rtl \
+	    $(foreach file,$(CHECK_RESET_RTL),--without $(word 1,$(subst =, ,$(file))) --last $(word 2,$(subst =, ,$(file)))) \
+	    $(foreach model,$(CHECK_OWN_MODELS),--last $(model)) --last checks/$(check_reset_bench).sv \
+	    --out $(CHECK_RESET_DIR)/rtl/files.f
+	$(call simulate_check,$(CHECK_RESET_DIR)/rtl/files.f,$(check_reset_bench),,$(CHECK_RESET_DIR)/rtl/sim.log)
+	@grep -qx 'RESET PASS' $(CHECK_RESET_DIR)/rtl/sim.log || { echo "check-reset-rtl: no RESET PASS"; exit 1; }
+	@grep '^RESET' $(CHECK_RESET_DIR)/rtl/sim.log
+
+# $(call check_reset_netlist,view,netlists)
+define check_reset_netlist
+	$(call check_inputs,check-reset-$(1),$(2))
+	@rm -rf $(CHECK_RESET_DIR)/$(1)
+	@mkdir -p $(CHECK_RESET_DIR)/$(1)
+	@$(call check_cell_models,$(2),$(CHECK_RESET_DIR)/$(1)/cells.v)
+	@$(PYTHON) checks/file_list.py --design $(CHECK_DESIGN) --packages --last $(CHECK_RESET_DIR)/$(1)/cells.v \
+	    $(foreach file,$(CHECK_OWN_MODELS) $(2),--last $(file)) --last checks/$(check_reset_bench).sv \
+	    --out $(CHECK_RESET_DIR)/$(1)/files.f
+	$(call simulate_check,$(CHECK_RESET_DIR)/$(1)/files.f,$(check_reset_bench),,$(CHECK_RESET_DIR)/$(1)/sim.log)
+	@grep -qx 'RESET PASS' $(CHECK_RESET_DIR)/$(1)/sim.log || { echo "check-reset-$(1): no RESET PASS"; exit 1; }
+	@grep '^RESET' $(CHECK_RESET_DIR)/$(1)/sim.log
+endef
+
+check-reset-synth:
+	$(call check_reset_netlist,synth,$(CHECK_SYNTH_BLOCK_NETLISTS) $(CHECK_SYNTH_NETLIST))
+
+check-reset-layout:
+	$(call check_reset_netlist,layout,$(CHECK_BLOCK_NETLISTS) $(CHECK_NETLIST))
+
+# A reset taken out of one control register in a copy of the RTL
+check_reset_break_file = $(if $(filter demap_top,$(CHECK_LEVEL)),rtl/top/axi_lite_slave.sv,rtl/slice/slice_status.sv)
+check_reset_break_line = $(if $(filter demap_top,$(CHECK_LEVEL)),s_axi_bvalid <= 1'b0;,lost_owed <= 1'b0;)
+check_reset_bad = $(CHECK_DIR)/bad/reset
+
+check-reset-fail:
+	@rm -rf $(check_reset_bad)
+	@mkdir -p $(check_reset_bad)
+	@$(PYTHON) checks/break_copy.py drop-line $(check_reset_break_file) \
+	    $(check_reset_bad)/$(notdir $(check_reset_break_file)) --text "$(check_reset_break_line)"
+	@$(check_make) check-reset-rtl CHECK_RESET_DIR=$(check_reset_bad) \
+	    CHECK_RESET_RTL=$(check_reset_break_file)=$(check_reset_bad)/$(notdir $(check_reset_break_file)) \
+	    > $(check_reset_bad)/run.log 2>&1; \
+	status=$$?; grep -m 3 'RESET ERROR' $(check_reset_bad)/rtl/sim.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'RESET FAIL' $(check_reset_bad)/rtl/sim.log; then \
+	    echo "check-reset-fail: the reset check passed without the reset of $(check_reset_break_line)"; exit 1; fi
+	@echo "check-reset-fail: the reset check failed without \"$(check_reset_break_line)\" in $(check_reset_break_file), as it must"
+
+# Idle power
+# The testbench's idle and workload runs dump the nets of the level's layout netlist,
+# which stands in the design where the level's description places it. Power is taken at
+# the typical corner over the windows that the runs print.
+CHECK_POWER_DIR ?= $(CHECK_DIR)/power
+CHECK_POWER_RUNS ?= $(CHECK_POWER_DIR)
+CHECK_POWER_REPORTS ?= $(CHECK_POWER_DIR)/reports
+CHECK_PERIOD_NS ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+check_layout = $(1)=build/$(1)/route/$(1).odb,build/$(1)/route/$(1).spef,$(call check_sdc,$(1))
+check_layout_files = $(foreach level,$(1),build/$(level)/route/$(level).odb build/$(level)/route/$(level).spef \
+    $(call check_sdc,$(level)))
+check_power_levels = $(CHECK_LEVEL) $(call check_blocks,$(CHECK_LEVEL))
+
+CHECK_POWER_JOBS ?= 2
+
+check-power: check-power-runs
+	@$(check_make) check-power-analyse
+
+.PHONY: check-power-runs check-power-analyse
+check-power-runs:
+	$(call check_inputs,$@,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(call check_layout_files,$(check_power_levels)))
+	@rm -rf $(CHECK_POWER_DIR)
+	@mkdir -p $(CHECK_POWER_DIR)
+	@$(call check_cell_models,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS),$(CHECK_POWER_DIR)/cells.v)
+	@$(PYTHON) checks/idle_power.py prepare --level $(CHECK_LEVEL) --design design.json \
+	    --level-design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) \
+	    $(foreach netlist,$(CHECK_BLOCK_NETLISTS),--block-netlist $(netlist)) \
+	    $(foreach level,$(check_power_levels),--layout $(call check_layout,$(level))) \
+	    --model $(CHECK_POWER_DIR)/cells.v $(foreach model,$(CHECK_OWN_MODELS),--model $(model)) \
+	    --out $(CHECK_POWER_DIR)
+	$(call simulate_check,$(CHECK_POWER_DIR)/files.f,activity_dump,+test=idle +period_ns=$(CHECK_PERIOD_NS) \
+	    +activity_file=$(CHECK_POWER_DIR)/idle.vcd,$(CHECK_POWER_DIR)/idle.log)
+	$(call simulate_check,$(CHECK_POWER_DIR)/files.f,activity_dump,+test=workload +period_ns=$(CHECK_PERIOD_NS) \
+	    +activity_file=$(CHECK_POWER_DIR)/workload.vcd,$(CHECK_POWER_DIR)/workload.log)
+
+check-power-analyse:
+	@rm -rf $(CHECK_POWER_REPORTS)
+	@PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) $(PYTHON) checks/idle_power.py analyse \
+	    --prepared $(CHECK_POWER_DIR) --runs $(CHECK_POWER_RUNS) --out $(CHECK_POWER_REPORTS) \
+	    --layout-command '$(PNR)' --threads $(THREADS) --jobs $(CHECK_POWER_JOBS) \
+	    --limit-pct $(CHECK_IDLE_LIMIT_PCT) --annotation-pct $(CHECK_ANNOTATION_PCT)
+
+# The workload's window given as the idle window, and dumps with most nets renamed.
+# Both take the runs of check-power, which are made first where they are missing.
+check_power_bad = $(CHECK_DIR)/bad/power
+
+check-power-fail:
+	@test -f $(CHECK_POWER_DIR)/workload.vcd || $(check_make) check-power-runs
+	@rm -rf $(check_power_bad)
+	@mkdir -p $(check_power_bad)
+	@$(PYTHON) checks/break_copy.py idle-from-workload $(CHECK_POWER_DIR) $(check_power_bad)/busy_idle
+	@$(check_make) check-power-analyse CHECK_POWER_RUNS=$(check_power_bad)/busy_idle \
+	    CHECK_POWER_REPORTS=$(check_power_bad)/busy_idle/reports > $(check_power_bad)/busy_idle.log 2>&1; \
+	status=$$?; grep 'idle power:' $(check_power_bad)/busy_idle.log | tail -2; \
+	if [ $$status -eq 0 ] || ! grep -q 'of full load, over' $(check_power_bad)/busy_idle.log; then \
+	    echo "check-power-fail: the power check passed an idle window under full load"; exit 1; fi
+	@$(PYTHON) checks/break_copy.py hide-nets $(CHECK_POWER_DIR) $(check_power_bad)/hidden_nets
+	@$(check_make) check-power-analyse CHECK_POWER_RUNS=$(check_power_bad)/hidden_nets \
+	    CHECK_POWER_REPORTS=$(check_power_bad)/hidden_nets/reports > $(check_power_bad)/hidden_nets.log 2>&1; \
+	status=$$?; grep 'idle power:' $(check_power_bad)/hidden_nets.log | tail -2; \
+	if [ $$status -eq 0 ] || ! grep -q 'of the pins have activity' $(check_power_bad)/hidden_nets.log; then \
+	    echo "check-power-fail: the power check passed a dump that annotates few pins"; exit 1; fi
+	@echo "check-power-fail: the power check failed on both broken copies, as it must"
