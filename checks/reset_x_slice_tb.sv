@@ -100,7 +100,8 @@ module reset_x_slice_tb;
       expect_known("rd_data", rd_data);
       valid_clocks++;
     end
-    expect_known("scan_out", scan_out);
+    // scan_out shows the last flop of its chain, often a data register with no
+    // reset, so it is a test output: the scan flush checks it, not this bench.
   endtask
 
   task automatic next_cycle();

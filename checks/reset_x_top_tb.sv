@@ -172,8 +172,8 @@ module reset_x_top_tb;
       expect_known("s_axi_rresp", s_axi_rresp);
       expect_known("s_axi_rdata", s_axi_rdata);
     end
-    for (int bit_index = 0; bit_index < TOP_SCAN_CHAINS; bit_index++)
-      expect_known($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
+    // scan_out shows the last flop of its chain, often a data register with no
+    // reset, so it is a test output: the scan flush checks it, not this bench.
     if (!$isunknown(col_valid))
       words_out += $countones(col_valid);
     if (col_sf_start === 1'b1)
