@@ -19,13 +19,22 @@ export PLATFORM_DIR THREADS
 SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLICE_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+SLICE_VIEW_CORNERS ?= SS TT FF
 
-.PHONY: slice-floorplan slice-pdn slice-place slice-picture slice-check-floorplan slice-layout
+.PHONY: slice-floorplan slice-pdn slice-place slice-picture slice-check-floorplan slice-layout \
+        slice-cts slice-route slice-gds slice-route-picture slice-views slice-finish
 slice-floorplan: $(SLICE_BUILD)/floorplan/demap_slice.odb
 slice-pdn: $(SLICE_BUILD)/pdn/demap_slice.odb
 slice-place: $(SLICE_BUILD)/place/demap_slice.odb
 slice-picture: $(SLICE_BUILD)/place/demap_slice.png
 slice-layout: slice-place slice-picture slice-check-floorplan
+slice-cts: $(SLICE_BUILD)/cts/demap_slice.odb
+slice-route: $(SLICE_BUILD)/route/demap_slice.odb
+slice-gds: $(SLICE_BUILD)/finish/demap_slice.gds
+slice-route-picture: $(SLICE_BUILD)/finish/demap_slice.png
+slice-views: $(SLICE_BUILD)/views/demap_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_BUILD)/views/demap_slice_$(corner).lib)
+slice-finish: slice-gds slice-route-picture slice-views
 
 # stamps
 # A stage reruns when the hash of its inputs and settings changes. The stamp file is
@@ -100,5 +109,74 @@ slice-check-floorplan: $(SLICE_BUILD)/place/demap_slice.odb
 	  --floorplan $(SLICE_BUILD)/floorplan/demap_slice.def \
 	  --placed $(SLICE_BUILD)/place/demap_slice.def \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
+
+# clock tree, with setup and hold repair at the slow and the fast corner
+slice_cts_files = $(SLICE_BUILD)/place/inputs.sha256 $(SLICE_SDC) flow/slice/cts.tcl \
+                  flow/common/corners.tcl flow/common/corner_report.tcl
+slice_cts_settings = CTS_WIRE_LAYER CTS_BUFFER_SIZES CTS_ROOT_SIZE CTS_CLUSTER_SIZE \
+                     CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+
+$(SLICE_BUILD)/cts/inputs.sha256: $(SLICE_BUILD)/place/inputs.sha256 FORCE
+	$(call content_stamp,$(slice_cts_files),$(slice_cts_settings))
+
+$(SLICE_BUILD)/cts/demap_slice.odb: $(SLICE_BUILD)/cts/inputs.sha256 $(SLICE_BUILD)/place/demap_slice.odb
+	$(call run_stage,cts,$(SLICE_BUILD)/place/demap_slice.odb)
+	@cat $(@D)/reports/summary.txt
+
+# routing, fill and extraction
+slice_route_files = $(SLICE_BUILD)/cts/inputs.sha256 $(SLICE_SDC) flow/slice/route.tcl \
+                    flow/common/corners.tcl flow/common/corner_report.tcl
+slice_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                       CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS
+
+$(SLICE_BUILD)/route/inputs.sha256: $(SLICE_BUILD)/cts/inputs.sha256 FORCE
+	$(call content_stamp,$(slice_route_files),$(slice_route_settings))
+
+$(SLICE_BUILD)/route/demap_slice.odb: $(SLICE_BUILD)/route/inputs.sha256 $(SLICE_BUILD)/cts/demap_slice.odb
+	$(call run_stage,route,$(SLICE_BUILD)/cts/demap_slice.odb)
+	@cat $(@D)/reports/summary.txt
+
+# GDS with the kit's cells as instances, and the SRAM as an empty cell since the kit has no layout for it
+slice_gds_files = $(SLICE_BUILD)/route/inputs.sha256 flow/common/stream_gds.py \
+                  $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_LEFS) $(SLICE_CELL_GDS)
+
+$(SLICE_BUILD)/finish/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+	$(call content_stamp,$(slice_gds_files),PLATFORM_DIR)
+
+$(SLICE_BUILD)/finish/demap_slice.gds: $(SLICE_BUILD)/finish/inputs.sha256 $(SLICE_BUILD)/route/demap_slice.odb
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PYTHON) flow/common/stream_gds.py --def $(SLICE_BUILD)/route/demap_slice.def --top demap_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(SLICE_CELL_GDS),--gds $(gds)) --allow-empty 'fakeram_256x64' --out $@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	echo "gds_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
+	@test -s $@
+
+$(SLICE_BUILD)/finish/demap_slice.png: $(SLICE_BUILD)/route/demap_slice.odb
+	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(SLICE_BUILD)/route/demap_slice.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+
+# views for the top
+# Each corner's timing model is written in a session of its own, and the LEF with the slow one.
+slice_views_files = $(SLICE_BUILD)/route/inputs.sha256 $(SLICE_SDC) flow/slice/finish.tcl flow/common/corners.tcl
+
+$(SLICE_BUILD)/views/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+	$(call content_stamp,$(slice_views_files),PLATFORM_DIR)
+
+$(SLICE_BUILD)/views/demap_slice_%.lib: $(SLICE_BUILD)/views/inputs.sha256 $(SLICE_BUILD)/route/demap_slice.odb
+	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
+	@rm -f $@ $(if $(filter SS,$*),$(@D)/demap_slice.lef)
+	@echo "slice view $*: log in $(@D)/finish_$*.log"
+	@STAGE_DIR=$(@D) DESIGN=demap_slice CORNER=$* SDC=$(SLICE_SDC) INPUT_DB=$(SLICE_BUILD)/route/demap_slice.odb \
+	SPEF=$(SLICE_BUILD)/route/demap_slice.spef LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_slice.lef) \
+	  $(PNR) flow/slice/finish.tcl > $(@D)/finish_$*.log 2>&1 || { tail -30 $(@D)/finish_$*.log; exit 1; }
+	@test -s $@
+
+$(SLICE_BUILD)/views/demap_slice.lef: $(SLICE_BUILD)/views/demap_slice_SS.lib
+	@test -s $@
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -3,7 +3,8 @@ design = "designs/demap_slice.json"
 
 [files]
 synth = "build/demap_slice/synth/demap_slice.v"
-def = "build/demap_slice/place/demap_slice.def"
+def = "build/demap_slice/route/demap_slice.def"
+gds = "build/demap_slice/finish/demap_slice.gds"
 
 [[macro]]
 name = "fakeram_256x64"
