@@ -121,9 +121,11 @@ has passed is tracked in the README.
        54% leaves 0.052 um² for each other cell. A realistic count of about
        3,000 um² gives 68% in that outline.
      - Serious
-     - The core grows to about 8,800 um² (92 by 96 um) and the top to about
-       450 by 285 um.
-     - The utilization check on the first slice floorplan.
+     - The core is sized from 54% starting utilization with the scan flops
+       in, planned at about 92 by 96 um and built at 91.962 by 101.520 um,
+       and the top grows to 466.992 by 291.870 um.
+     - The slice's floorplan check, which holds the starting utilization to
+       54%.
    * - B2
      - The grid was sized for the die average of 3.5 W/mm² with feeds about
        42 um apart. The slice rows draw about 6 W/mm² and see about 3.4%
@@ -152,10 +154,11 @@ has passed is tracked in the README.
      - The named top stages alone hold about 6,700 flops, so 20 chains would
        carry 335 flops each, over the limit of 300.
      - Minor
-     - The top gets at least 23 chains, and its scan port one bit for every
-       chain of both levels. Port buffers and repeaters are counted in the
-       top's cells.
-     - The chain-length check.
+     - The top gets at least 23 chains (28 in the RTL package), and its scan
+       port one bit for every chain of both levels. Port buffers and
+       repeaters are counted in the top's cells.
+     - The chain limit of the scan stitch at both levels, the slice's
+       floorplan check and the scan flush check.
    * - R1
      - The carrier is lost with ``sym_valid`` held low. Clocks without a
        valid count for nothing, so no miss is counted, lock stays and

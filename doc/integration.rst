@@ -1,14 +1,14 @@
 Demapper integration notes
 ==========================
 
-``demap_top`` is a hard block of about 450 by 285 um with its own power mesh
-on M8 and M9. The DSP has two of them, one per optical carrier, and each
-instance has its own clocks, resets, register port and alarms. The FEC
-decoder abuts the west edge and drives the symbol bus, and the framer, across
-the die, takes the columns from the east edge. The behaviour at the ports and
-the register map are given in the demapper interface specification. All
-figures here are plan estimates until the runs that measure them are
-recorded.
+``demap_top`` is a hard block of 466.992 by 291.870 um (record Top
+placement) with its own power mesh on M8 and M9. The DSP has two of them, one
+per optical carrier, and each instance has its own clocks, resets, register
+port and alarms. The FEC decoder abuts the west edge and drives the symbol
+bus, and the framer, across the die, takes the columns from the east edge.
+The behaviour at the ports and the register map are given in the demapper
+interface specification. Figures that no run has measured yet are marked as
+estimates.
 
 Clocks
 ------
@@ -33,8 +33,8 @@ Clocks
 The block times every path between ``clk`` and ``axi_aclk`` as a synchronous
 path of one ``clk`` period, with no synchronizer. The chip's clock tree must
 therefore deliver the two clocks in phase at the block's pins. Any skew
-between them comes straight out of those paths. It has to be agreed with the
-block and entered in its constraints as clock latency. There are no
+between them comes straight out of those paths, so it has to be agreed with
+the block and entered in its constraints as clock latency. There are no
 asynchronous clocks.
 
 Resets
@@ -46,9 +46,16 @@ through its own reset synchronizer. Either reset can be asserted alone. A core
 reset empties the datapath and drops lock but keeps the configuration. An AXI
 reset returns the registers to their defaults, which disables the demapper.
 While ``axi_aresetn`` is low the AXI4-Lite port accepts nothing, and the
-interconnect must not send it transfers then. The first cycle after
-either reset already takes a transfer. The start-up steps are in the demapper
+interconnect must not send it transfers then. The first cycle after either
+reset already takes a transfer. The start-up steps are in the demapper
 interface specification, section Typical use.
+
+Inside the block ``rst_n`` is registered beside its pin and retimed once more
+near each group of registers it resets, so the datapath sees it two clocks
+after the pin. The pin also drives, through one gate, the registers that
+clear ``col_valid``, ``col_sf_start`` and the lane masks at the east edge.
+The column outputs are therefore low from the first clock edge that samples
+``rst_n`` low, and ``rst_n`` carries the same input budget as the symbol bus.
 
 Port timing
 -----------
@@ -60,7 +67,7 @@ Port timing
      - Clock
      - Budget outside the block
      - Driver and load assumed
-   * - ``sym_valid``, ``sym_amp``, ``sym_sign``
+   * - ``sym_valid``, ``sym_amp``, ``sym_sign``, ``rst_n``
      - ``clk``
      - Inputs arrive between 0 and 365 ps after the clock edge.
      - ``BUFx2_ASAP7_75t_R``, 2 fF
@@ -68,7 +75,7 @@ Port timing
      - ``clk``
      - The path to the framer's register takes up to 455 ps.
      - ``BUFx2_ASAP7_75t_R``, 10 fF
-   * - ``s_axi_*``
+   * - ``s_axi_*``, ``axi_aresetn``
      - ``axi_aclk``
      - Inputs arrive up to 820 ps after the clock edge, and outputs have
        820 ps outside the block.
@@ -81,8 +88,10 @@ Port timing
 The budgets are counted from the mean arrival of the clock at the block's port
 registers, and the chip must time its side of each path against the same
 point. The minimum delays are zero, and hold on the chip's side of each path
-is the chip's to meet. The alarms are level signals that follow the sticky
-status bits and their mask.
+is the chip's to meet. ``col_data`` leaves its registers through one AND gate
+per bit, which masks a lane whose ``col_valid`` is low. The alarms are level
+signals that follow the sticky status bits and their mask. In the functional
+mode the scan ports take the budgets of the symbol and column buses.
 
 Pins
 ----
@@ -95,18 +104,19 @@ Pins
      - Placement
    * - West
      - ``sym_valid``, ``sym_amp``, ``sym_sign`` (1,537 pins)
-     - A band about 85 um long on M4 and M6, centred on the block's
+     - A band about 93 um long on M4 and M6, centred on the block's
        corridor, which runs through the middle of the block.
    * - East
      - ``col_data``, ``col_valid``, ``col_sf_start`` (772 pins)
-     - A band about 42 um long on M4 and M6, centred on the corridor.
+     - A band about 47 um long on M4 and M6, centred on the corridor.
    * - South
      - ``s_axi_*``, ``alarm_*``, ``scan_*``, ``axi_aclk``, ``axi_aresetn``,
        ``clk``, ``rst_n`` (426 pins)
-     - Along the edge, with ``clk`` and ``rst_n`` near its middle.
+     - On M5 and M7, with ``clk``, ``rst_n`` and ``scan_en`` near the middle
+       of the edge and each column's slice chains below that column.
 
-The north edge has no pins. The block routes signals on M1 to M7 and power
-on M8 and M9, so chip signals must go around it.
+The north edge has no pins. The block routes signals up to M7 and power on
+M8 and M9, so chip signals must go around it.
 
 Power
 -----
@@ -115,19 +125,38 @@ The block is fed from a bump array on M9, with feeds about 30 um apart per
 rail and each feed spread under its bump. Its IR analysis takes these feeds
 as ideal sources. The block keeps its static drop within 3% per rail from
 them (1.0% in the slices and 2.0% in the top), so the drop in the package and
-the bumps comes on top and is the chip's. At full load the block draws about
-400 mW at TT (about 300 mW in standard cells and 96 mW in the 32 SRAMs),
-with about 5 to 6 W/mm² over the slice rows. The specification's target for
-the standard cells with the carrier down is at most 15% of their full-load
-power.
+the bumps comes on top and is the chip's. The specification's target for the
+standard cells with the carrier down is at most 15% of their full-load power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Block at full load, TT
+     - about 400 mW, about 5 to 6 W/mm² over the slice rows
+     - Plan estimate
+   * - One slice on the workload, TT
+     - 40.8 mW, of which 24.8 mW in its four SRAMs
+     - First whole sign-off run of the routed slice
+   * - Static drop in one slice
+     - 0.47% on VDD, 0.38% on VSS, from its M6 supply pins
+     - The same run
+   * - Idle standard-cell power of one slice
+     - 0.16% of its full-load figure
+     - The project's idle-power check on the routed slice
+
+The SRAM figures come from the kit's SRAM model only. The whole block's power
+and IR drop have not been measured yet.
 
 Scan
 ----
 
 ``scan_en`` selects shift, and ``scan_in`` and ``scan_out`` carry one bit per
-chain. Their width is ``TOP_SCAN_CHAINS`` in the RTL package, at present 156.
-Every chain holds at most 300 flops of one clock domain inside one partition.
-The clock gates take ``scan_en`` on their test enable and pass the clock in
+chain. Their width is ``TOP_SCAN_CHAINS`` in the RTL package, 156. Every
+chain holds at most 300 flops of one clock domain inside one partition. The
+clock gates take ``scan_en`` on their test enable and pass the clock in
 shift.
 
 .. list-table::
@@ -135,10 +164,13 @@ shift.
 
    * - Chains
      - Partition
+     - Flops per chain
    * - ``16k`` to ``16k + 15``
      - Slice ``k`` (``u_slice_k``), for ``k`` from 0 to 7
-   * - From 128 on
-     - The top's own flops
+     - 231 or 232 (record Slice placement at L = 5)
+   * - 128 to 155
+     - The top's own flops, 28 chains on ``clk`` and ``axi_aclk``
+     - At most 300 (record Top placement)
 
 In the RTL the chains are not stitched and ``scan_out`` is low. The chains
 and their order exist only in the netlist after layout.
@@ -146,7 +178,7 @@ and their order exist only in the netlist after layout.
 Hand-off
 --------
 
-The block is handed over as the top-level GDS and netlist, the slice
+The block will be handed over as the top-level GDS and netlist, the slice
 abstracts, LEF, Liberty, SPEF, the constraints for each mode and the
-per-port budgets of both levels. The late change in the slice comes as its
-own database with before-and-after figures.
+per-port budgets of both levels. The late change in the slice will come as
+its own database with before-and-after figures.

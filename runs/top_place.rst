@@ -16,8 +16,9 @@ away in one clock (-10.8 ps). The second RTL tags each cycle from a position
 counter that runs ahead of the decision and sends the third expected
 alignment place in Confirm as a speculative start, dropping ``sym_active``
 when the match fails, and it retimes the core reset beside its pin and again
-at each end. It synthesized to 17,986 cells and 6,891 flops (28 chains of at
-most 246), and all twelve bench runs pass on it.
+at each end. It synthesized to 17,986 cells and 6,891 flops, placed in 26 chains of
+250 or 251 on ``clk`` and 2 of 185 or 186 on ``axi_aclk``, and all twelve
+bench runs pass on it.
 
 The floorplan is derived from the slice outline (91.962 x 101.520 um): four
 slices a row with 8.262 um channels, a corridor of 67.5 um from the worst cut
