@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 include checks/checks.mk
+include signoff/signoff.mk
 
 SYNTH_SETTINGS = $(synthesis_version) | $(SYNTH_VT) | $(SYNTH_DONT_USE)
 

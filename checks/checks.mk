@@ -1,4 +1,5 @@
-# The project's own checks on one level: scan flush, four-state reset and idle power
+# The project's own checks: scan flush, four-state reset and idle power on one level, and
+# flat timing across both levels
 
 SHELL := bash
 THREADS ?= 4
@@ -224,3 +225,94 @@ check-power-fail:
 	if [ $$status -eq 0 ] || ! grep -q 'of the pins have activity' $(check_power_bad)/hidden_nets.log; then \
 	    echo "check-power-fail: the power check passed a dump that annotates few pins"; exit 1; fi
 	@echo "check-power-fail: the power check failed on both broken copies, as it must"
+
+# Flat timing
+# The top's netlist and parasitics come from its sign-off run, and each slice placement takes
+# the slice run's netlist and parasitics. Each corner is timed in sessions of its own, one a
+# mode, so that no view of another corner is loaded. A missing input fails.
+FLAT_DIR ?= build/flat
+FLAT_TOP ?= demap_top
+FLAT_BLOCK ?= demap_slice
+FLAT_TOP_RUN ?= build/signoff/$(FLAT_TOP)
+FLAT_BLOCK_RUN ?= build/signoff/$(FLAT_BLOCK)
+FLAT_INSTANCES ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice_$(index))
+FLAT_SPEF_INSTANCES ?= $(FLAT_INSTANCES)
+FLAT_SDC_func ?= constraints/$(FLAT_TOP).func.sdc
+FLAT_SDC_shift ?= constraints/$(FLAT_TOP).shift.sdc
+FLAT_SECONDS ?= 1800
+flat_corners = SS FF
+flat_modes = func shift
+
+# Every flavour is read, since repair may bring any of them. The SRAM's one view serves
+# every corner.
+flat_kit_views = SEQ_%_nldm_220123.lib AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
+    OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz
+flat_liberty = $(foreach flavor,LVT RVT SLVT,$(foreach view,$(flat_kit_views),\
+    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavor)_$(1),$(view)))) $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+flat_netlists = $(FLAT_TOP_RUN)/layout/final.v $(if $(strip $(FLAT_INSTANCES)),$(FLAT_BLOCK_RUN)/layout/final.v)
+flat_block_spef = $(if $(strip $(FLAT_SPEF_INSTANCES)),$(FLAT_BLOCK_RUN)/parasitics/$(1).spef)
+flat_inputs = $(flat_netlists) $(foreach mode,$(flat_modes),$(FLAT_SDC_$(mode))) \
+    $(foreach corner,$(flat_corners),$(FLAT_TOP_RUN)/parasitics/$(corner).spef \
+        $(call flat_block_spef,$(corner)) $(call flat_liberty,$(corner)))
+
+# $(call flat_session,corner,mode)
+define flat_session
+	@rm -rf $(FLAT_DIR)/$(1)/$(2)
+	@mkdir -p $(FLAT_DIR)/$(1)/$(2)
+	@echo "check-flat: $(1) $(2), log in $(FLAT_DIR)/$(1)/$(2)/session.log"
+	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) \
+	FLAT_INSTANCES='$(strip $(FLAT_INSTANCES))' FLAT_SPEF_INSTANCES='$(strip $(FLAT_SPEF_INSTANCES))' \
+	FLAT_NETLISTS='$(strip $(flat_netlists))' FLAT_LIBERTY='$(strip $(call flat_liberty,$(1)))' \
+	FLAT_SPEF=$(FLAT_TOP_RUN)/parasitics/$(1).spef FLAT_BLOCK_SPEF=$(call flat_block_spef,$(1)) \
+	FLAT_SDC=$(FLAT_SDC_$(2)) THREADS=$(THREADS) \
+	timeout $(FLAT_SECONDS) $(PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2)/session.log 2>&1; \
+	echo $$? > $(FLAT_DIR)/$(1)/$(2)/status
+
+endef
+
+.PHONY: check-flat check-flat-fail
+
+# A session passes only with exit status 0 and a PASS in its own result file.
+check-flat:
+	@missing=0; for file in $(flat_inputs); do \
+	    test -f $$file || { echo "check-flat: $$file is missing"; missing=1; }; done; \
+	if [ $$missing -ne 0 ]; then echo "check-flat: FAIL, inputs are missing"; exit 1; fi
+	@rm -f $(FLAT_DIR)/summary.txt
+	$(foreach corner,$(flat_corners),$(foreach mode,$(flat_modes),$(call flat_session,$(corner),$(mode))))
+	@status=0; \
+	for corner in $(flat_corners); do for mode in $(flat_modes); do \
+	    out=$(FLAT_DIR)/$$corner/$$mode; code=$$(cat $$out/status 2>/dev/null); \
+	    verdict=$$(awk -F'\t' '$$1 == "verdict" { print $$2 }' $$out/result.tsv 2>/dev/null); \
+	    if [ "$$code" != 0 ] || [ "$$verdict" != PASS ]; then status=1; fi; \
+	    if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; \
+	    else echo "$$corner $$mode no result, exit status $${code:-none} (session.log)"; fi; \
+	    if [ "$$code" = 124 ]; then echo "    stopped after $(FLAT_SECONDS) s"; fi; \
+	    awk -F'\t' '$$1 == "problem" { print "    " $$2 }' $$out/result.tsv 2>/dev/null; \
+	done; done > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "check-flat: PASS"; else echo "check-flat: FAIL"; fi; \
+	exit $$status
+
+# One slice placement left without its parasitics, and the functional constraints with the
+# clock period cut by a fifth
+flat_bad = $(FLAT_DIR)/bad
+flat_bad_instance = $(lastword $(FLAT_INSTANCES))
+
+check-flat-fail:
+	@if [ -z "$(flat_bad_instance)" ]; then echo "check-flat-fail: no block instance to leave out"; exit 1; fi
+	@rm -rf $(flat_bad)
+	@mkdir -p $(flat_bad)
+	@$(check_make) check-flat FLAT_DIR=$(flat_bad)/no_spef \
+	    FLAT_SPEF_INSTANCES='$(filter-out $(flat_bad_instance),$(FLAT_INSTANCES))' > $(flat_bad)/no_spef.log 2>&1; \
+	status=$$?; tail -4 $(flat_bad)/no_spef.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'drivers with loads have no parasitics' $(flat_bad)/no_spef.log; then \
+	    echo "check-flat-fail: flat timing did not fail on the missing parasitics of $(flat_bad_instance)"; exit 1; fi
+	@perl -pe 's/^(\s*create_clock\b.*-period\s+)([0-9.]+)/$$1 . $$2 * 0.8/e' $(FLAT_SDC_func) > $(flat_bad)/tight.func.sdc
+	@if cmp -s $(FLAT_SDC_func) $(flat_bad)/tight.func.sdc; then \
+	    echo "check-flat-fail: no clock period found in $(FLAT_SDC_func)"; exit 1; fi
+	@$(check_make) check-flat FLAT_DIR=$(flat_bad)/tight FLAT_SDC_func=$(flat_bad)/tight.func.sdc \
+	    > $(flat_bad)/tight.log 2>&1; \
+	status=$$?; grep 'create_clock' $(flat_bad)/tight.func.sdc; tail -4 $(flat_bad)/tight.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'worst setup slack .* is negative' $(flat_bad)/tight.log; then \
+	    echo "check-flat-fail: flat timing did not fail on the clock period cut by a fifth"; exit 1; fi
+	@echo "check-flat-fail: flat timing failed on both bad inputs, as it must"
