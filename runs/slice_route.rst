@@ -64,3 +64,20 @@ constraints again on the extracted parasitics (7.1 against 4.7 before). The
 router warns that SRAM banks 1 and 2, placed back to back, have pins or
 obstructions that meet (DRT-9957); DRC and LVS pass. Figures that depend on
 the SRAM rest on its typical-only model and are estimates.
+
+The run was repeated with ``--record`` on commit ``8bae05a`` (``-j 6``, 13.4
+minutes), which wrote ``runs/signoff.csv``. Its verdict:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc           3 of 3 items passed
+   PASS  lvs           7 of 7 items passed
+   PASS  ir            2 of 2 items passed
+   PASS  coverage      3 of 3 items passed
+   PASS  mutants       2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   N/A   antenna      the kit has no antenna rules
+   SIGNOFF PASS demap_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record

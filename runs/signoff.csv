@@ -1,0 +1,22 @@
+name,figure,value
+demap_slice,bench_cycles,1679
+demap_slice,bench_idle_after_loss_from_ns,2187.43
+demap_slice,bench_idle_after_loss_to_ns,2654.38
+demap_slice,bench_idle_from_ns,131.784
+demap_slice,bench_idle_to_ns,598.728
+demap_slice,bench_lost_words,0
+demap_slice,bench_symbols_per_cycle,128
+demap_slice,bench_workload_from_ns,776.568
+demap_slice,bench_workload_to_ns,1476.07
+demap_slice,cell_area_um2,3539.12
+demap_slice,core_area_um2,9128.19
+demap_slice,die_area_um2,9335.98
+demap_slice,excepted_endpoints,0
+demap_slice,exceptions,2
+demap_slice,hold_slack_ns,0.006913
+demap_slice,period_ns,0.912
+demap_slice,power_mw,40.824
+demap_slice,setup_slack_ns,0.037802
+demap_slice,synth_cells,23135
+demap_slice,timed_endpoints,15932
+demap_slice,wire_length_um,151330
