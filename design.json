@@ -86,7 +86,8 @@
   "spec": "doc/interface.rst",
   "model": "model/psdm_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "demap_slice"
   ],
   "platform": "asap7",
   "flow": {
