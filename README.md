@@ -8,31 +8,35 @@ slices, and sends the payload to the framer as up to 768 bits per clock
 (OTUC8 columns). The block is `demap_top` with eight placements of one hardened
 SRAM-based slice, `demap_slice`, in ASAP7.
 
-<img src="doc/images/demap_slice_place.png" width="300" alt="demap_slice after detailed placement">
+<img src="doc/images/demap_top_place.png" width="450" alt="demap_top floorplan after placement">
 
-*`demap_slice` after detailed placement: four SRAMs along the far edge in
-facing pairs, pins on the corridor edge (top of the picture). Drawn by
-`flow/common/picture.tcl` from the placed DEF.*
+*`demap_top` after placement: eight slices in two rows facing the corridor,
+symbols in on the west edge, columns out on the east, registers, alarms and
+scan on the south. Drawn by `flow/top/picture.tcl` from the placed DEF; the
+placed slice alone is in `doc/images/demap_slice_place.png`.*
 
 ## Targets and results
 
-Figures come from commit `c3e7ffe` (RTL, synthesis and placement) and
-`725e254` (testbench), as the runs in `runs/` record. Placement figures are
-at the slow corner with ideal clocks and estimated wires, so they are no
-sign-off.
+`demap_slice` signs off: its whole sign-off run gives SIGNOFF PASS on commit
+`8bae05a` (`runs/slice_route.rst`, `runs/signoff.csv`). The top is placed
+but not yet routed, so the block as a whole is not signed off.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words (RTL) | bench run `workload` |
-| Setup and hold, slice | met in every mode, extracted | +49.9 ps setup, +4.0 ps hold after placement, SS, ideal clocks | `runs/slice_place.rst` |
-| Setup and hold, top and flat | met in every mode, extracted | not yet measured on the current RTL | open |
-| Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
-| Channels between slices | at most 12 um | 8.26 um in the top floorplan | `flow/top` floorplan |
+| Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | bench run `workload`, sign-off bench and gatesim |
+| Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF), both modes | slice sign-off, `runs/slice_route.rst` |
+| Setup and hold, top | met in every mode, extracted | -8.0 ps setup, +13.5 ps hold after placement, SS, ideal clocks | `runs/top_place.rst` |
+| Setup and hold, flat | met across both levels, extracted | not yet run (needs the routed top) | `make check-flat` |
 | SLVT share | at most 35% of cells | 0% (synthesis uses LVT and RVT) | `make count-cells` |
-| Scan chains | at most 300 flops, within the partition | slice: 16 chains of 231 or 232 | floorplan check |
-| Idle power | at most 15% of full load at TT | not yet measured | open |
-| Static IR drop | 3% in all, 1.0% slice and 2.0% top | not yet analyzed | open |
+| Idle power | at most 15% of full load at TT | slice 0.16% (0.025 mW against 16.3 mW of cells); top not yet | `make checks` |
+| Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
+| Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
+| Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47%; top not yet | slice sign-off |
+| Scan chains | at most 300 flops, within the partition | slice 16 of 231 or 232; top 26 of 250 or 251 and 2 of 185 or 186 | floorplan check, scan flush |
 | Slice size | about 22,000 cells | 23,139 at synthesis with L = 5 | `runs/trial_synthesis.rst` |
+
+SRAM figures rest on the kit's typical-only `fakeram_256x64` model and are
+estimates.
 
 ## State
 
@@ -41,24 +45,24 @@ Done:
   review table (`doc/design_review.rst`) and integration notes.
 - Reference model with the local-rate check and generated replay cases
   (`model/`, `tests/`).
-- Full-size RTL of both levels; the longest codeword length is set to 5 from
+- Full-size RTL of both levels; the longest codeword length is 5, chosen from
   the first synthesis.
 - Self-checking testbench of twelve runs (`tb/`), written from the
-  specification.
-- Constraints by mode for both levels, synthesis, and the slice's layout flow
-  through detailed placement with its floorplan check.
+  specification; all twelve pass on the RTL and on the slice's netlists.
+- Constraints by mode for both levels and synthesis of both.
+- The slice's layout flow from floorplan to GDS and views, and its whole
+  sign-off run (SIGNOFF PASS).
+- The top's layout flow through detailed placement.
+- The project's own checks: scan flush, four-state reset, idle power, flat
+  timing, floorplan and chain lengths, SLVT share; `make signoff`.
 
 Open:
-- The top's RTL second pass (aligner data delay, local reset retiming, SLVERR
-  on a write to `ID`, which the bench's `registers` run fails on now), then
-  the top's placement on it.
-- Clock trees, routing, GDS, the slice's final views, and a whole sign-off run
-  at each level; scan flush, four-state, flat-timing, idle-power and IR
-  scripts; RTL freeze.
-- The late change (ECO) and the hand-off views.
-
-The design is not signed off. `signoff/pending` will list each miss once a
-whole sign-off run has been made.
+- The top's clock tree, routing, GDS and whole sign-off run, then flat timing
+  across both levels and the top's idle power and IR drop.
+- RTL freeze, the late change (ECO) and the hand-off views.
+- No bench run makes the third alignment match fail in Confirm, which is
+  the path where the top drops a speculative start; only the model's tests
+  cover it.
 
 ## Using the repository
 
@@ -71,7 +75,9 @@ checks at both levels (lock, design, bench and mutants), the slice's flow
 through placement with the floorplan check, equivalence of the placed slice
 with the RTL, and the early constraint checks of both levels. Other targets:
 `make synth-slice`, `make synth-top`, `make count-cells`, `make slice-layout`,
-`make top-layout`.
+`make slice-finish`, `make top-layout`, `make sim TEST=NAME`, `make checks`,
+`make check-flat`, and `make signoff`, which rebuilds every level to GDS and
+runs the sign-off command and the project's own checks (outside CI).
 
 The project needs the machine's tools: the `signoff` sign-off command,
 synthesis, place-and-route, simulation and equivalence tools (named with their
