@@ -22,14 +22,26 @@ TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
 TOP_ABSTRACT_CORNERS ?= SS TT FF
 TOP_SLICE_LEF ?= $(TOP_ABSTRACT_DIR)/demap_slice.lef
 TOP_SLICE_LIB ?= $(TOP_ABSTRACT_DIR)/demap_slice_SS.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_ABSTRACT_DIR)/demap_slice_FF.lib
+SLICE_GDS ?= build/demap_slice/finish/demap_slice.gds
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+           $(TOP_SLICE_LEF)
+TOP_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: top-abstract top-floorplan top-pdn top-place top-picture top-layout FORCE
+.PHONY: top-abstract top-floorplan top-pdn top-place top-picture top-layout FORCE \
+        top-cts top-route top-gds top-route-picture top-finish
 top-abstract: $(TOP_SLICE_LEF) $(foreach corner,$(TOP_ABSTRACT_CORNERS),$(TOP_ABSTRACT_DIR)/demap_slice_$(corner).lib)
 top-floorplan: $(TOP_BUILD)/floorplan/demap_top.odb
 top-pdn: $(TOP_BUILD)/pdn/demap_top.odb
 top-place: $(TOP_BUILD)/place/demap_top.odb
 top-picture: $(TOP_BUILD)/place/demap_top.png
 top-layout: top-place top-picture
+top-cts: $(TOP_BUILD)/cts/demap_top.odb
+top-route: $(TOP_BUILD)/route/demap_top.odb
+top-gds: $(TOP_BUILD)/finish/demap_top.gds
+top-route-picture: $(TOP_BUILD)/finish/demap_top.png
+top-finish: top-gds top-route-picture
 
 FORCE:
 
@@ -49,7 +61,7 @@ define top_stage
 	@echo "top $(1): log in $(@D)/$(1).log"
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) DESIGN=demap_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) INPUT_DB=$(2) \
-	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
 	  $(PNR) flow/top/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
 	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 endef
@@ -114,6 +126,59 @@ $(TOP_BUILD)/place/demap_top.odb: $(TOP_BUILD)/place/inputs.sha256 $(TOP_BUILD)/
 $(TOP_BUILD)/place/demap_top.png: $(TOP_BUILD)/place/demap_top.odb
 	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
 	PICTURE_DEF=$(@D)/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
+	QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+
+# clock tree, with setup and hold repair at the slow and the fast corner
+top_cts_files = $(TOP_BUILD)/place/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+                flow/top/cts.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl flow/common/corner_report.tcl
+top_cts_settings = TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER_SIZES TOP_CTS_ROOT_SIZE TOP_CTS_CLUSTER_SIZE \
+                   TOP_CTS_CLUSTER_DIAMETER TOP_CTS_MAX_SKEW TOP_AXI_DELAY_SIZE TOP_AXI_DELAY_LIMIT \
+                   TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS
+
+$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/inputs.sha256 FORCE
+	$(call top_stamp,$(top_cts_files),$(top_cts_settings))
+
+$(TOP_BUILD)/cts/demap_top.odb: $(TOP_BUILD)/cts/inputs.sha256 $(TOP_BUILD)/place/demap_top.odb
+	$(call top_stage,cts,$(TOP_BUILD)/place/demap_top.odb)
+	@cat $(@D)/reports/summary.txt $(@D)/reports/slice_clocks.txt
+
+# routing, fill and extraction
+top_route_files = $(TOP_BUILD)/cts/inputs.sha256 $(TOP_SDC) flow/top/route.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl \
+                  flow/common/corners.tcl flow/common/corner_report.tcl
+top_route_settings = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER \
+                     TOP_ROUTING_ADJUSTMENTS TOP_CONGESTION_ITERATIONS TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+                     TOP_HOLD_CELLS TOP_FILL_CELLS TOP_ROUTE_THREADS TOP_PIN_EDGE_GAP
+
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/inputs.sha256 FORCE
+	$(call top_stamp,$(top_route_files),$(top_route_settings))
+
+$(TOP_BUILD)/route/demap_top.odb: $(TOP_BUILD)/route/inputs.sha256 $(TOP_BUILD)/cts/demap_top.odb
+	$(call top_stage,route,$(TOP_BUILD)/cts/demap_top.odb)
+	@cat $(@D)/reports/summary.txt
+
+# GDS with the kit's cells and the slice's own layout as instances
+top_gds_files = $(TOP_BUILD)/route/inputs.sha256 flow/top/merge_gds.py \
+                $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_LEFS) $(TOP_CELL_GDS) $(SLICE_GDS)
+
+$(TOP_BUILD)/finish/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 $(SLICE_GDS) FORCE
+	$(call top_stamp,$(top_gds_files),PLATFORM_DIR)
+
+$(TOP_BUILD)/finish/demap_top.gds: $(TOP_BUILD)/finish/inputs.sha256 $(TOP_BUILD)/route/demap_top.odb
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PYTHON) flow/top/merge_gds.py --def $(TOP_BUILD)/route/demap_top.def --top demap_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block-gds $(SLICE_GDS) --out $@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	echo "gds_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
+	@test -s $@
+
+$(TOP_BUILD)/finish/demap_top.png: $(TOP_BUILD)/route/demap_top.odb
+	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(TOP_BUILD)/route/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
 	QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@

@@ -1,9 +1,11 @@
-include = "signoff/demap_top.limits.toml"
+# The bump feed points come from the power grid stage (flow/top/pdn.tcl).
+include = ["signoff/demap_top.limits.toml", "build/demap_top/pdn/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/demap_top/synth/demap_top.v"
-def = "build/demap_top/place/demap_top.def"
+def = "build/demap_top/route/demap_top.def"
+gds = "build/demap_top/finish/demap_top.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,6 +15,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "demap_slice"
 lef = "build/demap_top/abstract/demap_slice.lef"
 lib = { slow = "build/demap_top/abstract/demap_slice_SS.lib", typical = "build/demap_top/abstract/demap_slice_TT.lib", fast = "build/demap_top/abstract/demap_slice_FF.lib" }
+gds = "build/demap_slice/finish/demap_slice.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb"]
+reason = "the specification (section Registers, Transfers) ignores WSTRB: every write writes all 32 bits"
 
 [[mode]]
 name = "func"

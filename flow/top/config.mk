@@ -44,3 +44,38 @@ export TOP_SCAN_MAX_LENGTH = 300
 
 # placement
 export TOP_PLACE_DENSITY = 0.6
+
+# clock tree, skew in ps
+export TOP_CTS_WIRE_LAYER = M5
+export TOP_CTS_BUFFER_SIZES = x4 x8 x12
+export TOP_CTS_ROOT_SIZE = x16f
+export TOP_CTS_CLUSTER_SIZE = 24
+export TOP_CTS_CLUSTER_DIAMETER = 20
+export TOP_CTS_MAX_SKEW = 25
+
+# delay chain at the axi_aclk port, to meet the core tree
+export TOP_AXI_DELAY_SIZE = x4
+export TOP_AXI_DELAY_LIMIT = 40
+
+# core cycles for the setup of scan_en paths
+export TOP_SCAN_ENABLE_CYCLES = 6
+
+# timing repair behind the tree, margins in ps
+export TOP_SETUP_MARGIN = 10
+export TOP_HOLD_MARGIN = 5
+export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# M5 strap ends kept this far from the slices' pin edges
+export TOP_PIN_EDGE_GAP = 1.0
+
+# global route, capacity held back by layer
+# The corridor is sized by its horizontal tracks, and at the stock 0.25 it overflowed
+# along the slices' pin edges. M4 and M6 there are held back by nothing but the grid.
+export TOP_ROUTING_ADJUSTMENTS = M2 0.1 M3 0.1 M4 0 M5 0.1 M6 0 M7 0.1
+export TOP_CONGESTION_ITERATIONS = 100
+
+# fill
+export TOP_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# detailed route threads
+export TOP_ROUTE_THREADS = 8

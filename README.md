@@ -28,7 +28,7 @@ but not yet routed, so the block as a whole is not signed off.
 | Setup and hold, top | met in every mode, extracted | -8.0 ps setup, +13.5 ps hold after placement, SS, ideal clocks | `runs/top_place.rst` |
 | Setup and hold, flat | met across both levels, extracted | not yet run (needs the routed top) | `make check-flat` |
 | SLVT share | at most 35% of cells | 0% (synthesis uses LVT and RVT) | `make count-cells` |
-| Idle power | at most 15% of full load at TT | slice 0.16% (0.025 mW against 16.3 mW of cells); top not yet | `make checks` |
+| Idle power | at most 15% of full load at TT | slice 0.16% (0.025 mW against 16.3 mW of cells); top not yet | `make checks` on commit `04611dd` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
 | Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
 | Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47%; top not yet | slice sign-off |
