@@ -1,5 +1,5 @@
 # The bump feed points come from the power grid stage (flow/top/pdn.tcl).
-include = ["signoff/demap_top.limits.toml", "build/demap_top/pdn/power_sources.toml"]
+include = ["signoff/demap_top.limits.toml", "signoff/demap_top.bumps.toml"]
 design = "design.json"
 
 [files]
