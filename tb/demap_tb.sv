@@ -6,6 +6,9 @@ module demap_tb;
   localparam int SCAN_CHAINS = demap_pkg::TOP_SCAN_CHAINS;
   localparam int REPLAY_LINES = 16384;
   localparam int CONFIG_LINES = 12;
+  localparam int SWEEP_FRAMES = 64;
+  localparam int SWEEP_CYCLES = 179;
+  localparam int SWEEP_CASES = 160;
 
   // clocks
   real period_ns = 0.912;
@@ -1168,7 +1171,8 @@ module demap_tb;
   // into cycle 129.
   task automatic run_parse_errors();
     logic [7:0] planned_unparsed [9];
-    watchdog_clocks = 9000;
+    int sweep_first;
+    watchdog_clocks = 24000;
     default_permille = 600;
     plan_for(2).set_error(1, ERROR_NO_MATCH, 1, 0);
     plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, DIMS - 1));
@@ -1182,6 +1186,8 @@ module demap_tb;
     plan_for(6).set_error(2, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
     plan_for(6).set_gaps(0, $urandom_range(1, 3));
     planned_unparsed = '{8'h00, 8'h00, 8'h00, 8'h02, 8'h00, 8'hC0, 8'h80, 8'h04, 8'h00};
+    sweep_first = 12;
+    plan_sweep(sweep_first);
     reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
     enable(1);
     start_traffic();
@@ -1255,6 +1261,124 @@ module demap_tb;
       fail($sformatf("bench: %0d parse errors planned to count, not 7", sb.parse_errors));
     check_status();
     check_counters(1);
+    if (driven_index >= sweep_first)
+      fail("bench test construction: the sweep started before the first checks ended");
+
+    run_sweep(sweep_first);
+    if (sb.parse_errors != 7 + SWEEP_FRAMES * SLICES)
+      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 7 + SWEEP_FRAMES * SLICES));
+    check_status();
+    check_counters(1);
+  endtask
+
+  // No-match starts in every slice of every superframe of the sweep. A case
+  // is a group of four dimensions, the offset at which the parse enters it
+  // and the offset of the no-match start, which comes after fills from the
+  // entry. There are 160 cases; each slice takes 64 of them, and the slices
+  // together take every case, with those of group 15 running into the next
+  // payload cycle. Cycles start at 2 so an entry can come from a head of
+  // the cycle before, and stay early enough that the lost words show.
+  function automatic int sweep_case(int step, int slice);
+    return (step + 20 * slice) % SWEEP_CASES;
+  endfunction
+
+  function automatic int sweep_cycle(int step, int slice);
+    return 2 + (37 * step + 29 * slice) % SWEEP_CYCLES;
+  endfunction
+
+  // case number to group, entry and start offset
+  function automatic void sweep_place(int number, output int dim, output int offset);
+    int group;
+    int index;
+    group = number / 10;
+    index = number % 10;
+    for (int start = 0; start < 4; start++)
+      for (int enter = 0; enter <= start; enter++) begin
+        if (index == 0) begin
+          dim = 4 * group + start;
+          offset = enter;
+        end
+        index--;
+      end
+  endfunction
+
+  function automatic int sweep_dim(int step, int slice);
+    int dim;
+    int offset;
+    sweep_place(sweep_case(step, slice), dim, offset);
+    return dim;
+  endfunction
+
+  function automatic int sweep_entry(int step, int slice);
+    int dim;
+    int offset;
+    sweep_place(sweep_case(step, slice), dim, offset);
+    return offset;
+  endfunction
+
+  function automatic void plan_sweep(int first);
+    for (int step = 0; step < SWEEP_FRAMES; step++)
+      for (int k = 0; k < SLICES; k++) begin
+        plan_for(first + step).set_error(k, ERROR_NO_MATCH, sweep_cycle(step, k), sweep_dim(step, k));
+        plan_for(first + step).set_error_entry(k, sweep_entry(step, k));
+      end
+  endfunction
+
+  // RESTART of all slices in mid-superframe, before or after their errors,
+  // so each superframe of the sweep is parsed from its start.
+  task automatic run_sweep(int first);
+    int checked;
+    int straddling;
+    checked = 0;
+    straddling = 0;
+    for (int step = 0; step < SWEEP_FRAMES + 2; step++) begin
+      superframe frame;
+      wait_frame(first + step, SF_CYCLES / 2);
+      if (step < SWEEP_FRAMES) begin
+        reg_write_expect(REG_RESTART, 32'hFF, RESP_OKAY);
+        frame = sb.find(first + step);
+        for (int k = 0; k < SLICES; k++) begin
+          if (frame.unparsed[k])
+            fail($sformatf("bench: sweep superframe %0d starts with slice %0d in error", frame.index, k));
+          else if (frame.error_cycle[k] != sweep_cycle(step, k) || frame.error_dim[k] != sweep_dim(step, k)
+                   || frame.error_entry[k] != sweep_entry(step, k))
+            fail($sformatf("bench: sweep superframe %0d slice %0d no-match at cycle %0d dimension %0d entered at %0d, planned %0d, %0d and %0d",
+                           frame.index, k, frame.error_cycle[k], frame.error_dim[k], frame.error_entry[k],
+                           sweep_cycle(step, k), sweep_dim(step, k), sweep_entry(step, k)));
+          if (frame.error_dim[k] > DIMS - LONGEST)
+            straddling++;
+        end
+      end
+      if (step >= 2) begin
+        frame = sb.find(first + step - 2);
+        if (frame == null)
+          fail($sformatf("sweep superframe %0d was never received", first + step - 2));
+        else if (frame.out_state != OUT_DONE)
+          fail($sformatf("sweep superframe %0d was not delivered whole by cycle %0d of superframe %0d",
+                         frame.index, SF_CYCLES / 2, first + step));
+        else
+          checked++;
+      end
+    end
+    note($sformatf("sweep: superframes %0d to %0d, %0d delivered and compared, %0d no-match starts, %0d of them running into the next cycle",
+                   first, first + SWEEP_FRAMES - 1, checked, SWEEP_FRAMES * SLICES, straddling));
+  endtask
+
+  // Slices whose stream has ended in a partial word after payload cycle 'cycle'
+  function automatic int partial_slices(superframe frame, int cycle);
+    int count;
+    count = 0;
+    for (int k = 0; k < SLICES; k++)
+      if (frame.stream_to[k][cycle] % WORD_BITS != 0 && frame.stream_to[k][cycle] < WORD_BITS * frame.words)
+        count++;
+    return count;
+  endfunction
+
+  task automatic disable_at(string where, int index, int cycle_in_frame);
+    wait_frame(index, cycle_in_frame);
+    note($sformatf("%s: ENABLE cleared from cycle %0d of superframe %0d on, %0d slices hold a partial word then",
+                   where, driven_position, driven_index, partial_slices(sb.find(driven_index), driven_position)));
+    enable(0);
   endtask
 
   // Re-enables at several points; each time the first superframe out must be
@@ -1280,7 +1404,7 @@ module demap_tb;
     logic [255:0] parity;
     int index;
     int sent;
-    watchdog_clocks = 12000;
+    watchdog_clocks = 15000;
     default_permille = 200;
     wait_clocks(300);
     parity = parity_pattern(16, 16, 16, 16);
@@ -1294,8 +1418,7 @@ module demap_tb;
 
     // middle: disable while superframe 3 leaves, enable at cycle 128 of 4;
     // the resync ends the error state of slices 2 and 5
-    wait_frame(4, 60);
-    enable(0);
+    disable_at("middle", 4, 60);
     reenable_at("middle", 4, 128);
     if (!sb.find(4).unparsed[2] || !sb.find(4).unparsed[5])
       fail("bench: slices 2 and 5 should be in error at the start of superframe 4");
@@ -1305,20 +1428,17 @@ module demap_tb;
 
     // just before an alignment cycle
     index = driven_index;
-    wait_frame(index, 60);
-    enable(0);
+    disable_at("just before alignment", index, 60);
     reenable_at("just before alignment", index, SF_CYCLES - 12);
 
     // just after an alignment cycle
     index = driven_index;
-    wait_frame(index, 60);
-    enable(0);
+    disable_at("just after alignment", index, 60);
     reenable_at("just after alignment", index + 1, 1);
 
     // early in a superframe
     index = driven_index;
-    wait_frame(index, 60);
-    enable(0);
+    disable_at("early", index, 60);
     reenable_at("early", index + 1, 16);
 
     // loss of frame: four corrupted alignment words while a superframe leaves
@@ -1333,8 +1453,61 @@ module demap_tb;
     if (sent != index + LOCK_MISSES + 2)
       fail($sformatf("first superframe after relock is %0d, expected %0d", sent, index + LOCK_MISSES + 2));
     check_status();
+
+    // Loss of carrier in mid-superframe. The carrier stops after a payload
+    // cycle where every slice holds a partial word, and the lock gained
+    // after it must start from clean words.
+    begin
+      superframe frame;
+      int stop;
+      int lost_before;
+      index = driven_index + 1;
+      wait_frame(index, 1);
+      frame = sb.find(index);
+      stop = -1;
+      for (int c = 100; c < 200 && stop < 0; c++)
+        if (partial_slices(frame, c) == SLICES)
+          stop = c;
+      if (stop < 0)
+        fail($sformatf("bench test construction: no payload cycle of superframe %0d ends with a partial word in every slice",
+                       index));
+      else begin
+        wait_frame(index, stop);
+        traffic = 0;
+        lost_before = lof_clock;
+        while (lof_clock == lost_before)
+          @(posedge clk);
+        wait_clocks(EVENT_ALARM_LATENCY);
+        check_status();
+        note($sformatf("carrier stopped after cycle %0d of superframe %0d with %0d to %0d bits in the slices' partial words, lock lost at clock %0d",
+                       stop, index, min_partial(frame, stop), max_partial(frame, stop), lof_clock));
+        traffic = 1;
+        wait_sent(index + 1, sent);
+        if (sent != index + 3)
+          fail($sformatf("first superframe after the carrier returned is %0d, expected %0d", sent, index + 3));
+      end
+    end
+    check_status();
     check_counters(1);
   endtask
+
+  function automatic int min_partial(superframe frame, int cycle);
+    int least;
+    least = WORD_BITS;
+    for (int k = 0; k < SLICES; k++)
+      if (frame.stream_to[k][cycle] % WORD_BITS < least)
+        least = frame.stream_to[k][cycle] % WORD_BITS;
+    return least;
+  endfunction
+
+  function automatic int max_partial(superframe frame, int cycle);
+    int most;
+    most = 0;
+    for (int k = 0; k < SLICES; k++)
+      if (frame.stream_to[k][cycle] % WORD_BITS > most)
+        most = frame.stream_to[k][cycle] % WORD_BITS;
+    return most;
+  endfunction
 
   task automatic run_registers();
     logic [31:0] data;

@@ -269,6 +269,7 @@ package tb_pkg;
     int error_kind [SLICES];
     int error_cycle [SLICES];
     int error_dim [SLICES];
+    int error_entry [SLICES];
     int worst_from [SLICES];
     int align_errors;
     int gap_before_last;
@@ -281,6 +282,7 @@ package tb_pkg;
         error_kind[k] = ERROR_NONE;
         error_cycle[k] = 0;
         error_dim[k] = 0;
+        error_entry[k] = -1;
         worst_from[k] = 1;
       end
       align_errors = $urandom_range(0, ALIGN_ERRORS);
@@ -312,6 +314,12 @@ package tb_pkg;
       error_cycle[slice] = cycle;
       error_dim[slice] = dim;
     endfunction
+
+    // The parse enters the group of four dimensions that holds a no-match
+    // start at offset 'offset' of that group.
+    function void set_error_entry(int slice, int offset);
+      error_entry[slice] = offset;
+    endfunction
   endclass
 
   // One superframe: symbols, configuration in force and expected words
@@ -335,6 +343,9 @@ package tb_pkg;
     logic [255:0] expected [SLICES][MAX_WORDS];
     int stream_bits [SLICES];
     int error_cycle [SLICES];
+    int error_dim [SLICES];
+    int error_entry [SLICES];
+    int stream_to [SLICES][SF_CYCLES];
     bit unparsed [SLICES];
     bit short_slice [SLICES];
     int slice_pair_bits [SLICES];
@@ -391,6 +402,8 @@ package tb_pkg;
         planned_error_cycle[k] = 0;
         stream_bits[k] = 0;
         error_cycle[k] = 0;
+        error_dim[k] = 0;
+        error_entry[k] = 0;
         unparsed[k] = 0;
         short_slice[k] = 0;
         slice_pair_bits[k] = 0;
@@ -535,9 +548,21 @@ package tb_pkg;
       int entry;
       bit placed;
       int kind;
+      int boundary;
+      int head_at;
       kind = plan.error_kind[slice];
       placed = (kind == ERROR_NONE);
       entry = 0;
+
+      // absolute places of the group entry and of the head that leads to it
+      boundary = -1;
+      head_at = -1;
+      if (kind == ERROR_NO_MATCH && plan.error_entry[slice] >= 0) begin
+        boundary = DIMS * plan.error_cycle[slice] + plan.error_dim[slice] - plan.error_dim[slice] % 4
+                   + plan.error_entry[slice];
+        if (plan.error_entry[slice] > 0)
+          head_at = boundary - LONGEST;
+      end
       frame.planned_error_cycle[slice] = (kind == ERROR_NONE) ? 0 : plan.error_cycle[slice];
       for (int c = 1; c < SF_CYCLES; c++) begin
         int dim;
@@ -570,6 +595,25 @@ package tb_pkg;
           limit = (c < LAST_CYCLE) ? DIMS + LONGEST - 1 : DIMS;
           if (!placed && c == plan.error_cycle[slice])
             limit = plan.error_dim[slice];
+
+          // A head from the cycle before must not run past the planned
+          // no-match start, so that start lands on the planned dimension.
+          if (!placed && kind == ERROR_NO_MATCH && c + 1 == plan.error_cycle[slice]
+              && DIMS + plan.error_dim[slice] < limit)
+            limit = DIMS + plan.error_dim[slice];
+
+          // planned group entry
+          if (!placed && boundary >= 0 && DIMS * c + dim == head_at) begin
+            put_sequence(frame, c, slice, dim, head_order[$urandom_range(0, head_count(codebook) - 1)]);
+            dim += LONGEST;
+            continue;
+          end
+          if (!placed && boundary >= 0 && DIMS * c + dim < boundary) begin
+            int last_end;
+            last_end = ((head_at >= 0) ? head_at : boundary) - DIMS * c;
+            if (last_end < limit)
+              limit = last_end;
+          end
           head = 0;
           if (dim + LONGEST <= limit) begin
             case (plan.mode[slice])
@@ -602,7 +646,11 @@ package tb_pkg;
         for (int j = 0; j < MAX_WORDS; j++)
           frame.expected[k][j] = '0;
         frame.error_cycle[k] = 0;
+        frame.error_dim[k] = 0;
+        frame.error_entry[k] = 0;
         frame.stream_bits[k] = 0;
+        for (int c = 0; c < SF_CYCLES; c++)
+          frame.stream_to[k][c] = 0;
         frame.slice_pair_bits[k] = 0;
         if (frame.unparsed[k]) begin
           frame.short_slice[k] = (frame.words > 0);
@@ -622,8 +670,11 @@ package tb_pkg;
       int length;
       int entry;
       int bits_per_head;
+      int landed_group;
+      int landed_at;
       length = 0;
       entry = 0;
+      landed_at = 0;
       bits_per_head = head_bits(frame.codebook);
       for (int c = 0; c < SF_CYCLES; c++)
         cycle_bits[c] = 0;
@@ -635,9 +686,14 @@ package tb_pkg;
         cycle_start = length;
         dim = entry;
         error = 0;
+        landed_group = -1;
         while (dim < DIMS) begin
           logic [KEY_BITS-1:0] indices;
           int rank;
+          if (dim / 4 != landed_group) begin
+            landed_group = dim / 4;
+            landed_at = dim % 4;
+          end
           if (frame.amp_at(c, slice, dim) == 2'd0) begin
             stream[length] = 1'b0;
             length++;
@@ -667,6 +723,10 @@ package tb_pkg;
         if (error) begin
           length = cycle_start;
           frame.error_cycle[slice] = c;
+          frame.error_dim[slice] = dim;
+          frame.error_entry[slice] = landed_at;
+          for (int rest = c; rest < SF_CYCLES; rest++)
+            frame.stream_to[slice][rest] = length;
           break;
         end
         entry = dim - DIMS;
@@ -677,6 +737,7 @@ package tb_pkg;
             length++;
           end
         cycle_bits[c] = length - cycle_start;
+        frame.stream_to[slice][c] = length;
       end
       frame.stream_bits[slice] = length;
 
