@@ -76,3 +76,6 @@ define simulate
 	@$(POPPY) sim -f $(1) --top $(2) +test=$(3) +period_ns=0.912 --seed $(4) > $(5) 2>&1; status=$$?; \
 	    tail -n 3 $(5); exit $$status
 endef
+
+# Place-and-route settings that the layout stages source, where they hold tool commands of their own
+PNR_SETTINGS ?= tools/pnr_settings.tcl
