@@ -62,6 +62,7 @@ define top_stage
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) DESIGN=demap_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) INPUT_DB=$(2) \
 	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+	PNR_SETTINGS=$(PNR_SETTINGS) \
 	  $(PNR) flow/top/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
 	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 endef
@@ -132,12 +133,14 @@ $(TOP_BUILD)/place/demap_top.png: $(TOP_BUILD)/place/demap_top.odb
 
 # clock tree, with setup and hold repair at the slow and the fast corner
 top_cts_files = $(TOP_BUILD)/place/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
-                flow/top/cts.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl flow/common/corner_report.tcl
-top_cts_settings = TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER_SIZES TOP_CTS_ROOT_SIZE TOP_CTS_CLUSTER_SIZE \
-                   TOP_CTS_CLUSTER_DIAMETER TOP_CTS_MAX_SKEW TOP_AXI_DELAY_SIZE TOP_AXI_DELAY_LIMIT \
-                   TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS
+                $(PNR_SETTINGS) flow/top/cts.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl \
+                flow/common/corners.tcl flow/common/corner_report.tcl
+top_cts_settings = PNR_SETTINGS TOP_CELL_PADDING TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER_SIZES TOP_CTS_ROOT_SIZE \
+                   TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_MAX_SKEW TOP_CTS_NDR \
+                   TOP_AXI_DELAY_SIZE TOP_AXI_DELAY_LIMIT TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
+                   TOP_HOLD_MARGIN TOP_HOLD_CELLS
 
-$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/inputs.sha256 FORCE
+$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/inputs.sha256 $(TOP_SLICE_LIB_FAST) FORCE
 	$(call top_stamp,$(top_cts_files),$(top_cts_settings))
 
 $(TOP_BUILD)/cts/demap_top.odb: $(TOP_BUILD)/cts/inputs.sha256 $(TOP_BUILD)/place/demap_top.odb
@@ -145,11 +148,13 @@ $(TOP_BUILD)/cts/demap_top.odb: $(TOP_BUILD)/cts/inputs.sha256 $(TOP_BUILD)/plac
 	@cat $(@D)/reports/summary.txt $(@D)/reports/slice_clocks.txt
 
 # routing, fill and extraction
-top_route_files = $(TOP_BUILD)/cts/inputs.sha256 $(TOP_SDC) flow/top/route.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl \
-                  flow/common/corners.tcl flow/common/corner_report.tcl
-top_route_settings = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER \
-                     TOP_ROUTING_ADJUSTMENTS TOP_CONGESTION_ITERATIONS TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
-                     TOP_HOLD_CELLS TOP_FILL_CELLS TOP_ROUTE_THREADS TOP_PIN_EDGE_GAP
+top_route_files = $(TOP_BUILD)/cts/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow/top/route.tcl \
+                  flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl \
+                  flow/common/corner_report.tcl
+top_route_settings = PNR_SETTINGS TOP_CELL_PADDING TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
+                     TOP_MIN_CLK_ROUTING_LAYER TOP_ROUTING_ADJUSTMENTS TOP_CONGESTION_ITERATIONS \
+                     TOP_PIN_EDGE_GAP TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
+                     TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_FILL_CELLS TOP_ROUTE_THREADS
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/inputs.sha256 FORCE
 	$(call top_stamp,$(top_route_files),$(top_route_settings))

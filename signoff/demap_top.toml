@@ -22,6 +22,11 @@ what = "unread_input"
 names = ["s_axi_wstrb"]
 reason = "the specification (section Registers, Transfers) ignores WSTRB: every write writes all 32 bits"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the specification (section Registers, Transfers) takes byte addresses of 32-bit registers and ignores bits 1:0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/demap_top.func.sdc"]

@@ -45,6 +45,9 @@ export TOP_SCAN_MAX_LENGTH = 300
 # placement
 export TOP_PLACE_DENSITY = 0.6
 
+# sites of padding on each side of a cell, from the clock tree on
+export TOP_CELL_PADDING = 2
+
 # clock tree, skew in ps
 export TOP_CTS_WIRE_LAYER = M5
 export TOP_CTS_BUFFER_SIZES = x4 x8 x12
@@ -52,6 +55,7 @@ export TOP_CTS_ROOT_SIZE = x16f
 export TOP_CTS_CLUSTER_SIZE = 24
 export TOP_CTS_CLUSTER_DIAMETER = 20
 export TOP_CTS_MAX_SKEW = 25
+export TOP_CTS_NDR = half
 
 # delay chain at the axi_aclk port, to meet the core tree
 export TOP_AXI_DELAY_SIZE = x4
@@ -62,16 +66,20 @@ export TOP_SCAN_ENABLE_CYCLES = 6
 
 # timing repair behind the tree, margins in ps
 export TOP_SETUP_MARGIN = 10
-export TOP_HOLD_MARGIN = 5
+# Sign-off read the fast corner's hold 2 ps worse than the routed layout did, and at a
+# margin of 5 one scan input missed by 1 ps.
+export TOP_HOLD_MARGIN = 10
 export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # M5 strap ends kept this far from the slices' pin edges
 export TOP_PIN_EDGE_GAP = 1.0
 
 # global route, capacity held back by layer
-# The corridor is sized by its horizontal tracks, and at the stock 0.25 it overflowed
-# along the slices' pin edges. M4 and M6 there are held back by nothing but the grid.
-export TOP_ROUTING_ADJUSTMENTS = M2 0.1 M3 0.1 M4 0 M5 0.1 M6 0 M7 0.1
+# At the stock 0.25 the corridor overflowed by hundreds of tracks, and at 0.1 single gcell
+# edges still did along the slices' pin edges and under the straps over them. Away from
+# there no layer is a fifth full, so nothing is held back, and the detailed router has
+# routed these spots clean.
+export TOP_ROUTING_ADJUSTMENTS = M2 0 M3 0 M4 0 M5 0 M6 0 M7 0
 export TOP_CONGESTION_ITERATIONS = 100
 
 # fill
