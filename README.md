@@ -8,24 +8,27 @@ slices, and sends the payload to the framer as up to 768 bits per clock
 (OTUC8 columns). The block is `demap_top` with eight placements of one hardened
 SRAM-based slice, `demap_slice`, in ASAP7.
 
-<img src="doc/images/demap_top_place.png" width="450" alt="demap_top floorplan after placement">
+<img src="doc/images/demap_top_route.png" width="450" alt="demap_top after routing">
 
-*`demap_top` after placement: eight slices in two rows facing the corridor,
+*`demap_top` after routing: eight slices in two rows facing the corridor,
 symbols in on the west edge, columns out on the east, registers, alarms and
-scan on the south. Drawn by `flow/top/picture.tcl` from the placed DEF; the
-placed slice alone is in `doc/images/demap_slice_place.png`.*
+scan on the south, M7 alone over the slices. Drawn by `flow/top/picture.tcl`
+(width 600) from the routed DEF; the placed slice alone is in
+`doc/images/demap_slice_place.png`.*
 
 ## Targets and results
 
 `demap_slice` signs off: its whole sign-off run gives SIGNOFF PASS on commit
-`8bae05a` (`runs/slice_route.rst`, `runs/signoff.csv`). The top is placed
-but not yet routed, so the block as a whole is not signed off.
+`8bae05a` (`runs/slice_route.rst`, `runs/signoff.csv`). The top is routed
+(commit `12927cc`), but its whole sign-off run has not been made, so the
+block as a whole is not signed off. CI (`make ci`) passed on commit
+`6ee399e`, 10 steps in 20m50s on a clean clone.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | bench run `workload`, sign-off bench and gatesim |
 | Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF), both modes | slice sign-off, `runs/slice_route.rst` |
-| Setup and hold, top | met in every mode, extracted | -8.0 ps setup, +13.5 ps hold after placement, SS, ideal clocks | `runs/top_place.rst` |
+| Setup and hold, top | met in every mode, extracted | routed: +26.2 ps setup (SS), +8.8 ps hold (FF) by the flow; sign-off's slack check passes (+63 ps, +8.4 ps) | `runs/top_route.rst` |
 | Setup and hold, flat | met across both levels, extracted | not yet run (needs the routed top) | `make check-flat` |
 | SLVT share | at most 35% of cells | 0% (synthesis uses LVT and RVT) | `make count-cells` |
 | Idle power | at most 15% of full load at TT | slice 0.16% (0.025 mW against 16.3 mW of cells); top not yet | `make checks` on commit `04611dd` |
@@ -52,17 +55,22 @@ Done:
 - Constraints by mode for both levels and synthesis of both.
 - The slice's layout flow from floorplan to GDS and views, and its whole
   sign-off run (SIGNOFF PASS).
-- The top's layout flow through detailed placement.
+- The top's layout flow from floorplan to GDS.
 - The project's own checks: scan flush, four-state reset, idle power, flat
   timing, floorplan and chain lengths, SLVT share; `make signoff`.
 
 Open:
-- The top's clock tree, routing, GDS and whole sign-off run, then flat timing
-  across both levels and the top's idle power and IR drop.
+- The top's whole sign-off run (its routing, clocks and constraint checks had
+  no verdict yet), then flat timing across both levels and the top's idle
+  power and IR drop; `signoff/pending` follows that run.
 - RTL freeze, the late change (ECO) and the hand-off views.
 - No bench run makes the third alignment match fail in Confirm, which is
   the path where the top drops a speculative start; only the model's tests
   cover it.
+- Six mutants survive at the top's mutant check (the bars pass): three only
+  keep a clock gate open, one writes an idle slot that the read schedule
+  never reads in time, and two (a start-resolution error flag in one slice,
+  the packer's partial word at a resync) are not yet reached by a test.
 
 ## Using the repository
 

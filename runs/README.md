@@ -11,3 +11,4 @@ tree. Records are the `.rst` files named in the last column.
 | top placement, first RTL (scratch) | before 295b4d8 | top | detailed placement (chain limit raised) | -10.9 (ideal) | -177 | +13.3 (ideal) | 0 (trial global route) | not routed | die 466.992 x 291.870 | top_place.rst |
 | top placement | 295b4d8 | top | detailed placement | -8.0 (ideal) | -8.0 | +13.5 (ideal) | not routed | not routed | 5,279 cells | top_place.rst |
 | slice clock tree and route | 5928910 | slice | routed, GDS, whole sign-off | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 | 0 router markers | 3,545 cells, die 9,336 | slice_route.rst |
+| top clock tree and route | 12927cc | top | routed, GDS; partial sign-off | +26.2 (flow, SS) | 0 | +8.8 (flow, FF) | 0 | 0 router markers | 5,253 cells, die 136,302 | top_route.rst |
