@@ -22,7 +22,7 @@ scan on the south, M7 alone over the slices. Drawn by `flow/top/picture.tcl`
 `8bae05a` (`runs/slice_route.rst`, `runs/signoff.csv`). The top is routed
 (commit `12927cc`), but its whole sign-off run has not been made, so the
 block as a whole is not signed off. CI (`make ci`) passed on commit
-`6ee399e`, 10 steps in 20m50s on a clean clone.
+`12927cc`, 10 steps in 20m53s on a clean clone.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
