@@ -106,8 +106,14 @@ top_pdn_settings = TOP_STRAP_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH 
 $(TOP_BUILD)/pdn/inputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256 FORCE
 	$(call top_stamp,$(top_pdn_files),$(top_pdn_settings))
 
+# The sign-off configuration reads a committed copy of the bump list, which must match the grid
+# below its first line, a note that it is generated.
+TOP_BUMPS ?= signoff/demap_top.bumps.toml
+
 $(TOP_BUILD)/pdn/demap_top.odb: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_BUILD)/floorplan/demap_top.odb
 	$(call top_stage,pdn,$(TOP_BUILD)/floorplan/demap_top.odb)
+	@tail -n +2 $(TOP_BUMPS) | cmp -s $(@D)/power_sources.toml - || { rm -f $@; \
+	    echo "top pdn: $(@D)/power_sources.toml differs from $(TOP_BUMPS); copy it there and commit it"; exit 1; }
 
 # placement
 top_place_files = $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) flow/top/place.tcl \
