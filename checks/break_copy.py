@@ -27,6 +27,52 @@ def lengthen_chain(args):
     sys.exit(f"break copy: no chain found in {args.source}")
 
 
+def block_scan_input(source, block):
+    # The scan_in connection of the last instance of the block, and its nets from bit 0 up
+    text = Path(source).read_text()
+    instances = list(re.finditer(rf"^\s*{re.escape(block)}\s+(\S+)\s*\(", text, re.M))
+    if not instances:
+        sys.exit(f"break copy: no instance of {block} in {source}")
+    start = instances[-1].end()
+    pin = re.compile(r"\.scan_in\(\s*(\{[^{}]*\})\s*\)").search(text, start)
+    if not pin or pin.end() > text.find(";", start):
+        sys.exit(f"break copy: {instances[-1].group(1)} has no scan_in concatenation in {source}")
+    nets = [net.strip() for net in pin.group(1).strip("{}").split(",")][::-1]
+    if len(nets) < 2:
+        sys.exit(f"break copy: {instances[-1].group(1)} has fewer than two scan inputs in {source}")
+    return text, pin, nets
+
+
+def write_scan_input(args, text, pin, nets):
+    Path(args.out).write_text(text[:pin.start(1)] + "{" + ", ".join(nets[::-1]) + "}" + text[pin.end(1):])
+
+
+def tie_block_scan_input(args):
+    text, pin, nets = block_scan_input(args.source, args.block)
+    nets[0] = "1'b0"
+    write_scan_input(args, text, pin, nets)
+
+
+def cross_block_scan_inputs(args):
+    text, pin, nets = block_scan_input(args.source, args.block)
+    nets[0], nets[1] = nets[1], nets[0]
+    write_scan_input(args, text, pin, nets)
+
+
+def move_flop(args):
+    # The first chain gains a flop and the second loses one, so the total stays right.
+    lines = Path(args.source).read_text().splitlines()
+    rows = [number for number, line in enumerate(lines)
+            if number > 0 and len(line.split("\t")) > 2 and line.split("\t")[2].isdigit()]
+    if len(rows) < 2:
+        sys.exit(f"break copy: fewer than two chains in {args.source}")
+    for number, change in zip(rows[:2], (1, -1)):
+        cells = lines[number].split("\t")
+        cells[2] = str(int(cells[2]) + change)
+        lines[number] = "\t".join(cells)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+
 def drop_line(args):
     lines = Path(args.source).read_text().splitlines(keepends=True)
     for number, line in enumerate(lines):
@@ -85,7 +131,9 @@ def hide_nets(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    for name, function in (("tie-scan-input", tie_scan_input), ("lengthen-chain", lengthen_chain),
+    for name, function in (("tie-scan-input", tie_scan_input), ("tie-block-scan-input", tie_block_scan_input),
+                           ("cross-block-scan-inputs", cross_block_scan_inputs),
+                           ("lengthen-chain", lengthen_chain), ("move-flop", move_flop),
                            ("drop-line", drop_line), ("idle-from-workload", idle_from_workload),
                            ("hide-nets", hide_nets)):
         command = commands.add_parser(name)
@@ -94,6 +142,8 @@ def main():
         command.set_defaults(function=function)
         if name == "lengthen-chain":
             command.add_argument("--length", type=int, required=True)
+        if name in ("tie-block-scan-input", "cross-block-scan-inputs"):
+            command.add_argument("--block", required=True)
         if name == "drop-line":
             command.add_argument("--text", required=True)
     args = parser.parse_args()

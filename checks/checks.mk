@@ -61,27 +61,71 @@ checks: check-scan check-reset check-power
 checks-fail: check-scan-fail check-reset-fail check-power-fail
 
 # Scan flush
-# The chains of the layout netlist are shifted with a pattern from the chain list, which
-# must cover every scan port and every scan flop.
+# The chains of the layout netlist are shifted with a pattern from the chain lists, which
+# must cover every scan port and every scan flop. A block's chain list names the block's
+# own ports, and its chains are traced to the level's ports in the level's netlist.
 CHECK_CHAINS ?= build/$(CHECK_LEVEL)/place/scan_chains.tsv
+CHECK_BLOCK_CHAINS ?= $(foreach block,$(call check_blocks,$(CHECK_LEVEL)),$(block)=build/$(block)/place/scan_chains.tsv)
 CHECK_SCAN_DIR ?= $(CHECK_DIR)/scan
+check_block_chain_files = $(foreach spec,$(CHECK_BLOCK_CHAINS),$(lastword $(subst =, ,$(spec))))
 
 check-scan:
-	$(call check_inputs,$@,$(CHECK_DESIGN) $(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(CHECK_CHAINS))
+	$(call check_inputs,$@,$(CHECK_DESIGN) $(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(CHECK_CHAINS) $(check_block_chain_files))
 	@rm -rf $(CHECK_SCAN_DIR)
 	@mkdir -p $(CHECK_SCAN_DIR)
 	@$(call check_cell_models,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS),$(CHECK_SCAN_DIR)/cells.v)
 	@$(PYTHON) checks/scan_flush.py prepare --level $(CHECK_LEVEL) --design $(CHECK_DESIGN) \
 	    $(foreach netlist,$(CHECK_NETLIST),--netlist $(netlist)) \
 	    $(foreach netlist,$(CHECK_BLOCK_NETLISTS),--block-netlist $(netlist)) \
-	    --chains $(CHECK_CHAINS) --max-length $(CHECK_CHAIN_LIMIT) \
+	    --chains $(CHECK_CHAINS) $(foreach spec,$(CHECK_BLOCK_CHAINS),--block-chains $(spec)) \
+	    --max-length $(CHECK_CHAIN_LIMIT) \
 	    --model $(CHECK_SCAN_DIR)/cells.v $(foreach model,$(CHECK_OWN_MODELS),--model $(model)) \
 	    --bench checks/scan_flush_tb.sv --out $(CHECK_SCAN_DIR)
 	$(call simulate_check,$(CHECK_SCAN_DIR)/files.f,scan_flush_tb,,$(CHECK_SCAN_DIR)/sim.log)
 	@$(PYTHON) checks/scan_flush.py judge --out $(CHECK_SCAN_DIR) --log $(CHECK_SCAN_DIR)/sim.log
 
-# One scan input of a netlist copy tied low, and a chain list copy with one chain too long
+# One scan input of a netlist copy tied low, and a chain list copy with one chain too long.
+# A level with blocks also takes a block's netlist copy with one scan input tied low, two
+# copies of the level's netlist with bit 0 of the last block instance's scan_in tied low or
+# crossed with bit 1, and a copy of the block's chain list with one flop moved from its
+# second chain to its first.
 check_scan_bad = $(CHECK_DIR)/bad/scan
+check_scan_message = grep '^scan flush:' $(1) | tail -1
+check_scan_errors = grep -m 1 '^SCAN ERROR' $(1); echo "chains with wrong bits: $$(grep -c '^SCAN ERROR' $(1))"
+check_scan_block = $(firstword $(call check_blocks,$(CHECK_LEVEL)))
+check_scan_block_netlist = $(firstword $(CHECK_BLOCK_NETLISTS))
+check_scan_block_chains = $(lastword $(subst =, ,$(firstword $(CHECK_BLOCK_CHAINS))))
+
+define check_scan_fail_blocks
+	$(call check_inputs,$@,$(check_scan_block_netlist) $(check_scan_block_chains))
+	@$(PYTHON) checks/break_copy.py tie-scan-input $(check_scan_block_netlist) \
+	    $(check_scan_bad)/block_$(notdir $(check_scan_block_netlist))
+	@$(check_make) check-scan CHECK_BLOCK_NETLISTS=$(check_scan_bad)/block_$(notdir $(check_scan_block_netlist)) \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/block_tied > $(check_scan_bad)/block_tied.log 2>&1; \
+	status=$$?; $(call check_scan_errors,$(check_scan_bad)/block_tied/sim.log); \
+	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/block_tied/sim.log; then \
+	    echo "check-scan-fail: the flush passed a $(check_scan_block) netlist with a scan input tied low"; exit 1; fi
+	@$(PYTHON) checks/break_copy.py tie-block-scan-input $(CHECK_NETLIST) \
+	    $(check_scan_bad)/pin_tied_$(notdir $(CHECK_NETLIST)) --block $(check_scan_block)
+	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/pin_tied_$(notdir $(CHECK_NETLIST)) \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/pin_tied > $(check_scan_bad)/pin_tied.log 2>&1; \
+	status=$$?; $(call check_scan_message,$(check_scan_bad)/pin_tied.log); \
+	if [ $$status -eq 0 ] || ! grep -q 'scan_in\[0\] is tied or unconnected' $(check_scan_bad)/pin_tied.log; then \
+	    echo "check-scan-fail: the flush passed a $(check_scan_block) instance with scan_in[0] tied low"; exit 1; fi
+	@$(PYTHON) checks/break_copy.py cross-block-scan-inputs $(CHECK_NETLIST) \
+	    $(check_scan_bad)/crossed_$(notdir $(CHECK_NETLIST)) --block $(check_scan_block)
+	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/crossed_$(notdir $(CHECK_NETLIST)) \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/crossed > $(check_scan_bad)/crossed.log 2>&1; \
+	status=$$?; $(call check_scan_message,$(check_scan_bad)/crossed.log); \
+	if [ $$status -eq 0 ] || ! grep -q 'not on the port bits of the RTL' $(check_scan_bad)/crossed.log; then \
+	    echo "check-scan-fail: the flush passed a $(check_scan_block) instance with scan_in[0] and scan_in[1] crossed"; exit 1; fi
+	@$(PYTHON) checks/break_copy.py move-flop $(check_scan_block_chains) $(check_scan_bad)/moved_flop.tsv
+	@$(check_make) check-scan CHECK_BLOCK_CHAINS=$(check_scan_block)=$(check_scan_bad)/moved_flop.tsv \
+	    CHECK_SCAN_DIR=$(check_scan_bad)/moved > $(check_scan_bad)/moved.log 2>&1; \
+	status=$$?; $(call check_scan_errors,$(check_scan_bad)/moved/sim.log); \
+	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/moved/sim.log; then \
+	    echo "check-scan-fail: the flush passed a $(check_scan_block) chain list with one flop moved"; exit 1; fi
+endef
 
 check-scan-fail:
 	$(call check_inputs,$@,$(CHECK_NETLIST) $(CHECK_CHAINS))
@@ -92,15 +136,16 @@ check-scan-fail:
 	    --length $$(( $(CHECK_CHAIN_LIMIT) + 1 ))
 	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/$(notdir $(CHECK_NETLIST)) \
 	    CHECK_SCAN_DIR=$(check_scan_bad)/tied > $(check_scan_bad)/tied.log 2>&1; \
-	status=$$?; tail -4 $(check_scan_bad)/tied.log; \
+	status=$$?; $(call check_scan_errors,$(check_scan_bad)/tied/sim.log); \
 	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/tied/sim.log; then \
 	    echo "check-scan-fail: the flush passed a netlist with a scan input tied low"; exit 1; fi
 	@$(check_make) check-scan CHECK_CHAINS=$(check_scan_bad)/long_chain.tsv \
 	    CHECK_SCAN_DIR=$(check_scan_bad)/long > $(check_scan_bad)/long.log 2>&1; \
-	status=$$?; tail -2 $(check_scan_bad)/long.log; \
+	status=$$?; $(call check_scan_message,$(check_scan_bad)/long.log); \
 	if [ $$status -eq 0 ] || ! grep -q 'more than $(CHECK_CHAIN_LIMIT)' $(check_scan_bad)/long.log; then \
 	    echo "check-scan-fail: the flush passed a chain of $(CHECK_CHAIN_LIMIT) + 1 flops"; exit 1; fi
-	@echo "check-scan-fail: the scan flush failed on both broken copies, as it must"
+	$(if $(check_scan_block),$(check_scan_fail_blocks))
+	@echo "check-scan-fail: the scan flush failed on $(if $(check_scan_block),all six,both) broken copies, as it must"
 
 # Four-state reset
 # Each view runs from X through reset in functional operation, where scan_out must be
