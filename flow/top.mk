@@ -14,24 +14,19 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 
-# Slice abstract, from the slice's latest layout database
-SLICE_ABSTRACT_STAGES ?= final route cts place
-SLICE_ABSTRACT_DB ?= $(firstword $(wildcard $(foreach stage,$(SLICE_ABSTRACT_STAGES),build/demap_slice/$(stage)/demap_slice.odb)))
-slice_abstract_stage = $(notdir $(patsubst %/,%,$(dir $(SLICE_ABSTRACT_DB))))
-TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
-TOP_ABSTRACT_CORNERS ?= SS TT FF
-TOP_SLICE_LEF ?= $(TOP_ABSTRACT_DIR)/demap_slice.lef
-TOP_SLICE_LIB ?= $(TOP_ABSTRACT_DIR)/demap_slice_SS.lib
-TOP_SLICE_LIB_FAST ?= $(TOP_ABSTRACT_DIR)/demap_slice_FF.lib
+# The slice's views from its routed layout, written by the slice's flow
+TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/demap_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/demap_slice_SS.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/demap_slice_FF.lib
 SLICE_GDS ?= build/demap_slice/finish/demap_slice.gds
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
            $(TOP_SLICE_LEF)
 TOP_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: top-abstract top-floorplan top-pdn top-place top-picture top-layout FORCE \
+.PHONY: top-floorplan top-pdn top-place top-picture top-layout FORCE \
         top-cts top-route top-gds top-route-picture top-finish
-top-abstract: $(TOP_SLICE_LEF) $(foreach corner,$(TOP_ABSTRACT_CORNERS),$(TOP_ABSTRACT_DIR)/demap_slice_$(corner).lib)
 top-floorplan: $(TOP_BUILD)/floorplan/demap_top.odb
 top-pdn: $(TOP_BUILD)/pdn/demap_top.odb
 top-place: $(TOP_BUILD)/place/demap_top.odb
@@ -67,24 +62,6 @@ define top_stage
 	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 endef
 
-# slice abstract
-# Each corner's view is written in a session of its own, and the LEF with the slow one.
-$(TOP_ABSTRACT_DIR)/inputs.sha256: FORCE
-	$(if $(SLICE_ABSTRACT_DB),,$(error no slice layout database under build/demap_slice: place the slice first))
-	$(call top_stamp,$(SLICE_ABSTRACT_DB) $(SLICE_SDC) flow/top/abstract.tcl,PLATFORM_DIR SLICE_ABSTRACT_DB)
-
-$(TOP_ABSTRACT_DIR)/demap_slice_%.lib: $(TOP_ABSTRACT_DIR)/inputs.sha256
-	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
-	@rm -f $@ $(if $(filter SS,$*),$(@D)/demap_slice.lef)
-	@echo "slice abstract $* from $(SLICE_ABSTRACT_DB): log in $(@D)/abstract_$*.log"
-	@STAGE_DIR=$(@D) CORNER=$* SLICE_STAGE=$(slice_abstract_stage) INPUT_DB=$(SLICE_ABSTRACT_DB) \
-	SDC=$(SLICE_SDC) LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_slice.lef) \
-	  $(PNR) flow/top/abstract.tcl > $(@D)/abstract_$*.log 2>&1 || { tail -30 $(@D)/abstract_$*.log; exit 1; }
-	@test -s $@
-
-$(TOP_ABSTRACT_DIR)/demap_slice.lef: $(TOP_ABSTRACT_DIR)/demap_slice_SS.lib
-	@test -s $@
-
 # floorplan
 top_floorplan_files = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl \
                       flow/common/platform.tcl flow/common/scan_insert.tcl
@@ -101,7 +78,7 @@ $(TOP_BUILD)/floorplan/demap_top.odb: $(TOP_BUILD)/floorplan/inputs.sha256
 
 # power grid
 top_pdn_files = $(TOP_BUILD)/floorplan/inputs.sha256 flow/top/pdn.tcl flow/common/platform.tcl
-top_pdn_settings = TOP_STRAP_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE
+top_pdn_settings = TOP_STRAP_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_PIN_EDGE_GAP
 
 $(TOP_BUILD)/pdn/inputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256 FORCE
 	$(call top_stamp,$(top_pdn_files),$(top_pdn_settings))
@@ -159,7 +136,7 @@ top_route_files = $(TOP_BUILD)/cts/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow
                   flow/common/corner_report.tcl
 top_route_settings = PNR_SETTINGS TOP_CELL_PADDING TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
                      TOP_MIN_CLK_ROUTING_LAYER TOP_ROUTING_ADJUSTMENTS TOP_CONGESTION_ITERATIONS \
-                     TOP_PIN_EDGE_GAP TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
+                     TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
                      TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_FILL_CELLS TOP_ROUTE_THREADS
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/inputs.sha256 FORCE

@@ -13,8 +13,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "demap_slice"
-lef = "build/demap_top/abstract/demap_slice.lef"
-lib = { slow = "build/demap_top/abstract/demap_slice_SS.lib", typical = "build/demap_top/abstract/demap_slice_TT.lib", fast = "build/demap_top/abstract/demap_slice_FF.lib" }
+lef = "build/demap_slice/views/demap_slice.lef"
+lib = { slow = "build/demap_slice/views/demap_slice_SS.lib", typical = "build/demap_slice/views/demap_slice_TT.lib", fast = "build/demap_slice/views/demap_slice_FF.lib" }
 gds = "build/demap_slice/finish/demap_slice.gds"
 
 [[allow]]

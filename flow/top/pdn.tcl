@@ -57,6 +57,76 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
+# strap ends at the slices' pin edges
+# The cell grid's M5 straps end on an M6 strap that runs 0.13 um under the north row's pin
+# edge. A slice pin on a strap's track could then be reached only from above, through the
+# slice's M6 obstruction, and the router did that with a short on each such pin. Every M5
+# strap end within the gap of a pin edge is cut back to it, with its via to M6, as the
+# south row already has it.
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round($::env(TOP_PIN_EDGE_GAP) * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set cut_straps 0
+set cut_vias 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { set edge [$box yMax]; set side 1 }
+    MX { set edge [$box yMin]; set side -1 }
+    default { error "pdn: [$inst getName] is [$inst getOrient], with no known pin edge" }
+  }
+  set limit [expr {$edge + $side * $gap}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set cut_spans {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m5
+            || [$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} {
+          continue
+        }
+        set end [expr {$side > 0 ? [$sbox yMin] : [$sbox yMax]}]
+        if {($end - $edge) * $side < 0 || ($end - $limit) * $side >= 0} {
+          continue
+        }
+        if {$side > 0} {
+          odb::dbSBox_create $swire $m5 [$sbox xMin] $limit [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]
+        } else {
+          odb::dbSBox_create $swire $m5 [$sbox xMin] [$sbox yMin] [$sbox xMax] $limit [$sbox getWireShapeType]
+        }
+        lappend cut_spans [list [$sbox xMin] [$sbox xMax] [expr {min($end, $limit)}] [expr {max($end, $limit)}]]
+        odb::dbSBox_destroy $sbox
+        incr cut_straps
+      }
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[$via getBottomLayer] ne $m5 && [$via getTopLayer] ne $m5} {
+          continue
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        foreach span $cut_spans {
+          lassign $span x1 x2 y1 y2
+          if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            odb::dbSBox_destroy $sbox
+            incr cut_vias
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "strap ends cut back at the slices' pin edges: $cut_straps straps, $cut_vias vias"
+
 # The kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021). These
 # are the values of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
