@@ -68,6 +68,7 @@ SLICE_TIMING_VIEW ?=
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 include checks/checks.mk
 include signoff/signoff.mk
 

@@ -178,7 +178,23 @@ and their order exist only in the netlist after layout.
 Hand-off
 --------
 
-The block will be handed over as the top-level GDS and netlist, the slice
-abstracts, LEF, Liberty, SPEF, the constraints for each mode and the
-per-port budgets of both levels. The late change in the slice will come as
-its own database with before-and-after figures.
+``make handoff`` lays out both levels if they are not built yet and
+collects the views into ``build/handoff`` with a ``SHA256SUMS`` list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Views
+   * - ``demap_slice``
+     - GDS, abstract LEF, Liberty at SS, TT and FF (each corner written in a
+       tool session of its own, from the functional constraints without a
+       driving cell), routed netlist, SPEF, SDC for ``func`` and ``shift``
+   * - ``demap_top``
+     - GDS with the eight slices merged in, routed netlist (the slices as
+       instances of ``demap_slice``), SPEF, SDC for ``func`` and ``shift``
+
+The slice's SDC counts its port budgets from the mean clock arrival at its
+registers, through a procedure of the sign-off command's SDC library, so it
+is read where that command is installed. The late change in the slice will
+come as its own database with before-and-after figures.
