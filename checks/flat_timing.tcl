@@ -19,12 +19,23 @@ proc problem {text} {
 
 # A warning while reading means that a file does not fit the netlist, so it fails too.
 # Some come only when the constraints first time the design, so those are read the same way.
+# One warning is expected. axi_aclk is an input port that the chip's divider drives in
+# step with clk, so its generated clock has no path from clk inside the block.
+set expected_warnings {
+    {[WARNING STA-1062] generated clock axi_aclk has a pin with no way from its master clk}
+}
+
 proc read_cleanly {what args} {
     sta::redirect_string_begin
     set failed [catch {{*}$args} message]
     set text [sta::redirect_string_end]
     puts -nonewline $text
-    set warnings [regexp -all -inline -line -nocase {^\W*(?:warning|error)\M.*$} $text]
+    set warnings {}
+    foreach line [regexp -all -inline -line -nocase {^\W*(?:warning|error)\M.*$} $text] {
+        if {[string trim $line] ni $::expected_warnings} {
+            lappend warnings $line
+        }
+    }
     if {$failed} {
         problem "$what: [lindex [concat $warnings [list $message]] 0]"
     } elseif {[llength $warnings]} {
