@@ -12,3 +12,12 @@ proc top_read_sdc {} {
   set_multicycle_path -setup -start $::env(TOP_SCAN_ENABLE_CYCLES) -from [get_ports scan_en]
   set_multicycle_path -hold -start [expr {$::env(TOP_SCAN_ENABLE_CYCLES) - 1}] -from [get_ports scan_en]
 }
+
+# Every input keeps the buffer that placement gave it. Setup repair after the tree split an
+# input's net once and hung a gate straight on the port, so repair leaves those nets alone.
+# Output nets stay free: there repair only adds buffers, and the long scan outputs need them.
+proc top_keep_port_nets {} {
+  foreach port [all_inputs -no_clocks] {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}

@@ -92,6 +92,7 @@ foreach corner {slow fast} {
 
 # setup, then hold at both corners
 # The kit's hold buffers are freed for hold repair alone.
+top_keep_port_nets
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 set names_before [dict create]
 foreach inst [$block getInsts] {

@@ -85,6 +85,7 @@ foreach corner {slow fast} {
   puts [format "global route, %s: setup %.1f ps, hold %.1f ps" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
+top_keep_port_nets
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 set names_before [dict create]
