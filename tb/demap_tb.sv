@@ -6,9 +6,9 @@ module demap_tb;
   localparam int SCAN_CHAINS = demap_pkg::TOP_SCAN_CHAINS;
   localparam int REPLAY_LINES = 16384;
   localparam int CONFIG_LINES = 12;
-  localparam int SWEEP_FRAMES = 64;
-  localparam int SWEEP_CYCLES = 179;
   localparam int SWEEP_CASES = 160;
+  localparam int SWEEP_FRAMES = SWEEP_CASES;
+  localparam int SWEEP_CYCLES = 179;
 
   // clocks
   real period_ns = 0.912;
@@ -149,6 +149,7 @@ module demap_tb;
   string test_name = "workload";
   bit verbose = 0;
   int words_out = 0;
+  int starts_out = 0;
   logic last_alarm_lof = 1'b0;
   int alarm_lof_rise = -1;
 
@@ -621,6 +622,7 @@ module demap_tb;
       sb.check_deadlines(cycle);
     end
     words_out += (col_valid === 3'b111) ? 3 : (col_valid === 3'b011) ? 2 : (col_valid === 3'b001) ? 1 : 0;
+    starts_out += (col_sf_start === 1'b1);
     check_alarms();
     if (alarm_lof === 1'b1 && last_alarm_lof !== 1'b1)
       alarm_lof_rise = cycle;
@@ -1168,11 +1170,13 @@ module demap_tb;
   // RESTART before and after an error, in its own superframe or a later one,
   // a request that finds no error, and cycle 255 errors that coincide with
   // the next start or come before it. The no-match start of slice 6 runs
-  // into cycle 129.
+  // into cycle 129. Slice 0 then stays in error over two starts, so its
+  // superframe 10 uses the half that still holds the words of superframe 8
+  // and must read as zeros all the same.
   task automatic run_parse_errors();
-    logic [7:0] planned_unparsed [9];
+    logic [7:0] planned_unparsed [12];
     int sweep_first;
-    watchdog_clocks = 24000;
+    watchdog_clocks = 52000;
     default_permille = 600;
     plan_for(2).set_error(1, ERROR_NO_MATCH, 1, 0);
     plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, DIMS - 1));
@@ -1185,8 +1189,9 @@ module demap_tb;
     plan_for(5).set_gaps(0, $urandom_range(1, 3));
     plan_for(6).set_error(2, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
     plan_for(6).set_gaps(0, $urandom_range(1, 3));
-    planned_unparsed = '{8'h00, 8'h00, 8'h00, 8'h02, 8'h00, 8'hC0, 8'h80, 8'h04, 8'h00};
-    sweep_first = 12;
+    plan_for(8).set_error(0, ERROR_NO_MATCH, 200, $urandom_range(0, DIMS - 1));
+    planned_unparsed = '{8'h00, 8'h00, 8'h00, 8'h02, 8'h00, 8'hC0, 8'h80, 8'h04, 8'h00, 8'h01, 8'h01, 8'h00};
+    sweep_first = 13;
     plan_sweep(sweep_first);
     reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
     enable(1);
@@ -1223,19 +1228,27 @@ module demap_tb;
     reg_write_expect(REG_RESTART, 32'h80, RESP_OKAY);
     wait_frame(7, 100);
     reg_write_expect(REG_RESTART, 32'h04, RESP_OKAY);
-    wait_resolved(8);
 
-    for (int n = 2; n <= 8; n++) begin
+    // slice 0 two superframes after its error
+    wait_frame(10, 100);
+    reg_write_expect(REG_RESTART, 32'h01, RESP_OKAY);
+    wait_resolved(10);
+
+    for (int n = 2; n <= 11; n++) begin
       logic [7:0] unparsed;
       superframe frame;
       frame = sb.find(n);
-      expect_done(n);
+      if (n <= 10)
+        expect_done(n);
       for (int k = 0; k < SLICES; k++)
         unparsed[k] = frame.unparsed[k];
       if (unparsed != planned_unparsed[n])
         fail($sformatf("bench: superframe %0d starts with slices %b in error, planned %b", n, unparsed,
                        planned_unparsed[n]));
     end
+    if (sb.find(8).stream_bits[0] < 64 * WORD_BITS)
+      fail($sformatf("bench: slice 0 stored only %0d words of superframe 8 before its error",
+                     sb.find(8).stream_bits[0] / WORD_BITS));
     begin
       superframe frame;
       frame = sb.find(4);
@@ -1257,16 +1270,16 @@ module demap_tb;
       if (frame.short_slice[2] || frame.error_cycle[2] != LAST_CYCLE)
         fail("bench: slice 2 of superframe 6 should fill its words before its cycle 255 error");
     end
-    if (sb.parse_errors != 7)
-      fail($sformatf("bench: %0d parse errors planned to count, not 7", sb.parse_errors));
+    if (sb.parse_errors != 8)
+      fail($sformatf("bench: %0d parse errors planned to count, not 8", sb.parse_errors));
     check_status();
     check_counters(1);
     if (driven_index >= sweep_first)
       fail("bench test construction: the sweep started before the first checks ended");
 
     run_sweep(sweep_first);
-    if (sb.parse_errors != 7 + SWEEP_FRAMES * SLICES)
-      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 7 + SWEEP_FRAMES * SLICES));
+    if (sb.parse_errors != 8 + SWEEP_FRAMES * SLICES)
+      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 8 + SWEEP_FRAMES * SLICES));
     check_status();
     check_counters(1);
   endtask
@@ -1274,10 +1287,12 @@ module demap_tb;
   // No-match starts in every slice of every superframe of the sweep. A case
   // is a group of four dimensions, the offset at which the parse enters it
   // and the offset of the no-match start, which comes after fills from the
-  // entry. There are 160 cases; each slice takes 64 of them, and the slices
-  // together take every case, with those of group 15 running into the next
-  // payload cycle. Cycles start at 2 so an entry can come from a head of
-  // the cycle before, and stay early enough that the lost words show.
+  // entry. There are 160 cases, those of group 15 running into the next
+  // payload cycle. The sweep has one superframe per case and every slice
+  // takes every case, 20 cases apart from its neighbour, since each slice
+  // decodes its group with its own copy of the logic. Cycles start at 2 so
+  // an entry can come from a head of the cycle before, and stay early enough
+  // that the lost words show.
   function automatic int sweep_case(int step, int slice);
     return (step + 20 * slice) % SWEEP_CASES;
   endfunction
@@ -1329,8 +1344,12 @@ module demap_tb;
   task automatic run_sweep(int first);
     int checked;
     int straddling;
+    bit taken [SLICES][SWEEP_CASES];
     checked = 0;
     straddling = 0;
+    for (int k = 0; k < SLICES; k++)
+      for (int number = 0; number < SWEEP_CASES; number++)
+        taken[k][number] = 0;
     for (int step = 0; step < SWEEP_FRAMES + 2; step++) begin
       superframe frame;
       wait_frame(first + step, SF_CYCLES / 2);
@@ -1345,6 +1364,8 @@ module demap_tb;
             fail($sformatf("bench: sweep superframe %0d slice %0d no-match at cycle %0d dimension %0d entered at %0d, planned %0d, %0d and %0d",
                            frame.index, k, frame.error_cycle[k], frame.error_dim[k], frame.error_entry[k],
                            sweep_cycle(step, k), sweep_dim(step, k), sweep_entry(step, k)));
+          else
+            taken[k][sweep_case(step, k)] = 1;
           if (frame.error_dim[k] > DIMS - LONGEST)
             straddling++;
         end
@@ -1360,6 +1381,10 @@ module demap_tb;
           checked++;
       end
     end
+    for (int k = 0; k < SLICES; k++)
+      for (int number = 0; number < SWEEP_CASES; number++)
+        if (!taken[k][number])
+          fail($sformatf("bench: sweep case %0d never reached slice %0d as planned", number, k));
     note($sformatf("sweep: superframes %0d to %0d, %0d delivered and compared, %0d no-match starts, %0d of them running into the next cycle",
                    first, first + SWEEP_FRAMES - 1, checked, SWEEP_FRAMES * SLICES, straddling));
   endtask
@@ -1404,6 +1429,9 @@ module demap_tb;
     logic [255:0] parity;
     int index;
     int sent;
+    int false_start;
+    int words_before;
+    int starts_before;
     watchdog_clocks = 15000;
     default_permille = 200;
     wait_clocks(300);
@@ -1445,14 +1473,51 @@ module demap_tb;
     index = driven_index + 2;
     for (int n = index; n < index + LOCK_MISSES; n++)
       plan_for(n).set_align_errors($urandom_range(ALIGN_ERRORS + 1, 20));
+
+    // The hunt then matches twice, but the third alignment word is corrupt.
+    // Nothing of the superframe that would have begun there may show, not
+    // even the no-match starts of slices 0 to 3 in its first payload cycles,
+    // and lock comes three superframes later.
+    false_start = index + LOCK_MISSES + 2;
+    plan_for(false_start).set_align_errors($urandom_range(ALIGN_ERRORS + 1, 20));
+    plan_for(false_start).set_error(0, ERROR_NO_MATCH, 1, 0);
+    plan_for(false_start).set_error(1, ERROR_NO_MATCH, 1, 30);
+    plan_for(false_start).set_error(2, ERROR_NO_MATCH, 2, 0);
+    plan_for(false_start).set_error(3, ERROR_NO_MATCH, 3, 10);
+    for (int k = 4; k < SLICES; k++)
+      plan_for(false_start).set_slice(k, MODE_RANDOM, 900);
+
     wait_frame(index + LOCK_MISSES, 100);
     if (lof_clock < 0)
       fail("bench model did not lose the frame");
     check_status();
-    wait_sent(index + LOCK_MISSES, sent);
-    if (sent != index + LOCK_MISSES + 2)
-      fail($sformatf("first superframe after relock is %0d, expected %0d", sent, index + LOCK_MISSES + 2));
+    reg_write_expect(REG_STATUS, 32'h1E, RESP_OKAY);
+    reg_write_expect(REG_PARSE_ERRORS, 32'h0, RESP_OKAY);
+    reg_write_expect(REG_SUPERFRAMES, 32'h0, RESP_OKAY);
     check_status();
+
+    // failed confirmation
+    wait_frame(false_start, 0);
+    words_before = words_out;
+    starts_before = starts_out;
+    wait_frame(false_start + 1, 100);
+    if (aligner.state != CONFIRM || aligner.match_count != 1)
+      fail("bench test construction: the hunt did not restart after the failed confirmation");
+    check_status();
+    check_counters(1);
+    if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0)
+      fail("an alarm rose after the failed confirmation");
+    wait_frame(false_start + 4, 0);
+    if (words_out != words_before || starts_out != starts_before)
+      fail($sformatf("%0d words and %0d col_sf_start left between the failed confirmation and the end of the first superframe in lock",
+                     words_out - words_before, starts_out - starts_before));
+    note($sformatf("third alignment word of the hunt corrupt at clock %0d; lock gained at clock %0d",
+                   sb.find(false_start).start_clock, sb.find(false_start + 3).start_clock));
+    wait_sent(index + LOCK_MISSES, sent);
+    if (sent != false_start + 3)
+      fail($sformatf("first superframe after relock is %0d, expected %0d", sent, false_start + 3));
+    check_status();
+    check_counters(1);
 
     // Loss of carrier in mid-superframe. The carrier stops after a payload
     // cycle where every slice holds a partial word, and the lock gained

@@ -32,7 +32,7 @@ package tb_pkg;
   localparam int WRITE_ALARM_LATENCY = 12;
 
   // bench storage
-  localparam int TIMELINE_SIZE = 32768;
+  localparam int TIMELINE_SIZE = 65536;
   localparam int STREAM_SIZE = 40000;
 
   // register map
