@@ -425,6 +425,18 @@ about 3.1 W/mm². A feed pitch of 42 um, chosen for 3.5 W/mm², gives about
 pitch, and 30 um gives about 3.4 × (30/42)² = 1.7%, inside the top's 2.0%
 share. At 0.7 V the shares are 7 mV for the slice and 14 mV for the top.
 
+The corridor's own cells draw up to about 4 W/mm² at the west end, where the
+symbol registers sit, and reach the mesh through thin layers: rails on M1
+and M2, M5 straps 0.12 um wide (3.9 ohm per um), M6 and M7 straps. An M5
+strap that ends some way past the last M6 strap of its net carries the
+current of its whole end span, and the drop grows with the square of that
+length. The first top grid had M6 straps every 21.6 um per rail, and the
+north end of the VDD M5 straps hung 21 um past the last one, which gave
+4.8% at sign-off. The grid now has M5 straps every 5.4 um and M6 straps
+every 10.8 um per rail, with the M6 offset chosen from the corridor's edges
+so that no M5 end span is longer than one M6 pitch. The M6 straps take about
+5% of the corridor's M6 tracks.
+
 In idle only the ungated flops keep their clocks. These are the top's 1,537
 input registers, the register block with the configuration copies (650), the
 status counters (106) and the reset copies, about 2,300 of the block's

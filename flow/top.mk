@@ -78,7 +78,7 @@ $(TOP_BUILD)/floorplan/demap_top.odb: $(TOP_BUILD)/floorplan/inputs.sha256
 
 # power grid
 top_pdn_files = $(TOP_BUILD)/floorplan/inputs.sha256 flow/top/pdn.tcl flow/common/platform.tcl
-top_pdn_settings = TOP_STRAP_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_PIN_EDGE_GAP
+top_pdn_settings = TOP_STRAP_PITCH TOP_M5_PITCH TOP_M6_PITCH TOP_MESH_WIDTH TOP_MESH_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_PIN_EDGE_GAP
 
 $(TOP_BUILD)/pdn/inputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256 FORCE
 	$(call top_stamp,$(top_pdn_files),$(top_pdn_settings))

@@ -34,6 +34,8 @@ export TOP_MIN_CLK_ROUTING_LAYER = M4
 
 # power grid and bumps
 export TOP_STRAP_PITCH = 10.8
+export TOP_M5_PITCH = 5.4
+export TOP_M6_PITCH = 10.8
 export TOP_MESH_WIDTH = 1.6
 export TOP_MESH_PITCH = 10.0
 export TOP_BUMP_PITCH = 30.0

@@ -18,19 +18,48 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# corridor between the slice rows
+# The M5 straps over the corridor's rails end a pin-edge gap short of both rows. Each
+# end must lie close to an M6 strap of its net: in the first grid the last VDD strap
+# sat under the north row's pin edge, 21 um of M5 hung from the one below it, and the
+# static drop there was 4.8% at sign-off. The M6 offset puts the first VDD strap so that
+# the end spans of both nets are equal and below one M6 pitch.
+set core [$block getCoreArea]
+set corridor_south [$core yMin]
+set corridor_north [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  switch [$inst getOrient] {
+    R0 { set corridor_south [expr {max($corridor_south, [[$inst getBBox] yMax])}] }
+    MX { set corridor_north [expr {min($corridor_north, [[$inst getBBox] yMin])}] }
+    default { error "pdn: [$inst getName] is [$inst getOrient], with no known pin edge" }
+  }
+}
+set m5_south [expr {[um $corridor_south] + $::env(TOP_PIN_EDGE_GAP)}]
+set m5_north [expr {[um $corridor_north] - $::env(TOP_PIN_EDGE_GAP)}]
+set m6_pitch $::env(TOP_M6_PITCH)
+set span [expr {$m5_north - $m5_south}]
+set vdd_straps [expr {int(floor(($span - $m6_pitch / 2) / $m6_pitch)) + 1}]
+set end_span [expr {($span - ($vdd_straps - 1) * $m6_pitch - $m6_pitch / 2) / 2}]
+set m6_offset [expr {fmod($m5_south + $end_span - [um [$core yMin]], $m6_pitch)}]
+puts [format "corridor M5 from %.3f to %.3f um: M6 pitch %.1f, offset %.3f, end spans %.2f and %.2f um" \
+  $m5_south $m5_north $m6_pitch $m6_offset $end_span [expr {$end_span + $m6_pitch / 2}]]
+
 # cell grid and mesh
-# The corridor's wires run on M2, M4 and M6, so M6 gets only a few straps there, which
-# join the M5 straps over the rails to the M7 straps under the mesh. pdngen puts V6
-# cuts closer than the 45 nm that the rules ask, and V8 cuts too close for the GDS check,
-# so both connections get a cut pitch.
+# The corridor's wires run on M2, M4 and M6, and its M5 is nearly empty, so the rails
+# get dense M5 straps and M6 only as many as the drop needs. pdngen puts V6 cuts closer
+# than the 45 nm that the rules ask, and V8 cuts too close for the GDS check, so both
+# connections get a cut pitch.
 set strap_pitch $::env(TOP_STRAP_PITCH)
 set mesh_pitch $::env(TOP_MESH_PITCH)
 set mesh_width $::env(TOP_MESH_WIDTH)
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch [expr {2 * $strap_pitch}] -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $::env(TOP_M5_PITCH) -offset [expr {$::env(TOP_M5_PITCH) / 4}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch -offset [expr {3 * $strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
@@ -139,7 +168,6 @@ check_power_grid -net VSS
 # ways from VDD. A bump sits on one M9 strap of its net, and its feed is spread over three
 # points along that strap under the bump.
 set bump_pitch $::env(TOP_BUMP_PITCH)
-set core [$block getCoreArea]
 proc strap_boxes {net_name layer_name} {
   set boxes {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
