@@ -41,10 +41,12 @@ endef
 
 # Levels
 # The top's netlists leave the slice as a black box, so the slice's netlist of the same
-# stage comes with them. The layout netlist is the router's, without fill or tap cells.
+# stage comes with them. The layout netlist is the last layout stage's (the slice's route,
+# the top's hold ECO), without fill or tap cells.
 check_design = $(if $(filter demap_top,$(1)),design.json,designs/$(1).json)
 check_blocks = $(if $(filter demap_top,$(1)),demap_slice)
-check_layout_netlist = build/$(1)/route/$(1).v
+check_layout_stage = $(if $(filter demap_top,$(1)),eco,route)
+check_layout_netlist = build/$(1)/$(call check_layout_stage,$(1))/$(1).v
 check_synth_netlist = build/$(1)/synth/$(1).v
 check_sdc = constraints/$(1).func.sdc
 
@@ -215,8 +217,9 @@ CHECK_POWER_DIR ?= $(CHECK_DIR)/power
 CHECK_POWER_RUNS ?= $(CHECK_POWER_DIR)
 CHECK_POWER_REPORTS ?= $(CHECK_POWER_DIR)/reports
 CHECK_PERIOD_NS ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-check_layout = $(1)=build/$(1)/route/$(1).odb,build/$(1)/route/$(1).spef,$(call check_sdc,$(1))
-check_layout_files = $(foreach level,$(1),build/$(level)/route/$(level).odb build/$(level)/route/$(level).spef \
+check_layout_dir = build/$(1)/$(call check_layout_stage,$(1))
+check_layout = $(1)=$(call check_layout_dir,$(1))/$(1).odb,$(call check_layout_dir,$(1))/$(1).spef,$(call check_sdc,$(1))
+check_layout_files = $(foreach level,$(1),$(call check_layout_dir,$(level))/$(level).odb $(call check_layout_dir,$(level))/$(level).spef \
     $(call check_sdc,$(level)))
 check_power_levels = $(CHECK_LEVEL) $(call check_blocks,$(CHECK_LEVEL))
 

@@ -5,8 +5,8 @@ handoff_slice = build/demap_slice/finish/demap_slice.gds build/demap_slice/views
     $(foreach corner,SS TT FF,build/demap_slice/views/demap_slice_$(corner).lib) \
     build/demap_slice/route/demap_slice.v build/demap_slice/route/demap_slice.spef \
     constraints/demap_slice.func.sdc constraints/demap_slice.shift.sdc
-handoff_top = build/demap_top/finish/demap_top.gds build/demap_top/route/demap_top.v \
-    build/demap_top/route/demap_top.spef constraints/demap_top.func.sdc constraints/demap_top.shift.sdc
+handoff_top = build/demap_top/finish/demap_top.gds build/demap_top/eco/demap_top.v \
+    build/demap_top/eco/demap_top.spef constraints/demap_top.func.sdc constraints/demap_top.shift.sdc
 
 .PHONY: handoff
 

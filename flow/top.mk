@@ -26,7 +26,7 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 .PHONY: top-floorplan top-pdn top-place top-picture top-layout FORCE \
-        top-cts top-route top-gds top-route-picture top-finish
+        top-cts top-route top-eco top-gds top-route-picture top-finish
 top-floorplan: $(TOP_BUILD)/floorplan/demap_top.odb
 top-pdn: $(TOP_BUILD)/pdn/demap_top.odb
 top-place: $(TOP_BUILD)/place/demap_top.odb
@@ -34,6 +34,7 @@ top-picture: $(TOP_BUILD)/place/demap_top.png
 top-layout: top-place top-picture
 top-cts: $(TOP_BUILD)/cts/demap_top.odb
 top-route: $(TOP_BUILD)/route/demap_top.odb
+top-eco: $(TOP_BUILD)/eco/demap_top.odb
 top-gds: $(TOP_BUILD)/finish/demap_top.gds
 top-route-picture: $(TOP_BUILD)/finish/demap_top.png
 top-finish: top-gds top-route-picture
@@ -57,7 +58,7 @@ define top_stage
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) DESIGN=demap_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) INPUT_DB=$(2) \
 	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
-	PNR_SETTINGS=$(PNR_SETTINGS) \
+	PNR_SETTINGS=$(PNR_SETTINGS) $(3) \
 	  $(PNR) flow/top/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
 	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 endef
@@ -146,27 +147,40 @@ $(TOP_BUILD)/route/demap_top.odb: $(TOP_BUILD)/route/inputs.sha256 $(TOP_BUILD)/
 	$(call top_stage,route,$(TOP_BUILD)/cts/demap_top.odb)
 	@cat $(@D)/reports/summary.txt
 
+# hold ECO on the routed layout
+top_eco_files = $(TOP_BUILD)/route/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow/top/eco.tcl \
+                flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl \
+                flow/common/corner_report.tcl
+top_eco_settings = $(top_route_settings) TOP_ECO_HOLD_MARGIN
+
+$(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 FORCE
+	$(call top_stamp,$(top_eco_files),$(top_eco_settings))
+
+$(TOP_BUILD)/eco/demap_top.odb: $(TOP_BUILD)/eco/inputs.sha256 $(TOP_BUILD)/route/demap_top.odb
+	$(call top_stage,eco,$(TOP_BUILD)/route/demap_top.odb,INPUT_SPEF=$(TOP_BUILD)/route/demap_top.spef)
+	@cat $(@D)/reports/summary.txt
+
 # GDS with the kit's cells and the slice's own layout as instances
-top_gds_files = $(TOP_BUILD)/route/inputs.sha256 flow/top/merge_gds.py \
+top_gds_files = $(TOP_BUILD)/eco/inputs.sha256 flow/top/merge_gds.py \
                 $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_LEFS) $(TOP_CELL_GDS) $(SLICE_GDS)
 
-$(TOP_BUILD)/finish/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 $(SLICE_GDS) FORCE
+$(TOP_BUILD)/finish/inputs.sha256: $(TOP_BUILD)/eco/inputs.sha256 $(SLICE_GDS) FORCE
 	$(call top_stamp,$(top_gds_files),PLATFORM_DIR)
 
-$(TOP_BUILD)/finish/demap_top.gds: $(TOP_BUILD)/finish/inputs.sha256 $(TOP_BUILD)/route/demap_top.odb
+$(TOP_BUILD)/finish/demap_top.gds: $(TOP_BUILD)/finish/inputs.sha256 $(TOP_BUILD)/eco/demap_top.odb
 	@rm -f $@
 	@start=$$(date +%s); \
-	$(PYTHON) flow/top/merge_gds.py --def $(TOP_BUILD)/route/demap_top.def --top demap_top \
+	$(PYTHON) flow/top/merge_gds.py --def $(TOP_BUILD)/eco/demap_top.def --top demap_top \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block-gds $(SLICE_GDS) --out $@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
 	echo "gds_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 	@test -s $@
 
-$(TOP_BUILD)/finish/demap_top.png: $(TOP_BUILD)/route/demap_top.odb
+$(TOP_BUILD)/finish/demap_top.png: $(TOP_BUILD)/eco/demap_top.odb
 	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(TOP_BUILD)/route/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
+	PICTURE_DEF=$(TOP_BUILD)/eco/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
 	QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/demap_top/synth/demap_top.v"
-def = "build/demap_top/route/demap_top.def"
+def = "build/demap_top/eco/demap_top.def"
 gds = "build/demap_top/finish/demap_top.gds"
 
 [[macro]]

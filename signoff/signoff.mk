@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG_DIR ?= build/make-signoff
 SIGNOFF_SLICE_STAGES ?= synth-slice slice-floorplan slice-pdn slice-place slice-cts slice-route slice-finish
-SIGNOFF_TOP_STAGES ?= synth-top top-floorplan top-pdn top-place top-cts top-route top-finish
+SIGNOFF_TOP_STAGES ?= synth-top top-floorplan top-pdn top-place top-cts top-route top-eco top-finish
 SIGNOFF_GDS ?= build/demap_slice/finish/demap_slice.gds build/demap_top/finish/demap_top.gds
 SIGNOFF_LEVELS = demap_slice demap_top
 SIGNOFF_LEVEL_CHECKS = check-scan check-reset check-power
