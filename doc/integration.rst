@@ -135,20 +135,25 @@ standard cells with the carrier down is at most 15% of their full-load power.
      - Value
      - Source
    * - Block at full load, TT
-     - about 400 mW, about 5 to 6 W/mm² over the slice rows
-     - Plan estimate
+     - 363.1 mW, of which 8 x 40.8 mW in the slices (plan: about 400 mW)
+     - Whole sign-off run of the top
    * - One slice on the workload, TT
      - 40.8 mW, of which 24.8 mW in its four SRAMs
      - First whole sign-off run of the routed slice
    * - Static drop in one slice
      - 0.47% on VDD, 0.38% on VSS, from its M6 supply pins
      - The same run
+   * - Static drop in the top, from the bumps
+     - 1.32% on VDD, 1.17% on VSS (9.3 and 8.2 mV), feeds as above
+     - Whole sign-off run of the top
    * - Idle standard-cell power of one slice
      - 0.16% of its full-load figure
      - The project's idle-power check on the routed slice
+   * - Idle standard-cell power of the block
+     - 3.56% (5.97 mW against 167.6 mW of cells, slices included)
+     - The project's idle-power check on the top after its hold ECO
 
-The SRAM figures come from the kit's SRAM model only. The whole block's power
-and IR drop have not been measured yet.
+The SRAM figures come from the kit's SRAM model only.
 
 Scan
 ----
@@ -191,8 +196,9 @@ collects the views into ``build/handoff`` with a ``SHA256SUMS`` list.
        tool session of its own, from the functional constraints without a
        driving cell), routed netlist, SPEF, SDC for ``func`` and ``shift``
    * - ``demap_top``
-     - GDS with the eight slices merged in, routed netlist (the slices as
-       instances of ``demap_slice``), SPEF, SDC for ``func`` and ``shift``
+     - GDS with the eight slices merged in, netlist after the hold ECO (the
+       slices as instances of ``demap_slice``), SPEF, SDC for ``func`` and
+       ``shift``
 
 The slice's SDC counts its port budgets from the mean clock arrival at its
 registers, through a procedure of the sign-off command's SDC library, so it

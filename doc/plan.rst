@@ -409,12 +409,14 @@ Item                                        Plan estimate       Measured
 One slice at full load, TT                  about 46 mW         40.8 mW
 Its four SRAMs                              12 mW               24.8 mW
 Slice density over the outline              5.2 W/mm²           4.4 W/mm²
-Whole block at full load                    about 400 mW        not measured
+Whole block at full load                    about 400 mW        363.2 mW
 Static IR drop in the slice, per rail       1.0% share          0.47% VDD, 0.38% VSS
-Idle standard-cell power, of full load      at most 15%         0.16% in the slice
+Static IR drop in the top, per rail         2.0% share          1.32% VDD, 1.17% VSS
+Idle standard-cell power, of full load      at most 15%         0.16% slice, 3.56% block
 ==========================================  ==================  =======================
 
-The slice figures come from the workload test in the whole sign-off run, and
+The slice and block figures come from the workload test in each level's
+whole sign-off run (the top's on commit ``caffa51``), and
 the idle figure from the idle-power check, taken after the carrier was lost.
 The SRAM power is only what the kit's SRAM model states, so these figures are
 estimates too.

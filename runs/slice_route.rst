@@ -81,3 +81,13 @@ minutes), which wrote ``runs/signoff.csv``. Its verdict:
    N/A   antenna      the kit has no antenna rules
    SIGNOFF PASS demap_slice: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
+
+The whole run was repeated on commit ``6c25daa``, from a build folder
+rebuilt from the checkout and with the bench that catches more mutants
+(``signoff run signoff/demap_slice.toml -j 4 --record``, 26 minutes beside
+the top's run). It gave SIGNOFF PASS with the same 21 figures, and the
+mutant check caught 28 of 30 and 17 of 20 in control logic. Its survivors
+are 8, 103 and 109 (each only keeps a clock gate open), 98 (the packer's
+``pack_keep`` without its reset term, seen only if the demapper were
+inactive for exactly one clock) and 28 (an accumulator reload while idle,
+masked by the fill of 0 at every superframe start).

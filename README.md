@@ -8,38 +8,64 @@ slices, and sends the payload to the framer as up to 768 bits per clock
 (OTUC8 columns). The block is `demap_top` with eight placements of one hardened
 SRAM-based slice, `demap_slice`, in ASAP7.
 
-<img src="doc/images/demap_top_route.png" width="450" alt="demap_top after routing">
+<img src="doc/images/demap_top_route.png" width="450" alt="demap_top after routing and the hold ECO">
 
-*`demap_top` after routing: eight slices in two rows facing the corridor,
-symbols in on the west edge, columns out on the east, registers, alarms and
-scan on the south, M7 alone over the slices. Drawn by `flow/top/picture.tcl`
-(width 600) from the routed DEF; the placed slice alone is in
-`doc/images/demap_slice_place.png`.*
+*`demap_top` after routing and the hold ECO: eight slices in two rows facing
+the corridor, symbols in on the west edge, columns out on the east,
+registers, alarms and scan on the south, M7 alone over the slices. Drawn by
+`flow/top/picture.tcl` (width 600) from the ECO stage's DEF. The routed
+slice alone is in `doc/images/demap_slice_route.png` (`flow/common/picture.tcl`,
+width 500) and the placed one in `doc/images/demap_slice_place.png`.*
 
 ## Targets and results
 
 `demap_slice` signs off: its whole sign-off run gives SIGNOFF PASS on commit
-`8bae05a` (`runs/slice_route.rst`, `runs/signoff.csv`). The top is routed
-(commit `12927cc`), but its whole sign-off run has not been made, so the
-block as a whole is not signed off. CI (`make ci`) passed on commit
-`12927cc`, 10 steps in 20m53s on a clean clone.
+`6c25daa` (figures in `runs/signoff.csv`, record in `runs/slice_route.rst`).
+`demap_top` signs off too: its whole sign-off run gives SIGNOFF PASS on
+commit `caffa51`, 29 checks passed (figures in `runs/signoff.csv`, record in
+`runs/top_route.rst`), so both levels are signed off at the specification's
+targets. CI (`make ci`) passed on commit `caffa51`, 10 steps in 22m02s on a
+clean clone without HOME.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | bench run `workload`, sign-off bench and gatesim |
-| Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF), both modes | slice sign-off, `runs/slice_route.rst` |
-| Setup and hold, top | met in every mode, extracted | routed: +26.2 ps setup (SS), +8.8 ps hold (FF) by the flow; sign-off's slack check passes (+63 ps, +8.4 ps) | `runs/top_route.rst` |
-| Setup and hold, flat | met across both levels, extracted | not yet run (needs the routed top) | `make check-flat` |
-| SLVT share | at most 35% of cells | 0% (synthesis uses LVT and RVT) | `make count-cells` |
-| Idle power | at most 15% of full load at TT | slice 0.16% (0.025 mW against 16.3 mW of cells); top not yet | `make checks` on commit `04611dd` |
+| Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | bench run `workload`, sign-off bench and gate-level simulation at both levels |
+| Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off on `6c25daa` |
+| Setup and hold, top | met in every mode, extracted | setup +20.5 ps (SS, `sym_valid` to a symbol register), hold +7.1 ps (FF), both modes | top sign-off on `caffa51`, `runs/top_route.rst` |
+| Setup and hold, flat | met across both levels, extracted | setup +3.0 ps (SS, func, `u_slice_1`'s last chain flop to `scan_out[26]`), hold +6.9 ps (FF, inside a slice); shift passes | `make check-flat` on `caffa51` |
+| SLVT share | at most 35% of cells | 0% at synthesis and in both routed netlists | `make count-cells` |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells) | `make checks` on `caffa51` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
 | Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
-| Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47%; top not yet | slice sign-off |
-| Scan chains | at most 300 flops, within the partition | slice 16 of 231 or 232; top 26 of 250 or 251 and 2 of 185 or 186 | floorplan check, scan flush |
+| Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47% VDD, 0.38% VSS; top 1.32% VDD, 1.17% VSS | slice sign-off on `6c25daa`, top on `caffa51` |
+| Scan chains | at most 300 flops, within the partition | 156 chains of 185 to 251 flops, 36,483 flops, all flushed through the top's ports | `make checks` (scan flush) on `caffa51` |
 | Slice size | about 22,000 cells | 23,139 at synthesis with L = 5 | `runs/trial_synthesis.rst` |
+| Whole block at full load | about 400 mW (plan) | 363.1 mW at TT, of which 8 x 40.8 mW in the slices | top sign-off power check |
 
 SRAM figures rest on the kit's typical-only `fakeram_256x64` model and are
 estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `295b4d8`, the last commit that changed `rtl/`.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
+
+| Outline | Size |
+|---|---|
+| `demap_slice` | 91.962 x 101.520 um (9,336 um²) |
+| `demap_top` | 466.992 x 291.870 um, die area 136,301 um² |
+
+The slice's ports are budgeted in its SDC from the mean clock arrival at its
+registers, in ps. Every pin faces a top register up to about 400 um away
+along the corridor, and the derivation is in the plan (section Corridor).
+
+| Slice ports | Mode | Input delay max / min | Output delay max / min |
+|---|---|---|---|
+| `rst_n`, `sym_*`, `cfg_*`, `rd_*` inputs | func | 330 / 0 | |
+| `rd_*`, `sts_*` outputs | func | | 300 / 0 |
+| `scan_en`, `scan_in*`, `scan_out*` | func | 330 / 0 | 300 / 0 |
+| every port | shift (10 ns clock) | 4000 / 0 | 4000 / 0 |
 
 ## State
 
@@ -51,26 +77,46 @@ Done:
 - Full-size RTL of both levels; the longest codeword length is 5, chosen from
   the first synthesis.
 - Self-checking testbench of twelve runs (`tb/`), written from the
-  specification; all twelve pass on the RTL and on the slice's netlists.
+  specification; all twelve pass on the RTL and in gate-level simulation on
+  both levels' netlists. Coverage is 100% of lines and branches at both levels.
 - Constraints by mode for both levels and synthesis of both.
-- The slice's layout flow from floorplan to GDS and views, and its whole
-  sign-off run (SIGNOFF PASS).
-- The top's layout flow from floorplan to GDS.
-- The project's own checks: scan flush, four-state reset, idle power, flat
-  timing, floorplan and chain lengths, SLVT share; `make signoff`.
+- Both levels' layout flows from floorplan to GDS, with scan stitched by
+  location, clock trees, routing and fill; the top is built on the slice's
+  own views (LEF, Liberty per corner, netlist, SPEF), and `make handoff`
+  collects both levels' views.
+- The slice's whole sign-off run (SIGNOFF PASS) and the top's whole
+  sign-off run after its hold ECO (SIGNOFF PASS).
+- The project's own checks, each seen to fail on a bad input: scan flush
+  through every chain, four-state reset, idle power, flat timing across both
+  levels, floorplan and chain lengths, SLVT share; `make signoff` rebuilds
+  both levels from a clean checkout and runs them with the sign-off command.
+- RTL freeze.
+- The design review's rows (`doc/design_review.rst`): each row's covering
+  test or run passes in the runs above, that is the bench runs (at both
+  levels in sign-off), the model's tests (in CI), the IR check in both
+  levels' whole runs, the slice's floorplan check, placed timing and clocks
+  check, and the scan flush.
 
 Open:
-- The top's whole sign-off run (its routing, clocks and constraint checks had
-  no verdict yet), then flat timing across both levels and the top's idle
-  power and IR drop; `signoff/pending` follows that run.
-- RTL freeze, the late change (ECO) and the hand-off views.
-- No bench run makes the third alignment match fail in Confirm, which is
-  the path where the top drops a speculative start; only the model's tests
-  cover it.
-- Six mutants survive at the top's mutant check (the bars pass): three only
-  keep a clock gate open, one writes an idle slot that the read schedule
-  never reads in time, and two (a start-resolution error flag in one slice,
-  the packer's partial word at a resync) are not yet reached by a test.
+- The late functional change after sign-off (the specification's ECO) has
+  not been started, so design review rows L4 and R2 still need their run on
+  it. The top's hold ECO stage is a layout step and not that change.
+- Gaps in the project's own checks: the scan flush recognises the router's
+  buffers by name prefix, four of its netlist checks at the top (a chain bit
+  on two slice pins, a slice pin fed from a net that is not a port, a slice
+  output on no or two ports, the slice's chain list against its netlist)
+  have not been seen to fail, and a failing top run does not name the
+  broken chain.
+- Mutants that survive the bench (the bars pass at both levels): at the top
+  97 (the packer's `pack_keep` loses its reset term, which shows only if the
+  demapper were inactive for exactly one clock, which no legal input does),
+  99, 101 and 106 (they only keep a clock gate open); in the slice 8, 103
+  and 109 (clock gates), 98 (as 97) and 28 (an accumulator reload while idle,
+  masked by the fill of 0 at every superframe start).
+- Thin margins: flat setup +3.0 ps (a slice's chain end to a top
+  `scan_out` port in functional mode) and the top's +7.1 ps of hold at FF.
+- The placer puts the gearbox in the middle of the corridor (x 270 to
+  380 um) rather than at its east end.
 
 ## Using the repository
 
@@ -83,9 +129,12 @@ checks at both levels (lock, design, bench and mutants), the slice's flow
 through placement with the floorplan check, equivalence of the placed slice
 with the RTL, and the early constraint checks of both levels. Other targets:
 `make synth-slice`, `make synth-top`, `make count-cells`, `make slice-layout`,
-`make slice-finish`, `make top-layout`, `make sim TEST=NAME`, `make checks`,
-`make check-flat`, and `make signoff`, which rebuilds every level to GDS and
-runs the sign-off command and the project's own checks (outside CI).
+`make slice-finish`, `make top-layout`, `make top-finish` (clock tree,
+route, hold ECO and GDS), `make handoff` (both levels' views with a checksum
+list), `make sim TEST=NAME`, `make checks`, `make check-flat`, and
+`make signoff`, which rebuilds every level to GDS and runs the sign-off
+command and the project's own checks (outside CI). A stage reruns only when
+the content of its inputs or settings changes.
 
 The project needs the machine's tools: the `signoff` sign-off command,
 synthesis, place-and-route, simulation and equivalence tools (named with their

@@ -11,4 +11,8 @@ tree. Records are the `.rst` files named in the last column.
 | top placement, first RTL (scratch) | before 295b4d8 | top | detailed placement (chain limit raised) | -10.9 (ideal) | -177 | +13.3 (ideal) | 0 (trial global route) | not routed | die 466.992 x 291.870 | top_place.rst |
 | top placement | 295b4d8 | top | detailed placement | -8.0 (ideal) | -8.0 | +13.5 (ideal) | not routed | not routed | 5,279 cells | top_place.rst |
 | slice clock tree and route | 5928910 | slice | routed, GDS, whole sign-off | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 | 0 router markers | 3,545 cells, die 9,336 | slice_route.rst |
-| top clock tree and route | 12927cc | top | routed, GDS; partial sign-off | +26.2 (flow, SS) | 0 | +8.8 (flow, FF) | 0 | 0 router markers | 5,253 cells, die 136,302 | top_route.rst |
+| top clock tree and route | 12927cc | top | routed, GDS; partial sign-off | +26.2 (flow, SS) | 0 | +8.8 (flow, FF) | 0 | 0 router markers | cell area 5,253, die 136,302 | top_route.rst |
+| top on the slice's own views, first whole sign-off | e13c1a4 | top | routed, GDS, whole sign-off: FAIL (ir, electrical) | +45.6 (sign-off, SS) | 0 | +5.8 (sign-off, FF) | 0 | 0 router markers | cell area 5,426, die 136,301 | top_route.rst |
+| top grid and input buffers | 6c25daa | top | routed, GDS; power, ir, slack, electrical | +53.0 (sign-off, SS) | 0 | +1.0 (sign-off, FF) | 0 | 0 router markers | cell area 5,346 | top_route.rst |
+| slice whole sign-off again | 6c25daa | slice | whole sign-off: PASS, figures as on 5928910 | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 | 0 | cell area 3,539, die 9,336 | slice_route.rst |
+| top hold ECO, whole sign-off | caffa51 | top | ECO, GDS, whole sign-off: PASS | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | cell area 5,372, die 136,301 | top_route.rst |
