@@ -33,14 +33,14 @@ clean clone without HOME.
 | Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off on `6c25daa` |
 | Setup and hold, top | met in every mode, extracted | setup +20.5 ps (SS, `sym_valid` to a symbol register), hold +7.1 ps (FF), both modes | top sign-off on `caffa51`, `runs/top_route.rst` |
 | Setup and hold, flat | met across both levels, extracted | setup +3.0 ps (SS, func, `u_slice_1`'s last chain flop to `scan_out[26]`), hold +6.9 ps (FF, inside a slice); shift passes | `make check-flat` on `caffa51` |
-| SLVT share | at most 35% of cells | 0% at synthesis and in both routed netlists | `make count-cells` |
+| SLVT share | at most 35% of cells | 0% at synthesis; no SLVT cell in the slice's routed or the top's ECO netlist | `make count-cells` (synthesis), a search of the layout netlists on `caffa51` |
 | Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells) | `make checks` on `caffa51` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
 | Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
 | Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47% VDD, 0.38% VSS; top 1.32% VDD, 1.17% VSS | slice sign-off on `6c25daa`, top on `caffa51` |
 | Scan chains | at most 300 flops, within the partition | 156 chains of 185 to 251 flops, 36,483 flops, all flushed through the top's ports | `make checks` (scan flush) on `caffa51` |
 | Slice size | about 22,000 cells | 23,139 at synthesis with L = 5 | `runs/trial_synthesis.rst` |
-| Whole block at full load | about 400 mW (plan) | 363.1 mW at TT, of which 8 x 40.8 mW in the slices | top sign-off power check |
+| Whole block at full load | about 400 mW (plan) | 363.2 mW at TT, of which 8 x 40.8 mW in the slices | top sign-off power check on `caffa51` |
 
 SRAM figures rest on the kit's typical-only `fakeram_256x64` model and are
 estimates.
