@@ -24,7 +24,8 @@ width 500) and the placed one in `doc/images/demap_slice_place.png`.*
 `demap_top` signs off too: its whole sign-off run gives SIGNOFF PASS on
 commit `caffa51`, 29 checks passed (figures in `runs/signoff.csv`, record in
 `runs/top_route.rst`), so both levels are signed off at the specification's
-targets. CI (`make ci`) passed on commit `caffa51`, 10 steps in 22m02s on a
+targets. Neither run left an item open, so there is no `signoff/pending`
+list. CI (`make ci`) passed on commit `caffa51`, 10 steps in 22m02s on a
 clean clone without HOME.
 
 | Target (the specification's) | Limit | Measured | Where |
