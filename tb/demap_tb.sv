@@ -818,10 +818,11 @@ module demap_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE run %s: %0d clocks, %0d words checked at the output, %0d register transfers",
              test_name, cycle, words_out, u_axi.transfers);
-    if (error_count == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    // A failed run ends with $fatal so that the simulator's exit status, and
+    // with it make sim and sim-all, report it too.
+    if (error_count != 0)
+      $fatal(1, "BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $display("BENCH PASS");
     $finish;
   endfunction
 
@@ -1759,8 +1760,11 @@ module demap_tb;
   // Replays a case written by the reference model.
   task automatic replay_case(string name);
     string base;
+    string folder;
     logic [255:0] parity;
-    base = {"tests/cases/", name};
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases/";
+    base = {folder, name};
     for (int i = 0; i < CONFIG_LINES; i++)
       replay_config[i] = 32'hDEAD_BEEF;
     $readmemh({base, ".cfg.hex"}, replay_config);
