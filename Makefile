@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include checks/checks.mk
 include signoff/signoff.mk
 

@@ -217,13 +217,16 @@ CHECK_POWER_DIR ?= $(CHECK_DIR)/power
 CHECK_POWER_RUNS ?= $(CHECK_POWER_DIR)
 CHECK_POWER_REPORTS ?= $(CHECK_POWER_DIR)/reports
 CHECK_PERIOD_NS ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-check_layout_dir = build/$(1)/$(call check_layout_stage,$(1))
+# A level's layout folder may be given as CHECK_LAYOUT_DIR_LEVEL.
+check_layout_dir = $(or $(CHECK_LAYOUT_DIR_$(1)),build/$(1)/$(call check_layout_stage,$(1)))
 check_layout = $(1)=$(call check_layout_dir,$(1))/$(1).odb,$(call check_layout_dir,$(1))/$(1).spef,$(call check_sdc,$(1))
 check_layout_files = $(foreach level,$(1),$(call check_layout_dir,$(level))/$(level).odb $(call check_layout_dir,$(level))/$(level).spef \
     $(call check_sdc,$(level)))
 check_power_levels = $(CHECK_LEVEL) $(call check_blocks,$(CHECK_LEVEL))
 
 CHECK_POWER_JOBS ?= 2
+# the description whose testbench makes the runs
+CHECK_BENCH_DESIGN ?= design.json
 
 check-power: check-power-runs
 	@$(check_make) check-power-analyse
@@ -234,7 +237,7 @@ check-power-runs:
 	@rm -rf $(CHECK_POWER_DIR)
 	@mkdir -p $(CHECK_POWER_DIR)
 	@$(call check_cell_models,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS),$(CHECK_POWER_DIR)/cells.v)
-	@$(PYTHON) checks/idle_power.py prepare --level $(CHECK_LEVEL) --design design.json \
+	@$(PYTHON) checks/idle_power.py prepare --level $(CHECK_LEVEL) --design $(CHECK_BENCH_DESIGN) \
 	    --level-design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) \
 	    $(foreach netlist,$(CHECK_BLOCK_NETLISTS),--block-netlist $(netlist)) \
 	    $(foreach level,$(check_power_levels),--layout $(call check_layout,$(level))) \

@@ -21,6 +21,8 @@ SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SLICE_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 SLICE_VIEW_CORNERS ?= SS TT FF
+# stage folder whose routed layout the GDS, the picture and the views are made from
+SLICE_FINAL_DIR ?= $(SLICE_BUILD)/route
 
 .PHONY: slice-floorplan slice-pdn slice-place slice-picture slice-check-floorplan slice-layout \
         slice-cts slice-route slice-gds slice-route-picture slice-views slice-finish
@@ -137,42 +139,42 @@ $(SLICE_BUILD)/route/demap_slice.odb: $(SLICE_BUILD)/route/inputs.sha256 $(SLICE
 	@cat $(@D)/reports/summary.txt
 
 # GDS with the kit's cells as instances, and the SRAM as an empty cell since the kit has no layout for it
-slice_gds_files = $(SLICE_BUILD)/route/inputs.sha256 flow/common/stream_gds.py \
+slice_gds_files = $(SLICE_FINAL_DIR)/inputs.sha256 flow/common/stream_gds.py \
                   $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_LEFS) $(SLICE_CELL_GDS)
 
-$(SLICE_BUILD)/finish/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+$(SLICE_BUILD)/finish/inputs.sha256: $(SLICE_FINAL_DIR)/inputs.sha256 FORCE
 	$(call content_stamp,$(slice_gds_files),PLATFORM_DIR)
 
-$(SLICE_BUILD)/finish/demap_slice.gds: $(SLICE_BUILD)/finish/inputs.sha256 $(SLICE_BUILD)/route/demap_slice.odb
+$(SLICE_BUILD)/finish/demap_slice.gds: $(SLICE_BUILD)/finish/inputs.sha256 $(SLICE_FINAL_DIR)/demap_slice.odb
 	@rm -f $@
 	@start=$$(date +%s); \
-	$(PYTHON) flow/common/stream_gds.py --def $(SLICE_BUILD)/route/demap_slice.def --top demap_slice \
+	$(PYTHON) flow/common/stream_gds.py --def $(SLICE_FINAL_DIR)/demap_slice.def --top demap_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(SLICE_CELL_GDS),--gds $(gds)) --allow-empty 'fakeram_256x64' --out $@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
 	echo "gds_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 	@test -s $@
 
-$(SLICE_BUILD)/finish/demap_slice.png: $(SLICE_BUILD)/route/demap_slice.odb
+$(SLICE_BUILD)/finish/demap_slice.png: $(SLICE_FINAL_DIR)/demap_slice.odb
 	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(SLICE_BUILD)/route/demap_slice.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(SLICE_FINAL_DIR)/demap_slice.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
 # views for the top
 # Each corner's timing model is written in a session of its own, and the LEF with the slow one.
-slice_views_files = $(SLICE_BUILD)/route/inputs.sha256 $(SLICE_SDC) flow/slice/finish.tcl flow/common/corners.tcl
+slice_views_files = $(SLICE_FINAL_DIR)/inputs.sha256 $(SLICE_SDC) flow/slice/finish.tcl flow/common/corners.tcl
 
-$(SLICE_BUILD)/views/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+$(SLICE_BUILD)/views/inputs.sha256: $(SLICE_FINAL_DIR)/inputs.sha256 FORCE
 	$(call content_stamp,$(slice_views_files),PLATFORM_DIR)
 
-$(SLICE_BUILD)/views/demap_slice_%.lib: $(SLICE_BUILD)/views/inputs.sha256 $(SLICE_BUILD)/route/demap_slice.odb
+$(SLICE_BUILD)/views/demap_slice_%.lib: $(SLICE_BUILD)/views/inputs.sha256 $(SLICE_FINAL_DIR)/demap_slice.odb
 	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
 	@rm -f $@ $(if $(filter SS,$*),$(@D)/demap_slice.lef)
 	@echo "slice view $*: log in $(@D)/finish_$*.log"
-	@STAGE_DIR=$(@D) DESIGN=demap_slice CORNER=$* SDC=$(SLICE_SDC) INPUT_DB=$(SLICE_BUILD)/route/demap_slice.odb \
-	SPEF=$(SLICE_BUILD)/route/demap_slice.spef LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_slice.lef) \
+	@STAGE_DIR=$(@D) DESIGN=demap_slice CORNER=$* SDC=$(SLICE_SDC) INPUT_DB=$(SLICE_FINAL_DIR)/demap_slice.odb \
+	SPEF=$(SLICE_FINAL_DIR)/demap_slice.spef LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_slice.lef) \
 	  $(PNR) flow/slice/finish.tcl > $(@D)/finish_$*.log 2>&1 || { tail -30 $(@D)/finish_$*.log; exit 1; }
 	@test -s $@
 

@@ -20,6 +20,8 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/demap_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/demap_slice_SS.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/demap_slice_FF.lib
 SLICE_GDS ?= build/demap_slice/finish/demap_slice.gds
+# stage folder whose routed layout the GDS and the picture are made from
+TOP_FINAL_DIR ?= $(TOP_BUILD)/eco
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
            $(TOP_SLICE_LEF)
@@ -161,26 +163,26 @@ $(TOP_BUILD)/eco/demap_top.odb: $(TOP_BUILD)/eco/inputs.sha256 $(TOP_BUILD)/rout
 	@cat $(@D)/reports/summary.txt
 
 # GDS with the kit's cells and the slice's own layout as instances
-top_gds_files = $(TOP_BUILD)/eco/inputs.sha256 flow/top/merge_gds.py \
+top_gds_files = $(TOP_FINAL_DIR)/inputs.sha256 flow/top/merge_gds.py \
                 $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_LEFS) $(TOP_CELL_GDS) $(SLICE_GDS)
 
-$(TOP_BUILD)/finish/inputs.sha256: $(TOP_BUILD)/eco/inputs.sha256 $(SLICE_GDS) FORCE
+$(TOP_BUILD)/finish/inputs.sha256: $(TOP_FINAL_DIR)/inputs.sha256 $(SLICE_GDS) FORCE
 	$(call top_stamp,$(top_gds_files),PLATFORM_DIR)
 
-$(TOP_BUILD)/finish/demap_top.gds: $(TOP_BUILD)/finish/inputs.sha256 $(TOP_BUILD)/eco/demap_top.odb
+$(TOP_BUILD)/finish/demap_top.gds: $(TOP_BUILD)/finish/inputs.sha256 $(TOP_FINAL_DIR)/demap_top.odb
 	@rm -f $@
 	@start=$$(date +%s); \
-	$(PYTHON) flow/top/merge_gds.py --def $(TOP_BUILD)/eco/demap_top.def --top demap_top \
+	$(PYTHON) flow/top/merge_gds.py --def $(TOP_FINAL_DIR)/demap_top.def --top demap_top \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block-gds $(SLICE_GDS) --out $@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
 	echo "gds_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 	@test -s $@
 
-$(TOP_BUILD)/finish/demap_top.png: $(TOP_BUILD)/eco/demap_top.odb
+$(TOP_BUILD)/finish/demap_top.png: $(TOP_FINAL_DIR)/demap_top.odb
 	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER is not set: the tools include gives the picture command))
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(TOP_BUILD)/eco/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
+	PICTURE_DEF=$(TOP_FINAL_DIR)/demap_top.def PICTURE_PNG=$@ PICTURE_WIDTH=3000 SLICE_LEF=$(TOP_SLICE_LEF) \
 	QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@

@@ -27,32 +27,50 @@ step() {
 }
 
 # The top's function check is the longest step (its mutants take about 20 minutes), so it
-# runs beside the others and is collected at the end.
-top_function_start=$(date +%s)
-signoff run signoff/demap_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top \
-    > "$log_dir/top_function.log" 2>&1 &
-top_function_pid=$!
+# runs beside the others and is collected at the end, as is the function check of the
+# late change, which runs on the patched copy of the sources.
+background_names=()
+background_pids=()
+background_starts=()
+background() {
+    local name=$1
+    shift
+    echo "== $name: $* (in the background)"
+    background_names+=("$name")
+    background_starts+=("$(date +%s)")
+    bash -c "$*" > "$log_dir/$name.log" 2>&1 &
+    background_pids+=($!)
+}
+
+background top_function signoff run signoff/demap_top.toml --only lock,design,bench,mutants,coverage -j 4 \
+    --out build/ci/signoff_top
+background eco_function "make eco-designs && signoff run signoff/demap_slice_eco.toml \
+    --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_slice_eco"
 
 step model_tests python3 -m pytest -q tests/model
 step model_cases python3 model/gen_cases.py --check
 step codebook_package make check-codebook-package
-step slice_function signoff run signoff/demap_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_slice
+step slice_function signoff run signoff/demap_slice.toml --only lock,design,bench,mutants,coverage -j 4 \
+    --out build/ci/signoff_slice
 step slice_layout make slice-place
 step slice_floorplan make slice-check-floorplan
 step slice_equivalence make equiv-slice
 step slice_early make early-slice
 step top_early make early-top
 
-echo "== top_function: signoff run signoff/demap_top.toml --only lock,design,bench,mutants (started first)"
-if wait "$top_function_pid"; then
-    passed=$((passed + 1))
-    echo "   passed in $(( $(date +%s) - top_function_start )) s"
-else
-    failed=$((failed + 1))
-    failed_steps+=("top_function")
-    echo "   FAILED in $(( $(date +%s) - top_function_start )) s; last lines of $log_dir/top_function.log:"
-    tail -n 25 "$log_dir/top_function.log" | sed 's/^/   | /'
-fi
+for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    echo "== $name (started first)"
+    if wait "${background_pids[$index]}"; then
+        passed=$((passed + 1))
+        echo "   passed in $(( $(date +%s) - ${background_starts[$index]} )) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "   FAILED in $(( $(date +%s) - ${background_starts[$index]} )) s; last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+done
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failed_steps[*]}"

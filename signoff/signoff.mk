@@ -4,12 +4,17 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG_DIR ?= build/make-signoff
 SIGNOFF_SLICE_STAGES ?= synth-slice slice-floorplan slice-pdn slice-place slice-cts slice-route slice-finish
 SIGNOFF_TOP_STAGES ?= synth-top top-floorplan top-pdn top-place top-cts top-route top-eco top-finish
-SIGNOFF_GDS ?= build/demap_slice/finish/demap_slice.gds build/demap_top/finish/demap_top.gds
+# The late change is an ECO on the slice's routed layout, rebuilt after the frozen design.
+SIGNOFF_ECO_STAGES ?= eco
+SIGNOFF_GDS ?= build/demap_slice/finish/demap_slice.gds build/demap_top/finish/demap_top.gds \
+    build/eco/demap_slice/finish/demap_slice.gds build/eco/demap_top/finish/demap_top.gds
 SIGNOFF_LEVELS = demap_slice demap_top
+SIGNOFF_ECO_LEVELS = demap_slice demap_top
 SIGNOFF_LEVEL_CHECKS = check-scan check-reset check-power
 SIGNOFF_OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-$(level))) \
-    check-flat slice-check-floorplan count-cells
-signoff_items = $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_OWN_CHECKS)
+    check-flat slice-check-floorplan count-cells \
+    $(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-$(level)_eco)) check-flat-eco
+signoff_items = $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),signoff-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Under make -n the stages and the own checks show their commands through make -n, and
 # nothing is recorded.
@@ -45,20 +50,24 @@ define signoff_check
 
 endef
 
-# Each level is rebuilt to GDS first, and a stage that fails or has no target yet stops the
-# run there. The slice is signed off before the top, whose levels check reads the slice's run.
+# Each level is rebuilt to GDS first, the late change included, and a stage that fails or
+# has no target yet stops the run there. The slice is signed off before the top, whose
+# levels check reads the slice's run, and the frozen design before the changed one.
 # The other items all run whatever the earlier ones gave.
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOG_DIR)
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	$(foreach stage,$(SIGNOFF_SLICE_STAGES) $(SIGNOFF_TOP_STAGES),$(call signoff_stage,$(stage)))
+	$(foreach stage,$(SIGNOFF_SLICE_STAGES) $(SIGNOFF_TOP_STAGES) $(SIGNOFF_ECO_STAGES),$(call signoff_stage,$(stage)))
 	@for file in $(SIGNOFF_GDS); do \
 	    test -s $$file || { echo "signoff: $$file is missing after the layout stages"; exit 1; }; done
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_run,$(level)))
+	$(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),$(call signoff_run,$(level)))
 	$(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
 	    $(call signoff_check,$(check)-$(level),$(check) CHECK_LEVEL=$(level))))
 	$(call signoff_check,check-flat,check-flat)
+	$(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
+	    $(call signoff_check,$(check)-$(level)_eco,eco-$(check) ECO_CHECK_LEVEL=$(level))))
+	$(call signoff_check,check-flat-eco,eco-check-flat)
 	$(call signoff_check,slice-check-floorplan,slice-check-floorplan)
 	$(call signoff_check,count-cells,count-cells)
 	@echo "signoff: summary"

@@ -1,0 +1,758 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -285,25 +285,22 @@
+ ``PARSE`` bit and enters its error state, in which it parses and stores
+ nothing. The payload cycle in which the error is found adds nothing to the
+ stream (a no-match head that would run into the next cycle is an error of the
+-cycle in which it starts), so the words of that superframe that were complete before it are
+-kept, and the rest are sent as zeros (and counted as short).
++cycle in which it starts), so the words of that superframe that were complete
++before it are kept, and the rest are sent as zeros (and counted as short).
+ 
+-The error state is left at a superframe start when software has written a 1
+-to the slice's bit in ``RESTART`` since the previous superframe start, before
+-or after the error. The slice then parses the new superframe from its start.
+-Every superframe start drops the ``RESTART`` request, so a request that finds
+-no error state at the next start has no effect. A ``RESTART`` written within
+-16 clocks of the clock in which an alignment cycle enters can take effect at
+-that start or at the next one (the order is free). A resync clears the error
+-state and the request.
++The next superframe start ends the error state, and the slice parses the new
++superframe from its start as usual. For example, after a no-match start in
++payload cycle 128 of superframe ``n``, the slice sends its words of ``n`` that
++were complete before the error, zeros after them, and then every word of
++``n+1``. No register write is needed. A resync also ends the error state.
+ 
+ An error in payload cycle 255 is found in the clock after cycle 255 enters.
+-When the alignment cycle enters in that same clock, the error and the start
+-coincide and the error wins: the error state stays, and the new superframe is
+-not parsed either, whatever ``RESTART`` did before. With at least one clock
+-without ``sym_valid`` between them, the error comes first and a ``RESTART``
+-written before the start ends it there. The design review table describes the
+-change planned for the coinciding case.
++When the alignment cycle of the next superframe enters in that same clock, the
++error and the start coincide. The error belongs to the old superframe and is
++counted, but the start wins, so the new superframe is parsed from its start
++like any other. With at least one clock without ``sym_valid`` between cycle
++255 and the alignment cycle, the error comes first and that start ends it.
++Either way a parse error never costs the next superframe.
+ 
+ Output
+ ------
+@@ -419,8 +416,8 @@
+      - ``RESTART``
+      - WO
+      - 0
+-     - Bit ``k`` written as 1 ends slice ``k``'s error state at the next
+-       superframe start. Reads 0.
++     - No effect. A write gets OKAY and changes nothing, and a read returns
++       0. Parse errors end without it (see Parse errors).
+    * - ``0x014``
+      - ``STATUS``
+      - RO, W1C
+@@ -515,5 +512,5 @@
+ 2. The aligner locks on the third alignment cycle it sees. The superframe that
+    begins there leaves on ``col_data`` after the next alignment cycle, and
+    every later one follows it.
+-3. Poll ``STATUS`` or wait for an alarm. After a parse error in slice ``k``,
+-   write ``RESTART`` bit ``k``; the slice resumes at the next superframe.
++3. Poll ``STATUS`` or wait for an alarm. A slice that has had a parse error
++   resumes by itself at the next superframe.
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -41,13 +41,13 @@
+         raise RuntimeError("gen_cases: " + message)
+ 
+ 
+-def check_payload(result, payloads, config, held=()):
+-    """The words that left must be the transmitter's streams. Slices in held send nothing."""
++def check_payload(result, payloads, config):
++    """The words that left must be the transmitter's streams."""
+     left = result.superframes
+     require(len(left) == SUPERFRAMES - LOCK_SUPERFRAME, "%d superframes left" % len(left))
+     for number, (superframe, groups) in enumerate(zip(left, payloads[LOCK_SUPERFRAME:]), LOCK_SUPERFRAME):
+         for index, group in enumerate(groups):
+-            stream = "" if (number, index) in held else group.stream()
++            stream = group.stream()
+             require(superframe.streams[index] == stream,
+                     "superframe %d slice %d differs from the transmitter" % (number, index))
+             require(superframe.words[index] == model.cut_words(stream, config.words),
+@@ -89,14 +89,14 @@
+         3 * 256 + 255: 2,
+         5 * 256: 6,
+     }
+-    injections = {(3, 5): {"no_match": (128, 37)}}
++    injections = {(2, 6): {"overrun": 62}, (3, 5): {"no_match": (128, 37)}, (4, 2): {"overrun": 61}}
+     clocks, result, payloads = build(10, config, flips, gaps, injections)
+-    check_payload(result, payloads, config, held={(4, 5), (5, 5)})
++    check_payload(result, payloads, config)
+     errors = [(error.slice, error.cycle, error.kind) for error in result.parse_errors]
+-    require(errors == [(5, 128, "no-match")], "parse errors %s" % errors)
++    require(errors == [(6, 255, "overrun"), (5, 128, "no-match"), (2, 255, "overrun")], "parse errors %s" % errors)
+     kept = len(result.superframes[1].streams[5]) // model.WORD_BITS
+     require(0 < kept < config.words, "%d words kept before the parse error" % kept)
+-    require(result.counters == {"PARSE_ERRORS": 1, "SHORT_FRAMES": 3, "SUPERFRAMES": 5},
++    require(result.counters == {"PARSE_ERRORS": 3, "SHORT_FRAMES": 1, "SUPERFRAMES": 5},
+             "counters %s" % result.counters)
+     note = [
+         "Codebook 1, W = 40, a random legal PARITY (quarter counts %s)." % model.quarter_counts(config.parity),
+@@ -104,9 +104,15 @@
+         " superframes 2 to 5 leave, and a seventh alignment cycle and %d idle clocks end the stimulus." % TAIL_IDLE,
+         "Alignment words carry %s flipped bits. The 5 in superframe 4 is a miss in Lock, and that"
+         " superframe is still taken as aligned." % ", ".join(map(str, flips)),
++        "Superframe 2 has a head codeword in slice 6 that starts at dimension 62 of payload cycle 255"
++        " and runs past the superframe. The error is found in the clock in which the next alignment"
++        " cycle enters and counts, but that start ends it, and slice 6 sends superframe 3 whole.",
+         "Superframe 3 has a no-match start in slice 5 at payload cycle 128, dimension 37. Slice 5 keeps"
+-        " words 0 to %d of that superframe and sends zeros after them. No RESTART is written, so its"
+-        " words of superframes 4 and 5 are zeros too." % (kept - 1),
++        " words 0 to %d of that superframe and sends zeros after them, and the next start ends its"
++        " error state." % (kept - 1),
++        "Superframe 4 has a head codeword in slice 2 that runs past the superframe from dimension 61."
++        " Six idle clocks follow payload cycle 255, so the next start ends the error state.",
++        "No RESTART is written. Every other superframe of every slice leaves whole.",
+         "Idle clocks (valid cycle number: count): %s." % ", ".join("%d: %d" % item for item in sorted(gaps.items())),
+     ]
+     return "model_cb1", config, clocks, result, note
+--- a/model/psdm_model.py
++++ b/model/psdm_model.py
+@@ -34,10 +34,6 @@
+ MASK64 = (1 << 64) - 1
+ MASK128 = (1 << 128) - 1
+ 
+-# A RESTART written this close to a superframe start may act at either of two
+-# starts, so the model refuses such stimuli.
+-RESTART_GUARD = 16
+-
+ HUNT = "hunt"
+ CONFIRM = "confirm"
+ LOCK = "lock"
+@@ -396,7 +392,6 @@
+     def __init__(self):
+         self.error = False
+         self.error_found = -1
+-        self.last_start = -1
+         self.clear()
+ 
+     def clear(self):
+@@ -420,10 +415,7 @@
+         self.book = Codebook(config.codebook, config.longest)
+         self.dims = data_sign_dims(config.parity)
+ 
+-    def run(self, clocks, restarts=()):
+-        """restarts holds (clock, mask) pairs: RESTART written with mask at that clock."""
+-        self.restarts = [[clock for clock, mask in restarts if (mask >> index) & 1]
+-                         for index in range(SLICES)]
++    def run(self, clocks):
+         self.slices = [SliceState() for _ in range(SLICES)]
+         self.counters = {"PARSE_ERRORS": 0, "SHORT_FRAMES": 0, "SUPERFRAMES": 0}
+         self.superframes = []
+@@ -433,7 +425,6 @@
+         self.drops = []
+         self.lof = False
+         self.current = None
+-        self.starts = []
+ 
+         states = []
+         state = HUNT
+@@ -482,7 +473,6 @@
+                     self._payload(clock, position, sign, amp)
+             states.append(state)
+ 
+-        self._check_restarts()
+         counters = {name: min(value, COUNTER_MAX) for name, value in self.counters.items()}
+         return Result(self.words, self.superframes, counters, states, self.locks,
+                       self.drops, self.lof, self.parse_errors)
+@@ -501,16 +491,13 @@
+ 
+     def _start(self, clock):
+         self.counters["SUPERFRAMES"] += 1
+-        self.starts.append(clock)
+         if not self.config.enable:
+             self.current = None
+             return
+-        for index, state in enumerate(self.slices):
+-            requested = any(state.last_start < write < clock for write in self.restarts[index])
+-            # an error found in the clock in which the alignment cycle enters wins over the start
+-            if state.error and requested and state.error_found != clock:
+-                state.error = False
+-            state.last_start = clock
++        for state in self.slices:
++            # Every start ends the error state, also one found in the clock in which the
++            # alignment cycle enters: that error belongs to the old superframe and still counts.
++            state.error = False
+             state.clear()
+         self.current = clock
+ 
+@@ -564,13 +551,6 @@
+                 self.words.append(slice_words[index])
+         self.current = None
+ 
+-    def _check_restarts(self):
+-        for index in range(SLICES):
+-            for write in self.restarts[index]:
+-                if any(abs(write - start) <= RESTART_GUARD for start in self.starts):
+-                    raise ValueError("RESTART of slice %d at clock %d is within %d clocks of a "
+-                                     "superframe start" % (index, write, RESTART_GUARD))
+-
+ 
+ # local-rate bound
+ 
+--- a/tb/demap_tb.sv
++++ b/tb/demap_tb.sv
+@@ -334,7 +334,7 @@
+           else
+             shadow_words = int'(data);
+         end
+-        REG_RESTART: sb.restart_written(data[7:0], current);
++        REG_RESTART: ;
+         REG_STATUS: begin
+           for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
+             if (data[i])
+@@ -559,8 +559,6 @@
+               && !(core_reset_level && enable_activity(clock) != 0
+                    && lof_clock >= 0 && clock - lof_clock <= LOCK_LOSS_LATENCY);
+     sb.record_activity(clock, activity, settled);
+-    if (activity == 0)
+-      sb.resync();
+     if (new_frame)
+       sb.frame_started(current, clock, activity != 0);
+     else if (valid && position_now > 0 && !replay_active) begin
+@@ -1168,37 +1166,57 @@
+     check_counters(0);
+   endtask
+ 
+-  // RESTART before and after an error, in its own superframe or a later one,
+-  // a request that finds no error, and cycle 255 errors that coincide with
+-  // the next start or come before it. The no-match start of slice 6 runs
+-  // into cycle 129. Slice 0 then stays in error over two starts, so its
+-  // superframe 10 uses the half that still holds the words of superframe 8
+-  // and must read as zeros all the same.
++  // Every parse error ends at the next superframe start without RESTART, and
++  // the slice parses that superframe word for word. The errors fall in
++  // payload cycles 1, 100, 128, 200 and 253 to 255, and the no-match starts
++  // of slice 6 in cycle 128 and slice 3 in cycle 254 run into the next
++  // cycle. A cycle 255 error found in the clock in which the next alignment
++  // cycle enters still counts, but the start wins, so the new superframe is
++  // parsed whole. With one clock without sym_valid in between the error
++  // comes first and the start ends it. Slice 0 stores no word of superframe
++  // 6, whose half still holds its words of superframe 4, and must read as
++  // zeros all the same. RESTART writes before, during and just ahead of these
++  // errors must change nothing.
+   task automatic run_parse_errors();
+-    logic [7:0] planned_unparsed [12];
++    logic [7:0] planned_unparsed [13];
++    int after_frame [14];
++    int after_slice [14];
+     int sweep_first;
+     watchdog_clocks = 52000;
+     default_permille = 600;
+-    plan_for(2).set_error(1, ERROR_NO_MATCH, 1, 0);
++
++    // errors that end at the next start
++    plan_for(2).set_error(0, ERROR_NO_MATCH, 1, 0);
++    plan_for(2).set_error(1, ERROR_NO_MATCH, 1, $urandom_range(0, DIMS - 1));
+     plan_for(3).set_error(4, ERROR_NO_MATCH, 128, $urandom_range(0, DIMS - 1));
++    plan_for(3).set_error(6, ERROR_NO_MATCH, 128, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+     plan_for(4).set_error(3, ERROR_NO_MATCH, 100, $urandom_range(0, DIMS - 1));
+-    plan_for(4).set_error(6, ERROR_NO_MATCH, 128, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+-    plan_for(4).set_error(7, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+-    plan_for(4).set_slice(7, MODE_RANDOM, 9);
+-    plan_for(5).set_error(0, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, DIMS - LONGEST));
+-    plan_for(5).set_slice(0, MODE_RANDOM, 9);
+-    plan_for(5).set_gaps(0, $urandom_range(1, 3));
+-    plan_for(6).set_error(2, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
+-    plan_for(6).set_gaps(0, $urandom_range(1, 3));
+-    plan_for(8).set_error(0, ERROR_NO_MATCH, 200, $urandom_range(0, DIMS - 1));
+-    planned_unparsed = '{8'h00, 8'h00, 8'h00, 8'h02, 8'h00, 8'hC0, 8'h80, 8'h04, 8'h00, 8'h01, 8'h01, 8'h00};
+-    sweep_first = 13;
++    plan_for(5).set_error(2, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
++    plan_for(5).set_gaps(0, 1);
++    plan_for(6).set_error(5, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(0, DIMS - LONGEST));
++    plan_for(6).set_gaps(0, $urandom_range(2, 3));
++    plan_for(7).set_error(0, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, DIMS - LONGEST));
++    plan_for(7).set_gaps(0, 1);
++    plan_for(8).set_error(3, ERROR_NO_MATCH, 254, DIMS - 1);
++    plan_for(8).set_error(6, ERROR_NO_MATCH, 253, $urandom_range(0, DIMS - 1));
++    plan_for(9).set_error(0, ERROR_NO_MATCH, 200, $urandom_range(0, DIMS - 1));
++    plan_for(6).set_error(0, ERROR_NO_MATCH, 1, 0);
++
++    // cycle 255 errors that coincide with the next start
++    plan_for(4).set_error(0, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
++    plan_for(4).set_error(7, ERROR_NO_MATCH, LAST_CYCLE, $urandom_range(40, DIMS - LONGEST));
++    plan_for(9).set_error(5, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
++
++    planned_unparsed = '{default: 8'h00};
++    after_frame = '{3, 3, 4, 4, 5, 6, 7, 8, 9, 9, 10, 5, 5, 10};
++    after_slice = '{0, 1, 4, 6, 3, 2, 5, 0, 3, 6, 0, 0, 7, 5};
++    sweep_first = 14;
+     plan_sweep(sweep_first);
+     reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+     enable(1);
+     start_traffic();
+ 
+-    // error in cycle 1 of superframe 2, then STATUS.PARSE cleared and set again
++    // errors in cycle 1 of superframe 2, then STATUS.PARSE cleared and set again
+     wait_frame(3, 40);
+     check_status();
+     if (alarm_parse !== 1'b1)
+@@ -1209,37 +1227,25 @@
+     if (alarm_parse !== 1'b0)
+       fail("alarm_parse high after STATUS.PARSE was cleared");
+ 
+-    // slice 1 after its error, slice 4 before its error in cycle 128, and
+-    // slice 6 with no error, whose request the next start drops
++    // RESTART of slices that parse without error, in mid-superframe
+     wait_frame(3, 60);
+-    reg_write_expect(REG_RESTART, 32'h52, RESP_OKAY);
+-    if (driven_index != 3 || driven_position >= 128)
+-      fail("bench test construction: RESTART of slice 4 not before its error");
++    reg_write_expect(REG_RESTART, 32'h2D, RESP_OKAY);
+ 
+-    // slice 3 after its error in this superframe, slice 7 before its cycle
+-    // 255 error, which coincides with the next start and wins
++    // RESTART of slices 0 and 7 before their coinciding cycle 255 errors,
++    // well ahead of the start and just before it, then in superframe 5
+     wait_frame(4, 200);
+-    reg_write_expect(REG_RESTART, 32'h88, RESP_OKAY);
+-
+-    // slice 6 a superframe after its error, slice 0 before its cycle 255
+-    // error, which comes before the next start
++    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
++    wait_frame(4, 250);
++    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
+     wait_frame(5, 100);
+-    reg_write_expect(REG_RESTART, 32'h41, RESP_OKAY);
+-    wait_frame(6, 100);
+-    reg_write_expect(REG_RESTART, 32'h80, RESP_OKAY);
+-    wait_frame(7, 100);
+-    reg_write_expect(REG_RESTART, 32'h04, RESP_OKAY);
+-
+-    // slice 0 two superframes after its error
+-    wait_frame(10, 100);
+-    reg_write_expect(REG_RESTART, 32'h01, RESP_OKAY);
+-    wait_resolved(10);
++    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
++    wait_resolved(11);
+ 
+-    for (int n = 2; n <= 11; n++) begin
++    for (int n = 2; n <= 12; n++) begin
+       logic [7:0] unparsed;
+       superframe frame;
+       frame = sb.find(n);
+-      if (n <= 10)
++      if (n <= 11)
+         expect_done(n);
+       for (int k = 0; k < SLICES; k++)
+         unparsed[k] = frame.unparsed[k];
+@@ -1247,40 +1253,43 @@
+         fail($sformatf("bench: superframe %0d starts with slices %b in error, planned %b", n, unparsed,
+                        planned_unparsed[n]));
+     end
+-    if (sb.find(8).stream_bits[0] < 64 * WORD_BITS)
+-      fail($sformatf("bench: slice 0 stored only %0d words of superframe 8 before its error",
+-                     sb.find(8).stream_bits[0] / WORD_BITS));
+-    begin
++
++    // The superframe after each error, or after the one that a coinciding
++    // error costs, must carry all W words of real data, so that the
++    // scoreboard has compared it in full.
++    foreach (after_frame[i]) begin
+       superframe frame;
+-      frame = sb.find(4);
+-      note($sformatf("superframe 4 slice 7 kept %0d of %0d words before its cycle 255 error",
+-                     frame.stream_bits[7] / WORD_BITS, frame.words));
+-      if (!frame.short_slice[7])
+-        fail("bench: the cycle 255 error of superframe 4 does not cost a word");
+-      if (sb.find(5).start_clock != frame.entry[LAST_CYCLE] + 1)
+-        fail("bench: the cycle 255 error of superframe 4 does not coincide with the next start");
+-      frame = sb.find(5);
+-      if (!frame.short_slice[0])
+-        fail("bench: the cycle 255 error of superframe 5 does not cost a word");
+-      note($sformatf("superframes 5 and 6 end with %0d and %0d clocks without sym_valid",
+-                     sb.find(6).start_clock - frame.entry[LAST_CYCLE] - 1,
+-                     sb.find(7).start_clock - sb.find(6).entry[LAST_CYCLE] - 1));
+-      if (sb.find(6).start_clock - frame.entry[LAST_CYCLE] < 2)
+-        fail("bench: the cycle 255 error of superframe 5 does not come before the next start");
+-      frame = sb.find(6);
+-      if (frame.short_slice[2] || frame.error_cycle[2] != LAST_CYCLE)
+-        fail("bench: slice 2 of superframe 6 should fill its words before its cycle 255 error");
+-    end
+-    if (sb.parse_errors != 8)
+-      fail($sformatf("bench: %0d parse errors planned to count, not 8", sb.parse_errors));
++      frame = sb.find(after_frame[i]);
++      if (frame.unparsed[after_slice[i]] || frame.short_slice[after_slice[i]])
++        fail($sformatf("bench: superframe %0d slice %0d does not fill its words after the error",
++                       after_frame[i], after_slice[i]));
++    end
++    if (sb.find(4).stream_bits[0] < 64 * WORD_BITS)
++      fail($sformatf("bench: slice 0 stored only %0d words of superframe 4",
++                     sb.find(4).stream_bits[0] / WORD_BITS));
++    if (sb.find(6).stream_bits[0] != 0)
++      fail($sformatf("bench: slice 0 stored %0d bits of superframe 6 before its error",
++                     sb.find(6).stream_bits[0]));
++    if (sb.find(5).start_clock != sb.find(4).entry[LAST_CYCLE] + 1
++        || sb.find(10).start_clock != sb.find(9).entry[LAST_CYCLE] + 1)
++      fail("bench: a coinciding cycle 255 error does not meet the next start");
++    if (sb.find(6).start_clock != sb.find(5).entry[LAST_CYCLE] + 2
++        || sb.find(8).start_clock != sb.find(7).entry[LAST_CYCLE] + 2)
++      fail("bench: a cycle 255 error is not one clock without sym_valid ahead of the next start");
++    if (sb.find(5).short_slice[2] || sb.find(5).error_cycle[2] != LAST_CYCLE)
++      fail("bench: slice 2 of superframe 5 should fill its words before its cycle 255 error");
++    note($sformatf("superframe 6 ends with %0d clocks without sym_valid",
++                   sb.find(7).start_clock - sb.find(6).entry[LAST_CYCLE] - 1));
++    if (sb.parse_errors != 15)
++      fail($sformatf("bench: %0d parse errors planned to count, not 15", sb.parse_errors));
+     check_status();
+     check_counters(1);
+     if (driven_index >= sweep_first)
+       fail("bench test construction: the sweep started before the first checks ended");
+ 
+     run_sweep(sweep_first);
+-    if (sb.parse_errors != 8 + SWEEP_FRAMES * SLICES)
+-      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 8 + SWEEP_FRAMES * SLICES));
++    if (sb.parse_errors != 15 + SWEEP_FRAMES * SLICES)
++      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 15 + SWEEP_FRAMES * SLICES));
+     check_status();
+     check_counters(1);
+   endtask
+@@ -1340,8 +1349,8 @@
+       end
+   endfunction
+ 
+-  // RESTART of all slices in mid-superframe, before or after their errors,
+-  // so each superframe of the sweep is parsed from its start.
++  // Each superframe of the sweep is parsed from its start, with no RESTART,
++  // and leaves whole.
+   task automatic run_sweep(int first);
+     int checked;
+     int straddling;
+@@ -1355,7 +1364,6 @@
+       superframe frame;
+       wait_frame(first + step, SF_CYCLES / 2);
+       if (step < SWEEP_FRAMES) begin
+-        reg_write_expect(REG_RESTART, 32'hFF, RESP_OKAY);
+         frame = sb.find(first + step);
+         for (int k = 0; k < SLICES; k++) begin
+           if (frame.unparsed[k])
+@@ -1445,14 +1453,15 @@
+     wait_resolved(2);
+     expect_done(2);
+ 
+-    // middle: disable while superframe 3 leaves, enable at cycle 128 of 4;
+-    // the resync ends the error state of slices 2 and 5
++    // middle: disable while superframe 3 leaves, enable at cycle 128 of 4.
++    // The start of superframe 4 has already ended the errors of slices 2 and
++    // 5, the coinciding cycle 255 error of slice 5 too.
+     disable_at("middle", 4, 60);
+     reenable_at("middle", 4, 128);
+-    if (!sb.find(4).unparsed[2] || !sb.find(4).unparsed[5])
+-      fail("bench: slices 2 and 5 should be in error at the start of superframe 4");
++    if (sb.find(4).unparsed[2] || sb.find(4).unparsed[5])
++      fail("bench: slices 2 and 5 should parse superframe 4 from its start");
+     if (sb.find(5).unparsed[2] || sb.find(5).unparsed[5])
+-      fail("bench: the resync should end the error state of slices 2 and 5");
++      fail("bench: slices 2 and 5 should parse superframe 5");
+     expect_done(5);
+ 
+     // just before an alignment cycle
+--- a/tb/tb_pkg.sv
++++ b/tb/tb_pkg.sv
+@@ -23,11 +23,9 @@
+   localparam logic [63:0] ALIGN_SIGN = 64'h8f9c1493_725652af;
+ 
+   // ENABLE acts within 16 clocks after its write response and a loss of lock
+-  // within 16 clocks after the clock in which it happens. A RESTART written
+-  // within 16 clocks of an alignment cycle may act at either of two starts.
++  // within 16 clocks after the clock in which it happens.
+   localparam int ENABLE_LATENCY = 16;
+   localparam int LOCK_LOSS_LATENCY = 16;
+-  localparam int RESTART_GUARD = 16;
+   localparam int EVENT_ALARM_LATENCY = 40;
+   localparam int WRITE_ALARM_LATENCY = 12;
+ 
+@@ -845,11 +843,6 @@
+     int sending_position;
+     bit count_losses;
+ 
+-    // slice parse state
+-    bit in_error [SLICES];
+-    bit restart_armed [SLICES];
+-    bit error_at_end [SLICES];
+-    int error_at_end_clock [SLICES];
+ 
+     // counts since the last clear
+     int parse_errors;
+@@ -877,19 +870,9 @@
+         unsure_sum[t] = 0;
+         settled_sum[t] = 0;
+       end
+-      clear_slices();
+       clear_counts();
+     endfunction
+ 
+-    function void clear_slices();
+-      for (int k = 0; k < SLICES; k++) begin
+-        in_error[k] = 0;
+-        restart_armed[k] = 0;
+-        error_at_end[k] = 0;
+-        error_at_end_clock[k] = -1;
+-      end
+-    endfunction
+-
+     function void clear_counts();
+       parse_errors = 0;
+       clear_short_frames();
+@@ -1008,21 +991,12 @@
+       frame.legal = parity_legal(frame.codebook, frame.parity);
+       frames.push_back(frame);
+ 
+-      // Slice states at the superframe start. An error of payload cycle 255
+-      // found in this very clock wins over the start and over RESTART.
+-      if (active) begin
+-        for (int k = 0; k < SLICES; k++) begin
+-          bit coinciding;
+-          coinciding = error_at_end[k] && error_at_end_clock[k] == clock;
+-          if (error_at_end[k])
+-            in_error[k] = 1;
+-          error_at_end[k] = 0;
+-          if (in_error[k] && restart_armed[k] && !coinciding)
+-            in_error[k] = 0;
+-          restart_armed[k] = 0;
+-          frame.unparsed[k] = in_error[k];
+-        end
+-      end
++      // Every start ends the error state, also one that payload cycle 255 of
++      // the old superframe finds in this very clock, so every slice parses
++      // the new superframe from its start.
++      if (active)
++        for (int k = 0; k < SLICES; k++)
++          frame.unparsed[k] = 0;
+       encoder.reference(frame);
+       for (int k = 0; k < SLICES; k++)
+         if (!frame.unparsed[k] && frame.error_cycle[k] != frame.planned_error_cycle[k])
+@@ -1030,8 +1004,9 @@
+                          frame.index, k, frame.error_cycle[k], frame.planned_error_cycle[k]));
+     endfunction
+ 
+-    // A payload cycle entered at clock; a parse error in it takes effect now,
+-    // one in payload cycle 255 in the next clock.
++    // A payload cycle entered at clock. A parse error of payload cycle 255 is
++    // found in the next clock, which may be the clock of the next start, and
++    // still counts.
+     function bit payload_cycle(superframe frame, int cycle, int clock, bit active);
+       bit error_found;
+       error_found = 0;
+@@ -1041,33 +1016,11 @@
+         if (!frame.unparsed[k] && frame.error_cycle[k] == cycle) begin
+           error_found = 1;
+           parse_errors++;
+-          if (cycle == LAST_CYCLE) begin
+-            error_at_end[k] = 1;
+-            error_at_end_clock[k] = clock + 1;
+-          end else
+-            in_error[k] = 1;
+         end
+       return error_found;
+     endfunction
+ 
+-    // A resync clears the error state and the RESTART requests.
+-    function void resync();
+-      clear_slices();
+-    endfunction
+-
+-    // A RESTART within 16 clocks of an alignment cycle may act at either of
+-    // two starts, so the bench keeps its writes well clear of the starts.
+-    function void restart_written(logic [7:0] mask, superframe current);
+-      if (current != null)
+-        if (current.sent_cycles < 2 * RESTART_GUARD || current.sent_cycles > SF_CYCLES - 2 * RESTART_GUARD)
+-          fail("bench test construction: RESTART written too close to a superframe start");
+-      for (int k = 0; k < SLICES; k++)
+-        if (mask[k])
+-          restart_armed[k] = 1;
+-    endfunction
+-
+     function void core_reset();
+-      clear_slices();
+       clear_counts();
+       short_status_cleared();
+     endfunction
+--- a/tests/model/test_model.py
++++ b/tests/model/test_model.py
+@@ -52,8 +52,8 @@
+     return superframe * psdm.SF_CYCLES + cycle
+ 
+ 
+-def run(config, clocks, restarts=()):
+-    return psdm.Demapper(config).run(list(clocks), restarts)
++def run(config, clocks):
++    return psdm.Demapper(config).run(list(clocks))
+ 
+ 
+ # codebooks
+@@ -211,99 +211,83 @@
+     assert all(word != 0 for word in first.words[4][:complete])
+     assert first.words[4][complete:] == [0] * (96 - complete)
+     assert first.short == [False] * 4 + [True] + [False] * 3
+-    # no RESTART, so the slice stays in its error state
+-    assert result.superframes[1].streams[4] == ""
+-    assert result.superframes[1].words[4] == [0] * 96
++    # the next start ends the error state
++    assert result.superframes[1].streams[4] == payloads[1][4].stream()
++    assert result.superframes[1].words[4] == psdm.cut_words(payloads[1][4].stream(), 96)
+     assert result.superframes[1].streams[3] == payloads[1][3].stream()
+-    assert result.counters == {"PARSE_ERRORS": 1, "SHORT_FRAMES": 2, "SUPERFRAMES": 3}
++    assert result.counters == {"PARSE_ERRORS": 1, "SHORT_FRAMES": 1, "SUPERFRAMES": 3}
+ 
+ 
+-# RESTART
++# error exit
+ 
+ ERROR_SLICE = 3
+ ERROR_INJECTION = (((2, ERROR_SLICE), (("no_match", (120, 20)),)),)
+ 
+ 
+-def restart_run(restarts, injection=ERROR_INJECTION, count=3):
+-    config, clocks, payloads = payload_frames(1, psdm.PARITY_RESET, 40, count, 21, injection)
+-    result = run(config, clocks, restarts)
+-    parsed = [superframe.streams[ERROR_SLICE] != "" for superframe in result.superframes]
+-    return result, parsed, payloads
+-
+-
+-def test_error_state_holds_without_restart():
+-    result, parsed, _ = restart_run([])
+-    assert parsed == [True, False, False]
+-    assert result.counters["PARSE_ERRORS"] == 1
+-    assert result.counters["SHORT_FRAMES"] == 3
+-
+-
+-def test_restart_after_error_resumes_at_next_superframe():
+-    result, parsed, payloads = restart_run([(clock_of(2, 180), 1 << ERROR_SLICE)])
+-    assert parsed == [True, True, True]
+-    assert result.superframes[1].streams[ERROR_SLICE] == payloads[1][ERROR_SLICE].stream()
+-    assert result.counters["SHORT_FRAMES"] == 1
+-
+-
+-def test_restart_before_error_in_same_superframe():
+-    _, parsed, _ = restart_run([(clock_of(2, 60), 1 << ERROR_SLICE)])
+-    assert parsed == [True, True, True]
+-
+-
+-def test_restart_in_later_superframe():
+-    _, parsed, _ = restart_run([(clock_of(3, 100), 1 << ERROR_SLICE)])
+-    assert parsed == [True, False, True]
+-
+-
+-def test_restart_dropped_by_start_without_error():
+-    # written in the superframe before the one with the error
+-    injection = (((3, ERROR_SLICE), (("no_match", (120, 20)),)),)
+-    _, parsed, _ = restart_run([(clock_of(2, 100), 1 << ERROR_SLICE)], injection)
+-    assert parsed == [True, True, False]
+-
+-
+-def test_restart_of_other_slice_has_no_effect():
+-    result, parsed, _ = restart_run([(clock_of(2, 180), 0xFF & ~(1 << ERROR_SLICE))])
+-    assert parsed == [True, False, False]
+-    assert all(stream != "" for stream in result.superframes[2].streams[:ERROR_SLICE])
+-
+-
+-def test_restart_near_start_is_refused():
+-    for clock in (clock_of(3, 0) - 16, clock_of(3, 0), clock_of(3, 16), clock_of(2, 0) + 3):
+-        with pytest.raises(ValueError):
+-            restart_run([(clock, 1 << ERROR_SLICE)])
+-    _, parsed, _ = restart_run([(clock_of(3, 0) - 17, 1 << ERROR_SLICE)])
+-    assert parsed == [True, True, True]
+-    _, parsed, _ = restart_run([(clock_of(3, 17), 1 << ERROR_SLICE)])
+-    assert parsed == [True, False, True]
+-
+-
+-LAST_CYCLE_INJECTION = (((2, ERROR_SLICE), (("overrun", 62),)),)
+-
+-
+-def test_error_in_last_cycle_beats_coinciding_start():
+-    written = (clock_of(2, 100), 1 << ERROR_SLICE)
+-    result, parsed, _ = restart_run([written], LAST_CYCLE_INJECTION)
+-    assert [(error.cycle, error.clock) for error in result.parse_errors] == [(255, clock_of(3, 0))]
+-    assert parsed == [True, False, False]
+-
+-    # the coinciding start drops the request, so a new one is needed
+-    _, parsed, _ = restart_run([written, (clock_of(3, 100), 1 << ERROR_SLICE)], LAST_CYCLE_INJECTION)
+-    assert parsed == [True, False, True]
++def error_run(injection, gap=0, count=3):
++    """An error in superframe 2 of ERROR_SLICE, and gap idle clocks before the alignment cycle of superframe 3."""
++    config, clocks, payloads = payload_frames(1, psdm.PARITY_RESET, 40, count, 21,
++                                              (((2, ERROR_SLICE), (injection,)),))
++    alignment = clock_of(3, 0)
++    clocks = list(clocks[:alignment]) + [psdm.Clock(0, 0, 0)] * gap + list(clocks[alignment:])
++    return run(config, clocks), payloads
+ 
+ 
+-def test_error_in_last_cycle_before_later_start():
+-    config, clocks, _ = payload_frames(1, psdm.PARITY_RESET, 40, 3, 21, LAST_CYCLE_INJECTION)
+-    # one clock without sym_valid between payload cycle 255 and the alignment cycle
+-    alignment = clock_of(3, 0)
+-    clocks = list(clocks[:alignment]) + [psdm.Clock(0, 0, 0)] + list(clocks[alignment:])
+-    result = run(config, clocks, [(clock_of(2, 100), 1 << ERROR_SLICE)])
+-    assert [superframe.start for superframe in result.superframes] == [clock_of(2, 0), alignment + 1,
+-                                                                        clock_of(4, 0) + 1]
+-    assert [error.clock for error in result.parse_errors] == [alignment]
+-    assert [superframe.streams[ERROR_SLICE] != "" for superframe in result.superframes] == [True, True, True]
++@pytest.mark.parametrize("injection, gap", [
++    (("no_match", (1, 0)), 0),
++    (("no_match", (128, 37)), 0),
++    (("no_match", (128, 62)), 0),
++    (("no_match", (254, 63)), 0),
++    (("no_match", (255, 40)), 1),
++    (("overrun", 62), 1),
++    (("overrun", 61), 3),
++])
++def test_error_ends_at_next_start(injection, gap):
++    result, payloads = error_run(injection, gap)
++    cycle = 255 if injection[0] == "overrun" else injection[1][0]
++    [error] = result.parse_errors
++    assert (error.slice, error.cycle) == (ERROR_SLICE, cycle)
++    first, second, third = result.superframes
++    assert first.streams[ERROR_SLICE] == payloads[0][ERROR_SLICE].stream()
++    # the next superframe is parsed whole, word for word
++    stream = payloads[1][ERROR_SLICE].stream()
++    assert len(stream) >= 40 * 256
++    assert second.streams[ERROR_SLICE] == stream
++    assert second.words[ERROR_SLICE] == psdm.cut_words(stream, 40)
++    assert not second.short[ERROR_SLICE]
++    assert third.streams[ERROR_SLICE] == payloads[2][ERROR_SLICE].stream()
++    if cycle == 255:
++        # found in the clock after cycle 255 entered, gap clocks ahead of the start
++        assert second.start - error.clock == gap
++    assert result.counters == {"PARSE_ERRORS": 1, "SHORT_FRAMES": int(first.short[ERROR_SLICE]),
++                               "SUPERFRAMES": 4}
++
++
++@pytest.mark.parametrize("injection", [("no_match", (255, 40)), ("no_match", (255, 59)), ("overrun", 62)])
++def test_coinciding_start_wins_over_error_in_last_cycle(injection):
++    result, payloads = error_run(injection)
++    [error] = result.parse_errors
++    first, second, third = result.superframes
++    assert error.clock == second.start == clock_of(3, 0)
++    assert first.streams[ERROR_SLICE] == payloads[0][ERROR_SLICE].stream()
++    # the error still counts, but the start ends it at once
++    assert second.streams[ERROR_SLICE] == payloads[1][ERROR_SLICE].stream()
++    assert second.words[ERROR_SLICE] == psdm.cut_words(payloads[1][ERROR_SLICE].stream(), 40)
++    assert not second.short[ERROR_SLICE]
++    assert third.streams[ERROR_SLICE] == payloads[2][ERROR_SLICE].stream()
++    assert result.counters == {"PARSE_ERRORS": 1, "SHORT_FRAMES": int(first.short[ERROR_SLICE]),
++                               "SUPERFRAMES": 4}
++
++
++def test_errors_in_consecutive_superframes():
++    injections = (((2, ERROR_SLICE), (("no_match", (128, 20)),)),
++                  ((3, ERROR_SLICE), (("no_match", (50, 5)),)))
++    config, clocks, payloads = payload_frames(1, psdm.PARITY_RESET, 40, 3, 21, injections)
+     result = run(config, clocks)
+-    assert [superframe.streams[ERROR_SLICE] != "" for superframe in result.superframes] == [True, False, False]
++    assert [(error.slice, error.cycle) for error in result.parse_errors] == [(ERROR_SLICE, 128), (ERROR_SLICE, 50)]
++    streams = [superframe.streams[ERROR_SLICE] for superframe in result.superframes]
++    assert streams == [payloads[number][ERROR_SLICE].stream() for number in range(3)]
++    assert len(streams[1]) == sum(len(bits) for bits in payloads[1][ERROR_SLICE].cycle_bits[:49])
+ 
+ 
+ def test_resync_clears_error_state():

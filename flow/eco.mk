@@ -1,0 +1,151 @@
+# Late change of the slice, as an ECO on the signed-off layout, included by the root Makefile
+#
+# The frozen sources stay as they are. The patches in eco/ are applied, in the order of
+# their names, to a copy of the sources under build/eco/src, whose model cases are
+# generated again and whose RTL is synthesized again.
+# The change is then made on the routed slice database, and the top is closed again on
+# the changed slice.
+
+ECO_BUILD ?= build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_DIRS = rtl tb model tests doc
+ECO_SOURCES = $(shell git ls-files $(ECO_SOURCE_DIRS) 2>/dev/null || find $(ECO_SOURCE_DIRS) -type f)
+ECO_SLICE_BUILD = $(ECO_BUILD)/demap_slice
+# the signed-off slice, whatever SLICE_BUILD a sub-make is given
+ECO_FROZEN_SLICE = build/demap_slice
+ECO_SLICE_RTL = $(patsubst %,$(ECO_SRC)/%,$(SLICE_RTL))
+
+.PHONY: eco-src eco-synth-slice
+
+# patched copy of the sources
+eco-src: $(ECO_SRC)/applied.sha256
+
+$(ECO_BUILD)/src.sha256: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_SOURCE_DIRS))
+
+$(ECO_SRC)/applied.sha256: $(ECO_BUILD)/src.sha256
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; done
+	@echo "eco: model cases of the changed design"
+	@$(PYTHON) $(ECO_SRC)/model/gen_cases.py > $(ECO_BUILD)/gen_cases.log 2>&1 || { tail -20 $(ECO_BUILD)/gen_cases.log; exit 1; }
+	@cp $< $@
+
+# synthesis of the changed slice
+eco-synth-slice: $(ECO_SRC)/applied.sha256
+	+@$(MAKE) --no-print-directory synth-slice SLICE_RTL='$(ECO_SLICE_RTL)' \
+	    SLICE_SYNTH_DIR=$(ECO_SLICE_BUILD)/synth SLICE_NETLIST=$(ECO_SLICE_BUILD)/synth/demap_slice.v
+
+# fan-in cones of the changed registers
+# The change rewrites the next state of the error state alone. The arming register and the
+# restart request's port register have no load in the changed RTL and are removed.
+ECO_REGISTERS = u_datapath.u_carry.error_state$$_SDFF_PP0_
+ECO_SLICE_STAGE = $(ECO_SLICE_BUILD)/eco
+
+.PHONY: eco-slice eco-slice-finish
+eco-slice: $(ECO_SLICE_STAGE)/demap_slice.odb
+
+$(ECO_SLICE_STAGE)/cones.tcl: eco-synth-slice flow/eco/extract_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/extract_cones.py --netlist $(ECO_SLICE_BUILD)/synth/demap_slice.v \
+	    $(foreach lef,$(SLICE_LEFS),--lef $(lef)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
+	    --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the change on the routed slice
+eco_slice_files = $(ECO_FROZEN_SLICE)/route/inputs.sha256 $(ECO_SLICE_STAGE)/cones.tcl $(SLICE_SDC) \
+                  flow/eco/slice_eco.tcl flow/common/corners.tcl flow/common/corner_report.tcl
+eco_slice_settings = CTS_WIRE_LAYER SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS FILL_CELLS
+# in ps, just under zero so that hold repair fixes what the change breaks and pads nothing else
+export ECO_HOLD_MARGIN = -0.01
+
+$(ECO_SLICE_STAGE)/inputs.sha256: $(ECO_SLICE_STAGE)/cones.tcl FORCE
+	$(call content_stamp,$(eco_slice_files),$(eco_slice_settings))
+
+$(ECO_SLICE_STAGE)/demap_slice.odb: $(ECO_SLICE_STAGE)/inputs.sha256 $(ECO_FROZEN_SLICE)/route/demap_slice.odb
+	@rm -f $@ $(@D)/demap_slice.def
+	@echo "slice eco: log in $(@D)/eco.log"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) DESIGN=demap_slice SDC=$(SLICE_SDC) INPUT_DB=$(ECO_FROZEN_SLICE)/route/demap_slice.odb \
+	INPUT_SPEF=$(ECO_FROZEN_SLICE)/route/demap_slice.spef INPUT_CHAINS=$(ECO_FROZEN_SLICE)/place/scan_chains.tsv \
+	ECO_CONES=$(@D)/cones.tcl \
+	  $(PNR) flow/eco/slice_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }; \
+	echo "eco_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
+	@cat $(@D)/reports/summary.txt
+
+# GDS, picture and views of the changed slice, by the frozen flow's own rules
+eco-slice-finish: eco-slice
+	+@$(MAKE) --no-print-directory slice-finish SLICE_BUILD=$(ECO_SLICE_BUILD) SLICE_FINAL_DIR=$(ECO_SLICE_STAGE)
+
+# design descriptions of the changed levels for sign-off: the frozen ones, with the
+# sources taken from the patched copy
+ECO_DESIGNS = $(ECO_BUILD)/designs/demap_slice.json $(ECO_BUILD)/designs/demap_top.json
+
+.PHONY: eco-designs
+eco-designs: $(ECO_DESIGNS)
+
+# The bench runs from the project's root, so the run that replays the model's cases is
+# pointed to the copy's cases.
+eco_design_copy = $(PYTHON) flow/eco/design_copy.py --design $< --src $(ECO_SRC) \
+    $(foreach dir,$(ECO_SOURCE_DIRS),--dir $(dir)) --plusarg '+test=model_case +cases=$(ECO_SRC)/tests/cases/' --out $@
+
+$(ECO_BUILD)/designs/demap_slice.json: designs/demap_slice.json flow/eco/design_copy.py $(ECO_SRC)/applied.sha256
+	@mkdir -p $(@D)
+	$(eco_design_copy)
+
+$(ECO_BUILD)/designs/demap_top.json: design.json flow/eco/design_copy.py $(ECO_SRC)/applied.sha256
+	@mkdir -p $(@D)
+	$(eco_design_copy)
+
+# the top on the changed slice
+# The top's own layout is the signed-off one: the change keeps the slice's pins and
+# abstract, and the top is timed again on the changed slice's views by sign-off. Its GDS
+# is merged again with the changed slice's.
+ECO_TOP_BUILD = $(ECO_BUILD)/demap_top
+ECO_FROZEN_TOP = build/demap_top
+
+.PHONY: eco-top-finish eco
+eco-top-finish: eco-slice-finish
+	+@$(MAKE) --no-print-directory top-finish TOP_BUILD=$(ECO_TOP_BUILD) TOP_FINAL_DIR=$(ECO_FROZEN_TOP)/eco \
+	    SLICE_GDS=$(ECO_SLICE_BUILD)/finish/demap_slice.gds TOP_SLICE_VIEWS=$(ECO_SLICE_BUILD)/views
+
+eco: eco-top-finish eco-designs
+
+# the project's own checks on the changed design
+# The same checks as on the frozen design, given the changed slice's netlists, chains and
+# layout, and the patched sources' descriptions.
+eco_check_common = CHECK_BENCH_DESIGN=$(ECO_BUILD)/designs/demap_top.json CHECK_LAYOUT_DIR_demap_slice=$(ECO_SLICE_STAGE)
+eco_check_demap_slice = CHECK_LEVEL=demap_slice CHECK_DIR=$(ECO_BUILD)/checks/demap_slice \
+    CHECK_DESIGN=$(ECO_BUILD)/designs/demap_slice.json CHECK_NETLIST=$(ECO_SLICE_STAGE)/demap_slice.v \
+    CHECK_SYNTH_NETLIST=$(ECO_SLICE_BUILD)/synth/demap_slice.v CHECK_CHAINS=$(ECO_SLICE_STAGE)/scan_chains.tsv \
+    $(eco_check_common)
+eco_check_demap_top = CHECK_LEVEL=demap_top CHECK_DIR=$(ECO_BUILD)/checks/demap_top \
+    CHECK_DESIGN=$(ECO_BUILD)/designs/demap_top.json CHECK_BLOCK_NETLISTS=$(ECO_SLICE_STAGE)/demap_slice.v \
+    CHECK_SYNTH_BLOCK_NETLISTS=$(ECO_SLICE_BUILD)/synth/demap_slice.v \
+    CHECK_BLOCK_CHAINS=demap_slice=$(ECO_SLICE_STAGE)/scan_chains.tsv $(eco_check_common)
+eco_check_flat = FLAT_DIR=$(ECO_BUILD)/flat FLAT_TOP_RUN=build/signoff/demap_top_eco \
+    FLAT_BLOCK_RUN=build/signoff/demap_slice_eco
+
+# $(call eco_check,check,level)
+eco_check = +$(MAKE) --no-print-directory $(1) $(eco_check_$(2))
+
+.PHONY: eco-check-scan eco-check-reset eco-check-power eco-check-flat eco-checks
+eco-check-scan eco-check-reset eco-check-power: eco-%:
+	$(call eco_check,$*,$(or $(ECO_CHECK_LEVEL),$(CHECK_LEVEL)))
+
+eco-check-flat:
+	+$(MAKE) --no-print-directory check-flat $(eco_check_flat)
+
+eco-checks:
+	$(foreach level,demap_slice demap_top,$(foreach check,check-scan check-reset check-power,\
+	    $(call eco_check,$(check),$(level))$(newline)))
+	+$(MAKE) --no-print-directory check-flat $(eco_check_flat)
+
+define newline
+
+
+endef
