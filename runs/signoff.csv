@@ -20,6 +20,27 @@ demap_slice,setup_slack_ns,0.037802
 demap_slice,synth_cells,23135
 demap_slice,timed_endpoints,15932
 demap_slice,wire_length_um,151330
+demap_slice_eco,bench_cycles,1679
+demap_slice_eco,bench_idle_after_loss_from_ns,2187.43
+demap_slice_eco,bench_idle_after_loss_to_ns,2654.38
+demap_slice_eco,bench_idle_from_ns,131.784
+demap_slice_eco,bench_idle_to_ns,598.728
+demap_slice_eco,bench_lost_words,0
+demap_slice_eco,bench_symbols_per_cycle,128
+demap_slice_eco,bench_workload_from_ns,776.568
+demap_slice_eco,bench_workload_to_ns,1476.07
+demap_slice_eco,cell_area_um2,3539.35
+demap_slice_eco,core_area_um2,9128.19
+demap_slice_eco,die_area_um2,9335.98
+demap_slice_eco,excepted_endpoints,0
+demap_slice_eco,exceptions,2
+demap_slice_eco,hold_slack_ns,0.006911
+demap_slice_eco,period_ns,0.912
+demap_slice_eco,power_mw,40.8252
+demap_slice_eco,setup_slack_ns,0.03777
+demap_slice_eco,synth_cells,23320
+demap_slice_eco,timed_endpoints,15924
+demap_slice_eco,wire_length_um,151498
 demap_top,bench_cycles,1679
 demap_top,bench_idle_after_loss_from_ns,2187.43
 demap_top,bench_idle_after_loss_to_ns,2654.38
