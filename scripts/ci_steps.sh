@@ -42,13 +42,17 @@ background() {
     background_pids+=($!)
 }
 
+# patched copy of the sources for the late change, made before anything reads it
+step eco_sources make eco-designs
+
 background top_function signoff run signoff/demap_top.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_top
-background eco_function "make eco-designs && signoff run signoff/demap_slice_eco.toml \
-    --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_slice_eco"
+background eco_function signoff run signoff/demap_slice_eco.toml --only lock,design,bench,mutants,coverage -j 4 \
+    --out build/ci/signoff_slice_eco
 
 step model_tests python3 -m pytest -q tests/model
 step model_cases python3 model/gen_cases.py --check
+step eco_model_tests python3 -m pytest -q build/eco/src/tests/model
 step codebook_package make check-codebook-package
 step slice_function signoff run signoff/demap_slice.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_slice
