@@ -92,8 +92,8 @@ has passed is tracked in the README.
      - Serious
      - Nothing is written to pad, and reads beyond the written count return
        zeros.
-     - Bench run parse_errors, before the late change and, once it is
-       built, after it.
+     - Bench run parse_errors, before the late change and after it (the
+       changed design's bench, record Late change).
    * - L5
      - ``WORDS`` accepted 97 to 127. At 127 the gearbox needs 339 clocks for a
        256-clock superframe and falls behind without bound.
@@ -115,7 +115,8 @@ has passed is tracked in the README.
      - The clear uses the start that travels with its slot to the carry
        stage, and a codeword past cycle 255 is a parse error.
      - Bench run parse_errors (errors in payload cycles 1, 128 and 255, and
-       a head running past cycle 255).
+       a head running past cycle 255), on the frozen design and on the
+       changed one.
    * - B1
      - The 4,000 scan flops alone take 1,458 um², so an 80 by 96 um slice at
        54% leaves 0.052 um² for each other cell. A realistic count of about
@@ -177,9 +178,9 @@ has passed is tracked in the README.
      - Serious
      - In the late change the superframe start wins over an error from the
        old superframe, which is still counted, and the new superframe starts
-       clean. This is not built yet. The frozen design keeps set-wins.
+       clean. The frozen design keeps set-wins.
      - Bench run parse_errors with an error in cycle 255, on the frozen
-       design. The run on the late change is pending.
+       design and on the changed one (record Late change).
    * - R3
      - After a resync the gearbox could read the half still being written.
        The half select toggled at each start, and a resync on lock falls on

@@ -199,8 +199,25 @@ collects the views into ``build/handoff`` with a ``SHA256SUMS`` list.
      - GDS with the eight slices merged in, netlist after the hold ECO (the
        slices as instances of ``demap_slice``), SPEF, SDC for ``func`` and
        ``shift``
+   * - ``eco/demap_slice``
+     - The slice after the late change: its ECO database, GDS, LEF (the same
+       as before), Liberty at SS, TT and FF, netlist, SPEF, the changed chain
+       list, the list of edits and the flow's figures
+   * - ``eco/demap_top``
+     - GDS of the top with the changed slice merged in. Its netlist, SPEF and
+       SDC are the signed-off ones.
 
 The slice's SDC counts its port budgets from the mean clock arrival at its
 registers, through a procedure of the sign-off command's SDC library, so it
-is read where that command is installed. The late change in the slice will
-come as its own database with before-and-after figures.
+is read where that command is installed.
+
+Late change
+-----------
+
+After the late change a parse error ends at the next superframe start, and
+the ``RESTART`` register has no effect (demapper interface specification,
+section Parse errors). The slice keeps its outline, pins, pin order and
+macro placement, and its ``cfg_restart`` pin has no load and no timing arc.
+Two of its chains are one flop shorter (230 flops), so the top's chains of
+slice ``k`` hold 230 to 232 flops. Everything else at the ports is as
+before. The record Late change gives the figures before and after.

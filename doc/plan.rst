@@ -524,16 +524,44 @@ Scan chains           At least 14 per slice and 23 at   16, 28 and 156.
 The late change
 ---------------
 
-After both levels sign off, a lab fix arrives as an ECO in the slice. A parse
-error must end the error state and clear the carry at the next superframe
-start, without waiting for ``RESTART``, which removes the arming term from
-the one-cycle loop. The superframe start then also wins over an error from
-the old superframe, which is still counted, so an error in payload cycle 255
-no longer costs the next superframe (review row R2). The late change is not
-built yet, and the frozen design keeps set-wins.
+After both levels signed off, a lab fix arrived as an ECO in the slice. A
+parse error must end the error state and clear the carry at the next
+superframe start, without waiting for ``RESTART``, which removes the arming
+term from the one-cycle loop. The superframe start also wins over an error
+from the old superframe, which is still counted, so an error in payload cycle
+255 no longer costs the next superframe (review row R2). The frozen design
+keeps set-wins.
 
-The slice's outline, pins and macro placement do not change, and the frozen
-RTL and scripts stay as they are. The change is a patch applied to a copy
-and a script on the routed slice database, with its own sign-off
-configuration that holds the same limits and a ``[frozen]`` table. All eight
-placements and the flat top are then closed again.
+In the changed RTL the error state's next value is ``~start & (error |
+error_state)``. The arming register and the port register of
+``cfg_restart`` have no load left, and the ``cfg_restart`` pin stays without
+one, so that the slice keeps its pins. The top's ``RESTART`` register is
+unchanged and its writes now have no effect.
+
+The frozen RTL and scripts stay as they are, so ``make`` still rebuilds the
+signed-off databases. The patches in ``eco/`` are applied to a copy of the
+sources in ``build/eco/src``, which is synthesized again. The ECO stage
+(``make eco-slice``) then works on the routed slice database:
+
+1. The fan-in cone of each changed register is taken from the new netlist,
+   back to registers and input ports, and built from new cells whose inputs
+   join the existing registers by name. The register's D pin moves to the
+   new cone.
+2. Registers that the new netlist no longer has leave their scan chain (the
+   load on the scan path moves to the net on their scan input) and are
+   removed. Logic whose outputs then drive nothing is swept, back to
+   registers and ports.
+3. Every cell of the signed-off layout is locked while the new cells are
+   legalised next to their inputs. Repair may then size cells and add
+   buffers, and hold is repaired only where the change breaks it.
+4. The changed nets are routed again incrementally, fill is put back, and the
+   chain list is traced anew from the scan ports.
+
+The changed slice has its own sign-off configuration,
+``signoff/demap_slice_eco.toml``, with the same limits and a ``[frozen]``
+table that holds pins, outline, placement and clock tree to the signed-off
+layout, apart from the removed cells that it lists. The top's own layout does
+not change. Its GDS is merged again with the changed slice, and
+``signoff/demap_top_eco.toml`` times and checks it on the changed slice's
+views. The flat check and the project's own checks run on both as well
+(record Late change).

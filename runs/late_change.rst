@@ -1,0 +1,152 @@
+Late change
+===========
+
+The change
+----------
+
+A parse error now ends the slice's error state at the next superframe start,
+and a start also wins over an error found in its own clock, which belongs to
+payload cycle 255 of the old superframe and is still counted (review row R2).
+In ``parse_carry`` the error state's next value becomes
+``~table_start & (cycle_error | error_state)``. The arming register and the
+port register of ``cfg_restart`` lose their loads. The RTL patch is
+``eco/01_parse_error_clear_rtl.patch``, and ``eco/02_parse_error_clear_bench.patch``
+changes the bench's scoreboard, the model, its tests and the interface
+specification (section Parse errors and the ``RESTART`` row). ``make eco``
+applies both to a copy of the sources, generates that copy's model cases
+again and synthesizes it: 23,320 cells and 3,697 flops, two flops fewer than
+the frozen slice.
+
+The first version of the patch kept set-wins for an error that meets the
+start, as the frozen design does. That disagreed with review row R2 and the
+plan, and was changed before any sign-off run of the change counted. The
+changed bench fails on that version (``parse_errors`` with 290 wrong words,
+``model_case`` with 40).
+
+Slice ECO
+---------
+
+``make eco-slice`` on commit ``e2319db`` runs ``flow/eco/slice_eco.tcl`` on
+the signed-off routed slice in 13 s at 4 threads. The new netlist's fan-in
+cone of ``u_datapath.u_carry.error_state`` is 17 cells back to registers and
+``rst_n``. It is built new, because the new netlist's gate names do not match
+the layout's, so the cone carries its own copy of the exit-error lookup on
+``entry``, which the layout already has for ``parse_error``. The old next
+state was two cells, which the sweep removed with the dead logic:
+
+.. code-block:: text
+
+   changed u_datapath.u_carry.error_state$_SDFF_PP0_ D
+   swept _42631_ OA332x1_ASAP7_75t_R
+   swept _42630_ INVx1_ASAP7_75t_R
+   removed cfg_restart_q$_SDFF_PP0_
+   removed u_datapath.u_carry.armed$_SDFF_PP0_
+   swept _42640_ AND2x2_ASAP7_75t_R
+   swept _42638_ AND3x1_ASAP7_75t_R
+   swept input1033 HB1xp67_ASAP7_75t_R
+   swept _42637_ NAND2x1_ASAP7_75t_R
+   chain 12: 231 registers before, 230 after
+   chain 13: 231 registers before, 230 after
+
+Three tries preceded this run. The first removed the dead registers one at a
+time and stopped, because the restart port register still drove the arming
+register's next state; the registers now go together and the sweep follows.
+The second took ``rd_data[116]`` for a scan stop while tracing chain 6, since
+a head-data register drives both; only ``scan_out`` ports end a chain now.
+The third repaired hold with the route stage's 5 ps margin, and the repair
+padded every narrow endpoint of the signed-off layout, 328 buffers for a
+17-cell change. The ECO's hold margin is now just under zero
+(``ECO_HOLD_MARGIN``), so that only what the change breaks is repaired, and
+the change broke nothing.
+
+.. list-table:: Slice before and after the change (flow figures in ps, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - Signed off (route stage)
+     - After the ECO
+   * - SS setup, SS hold
+     - +30.9, +27.5
+     - +30.9, +27.6
+   * - FF setup, FF hold
+     - +318.8, +7.0
+     - +313.1, +7.0
+   * - Flops, cells without fill
+     - 3,699, 26,186
+     - 3,697, 26,195
+   * - Cell area, utilization
+     - 3,539.1 um², 70.0%
+     - 3,539.4 um², 70.0%
+   * - Clock latency at SS (first and last register)
+     - 163.0 to 204.5
+     - 163.8 to 205.2
+   * - Router markers
+     - 0
+     - 0
+
+The whole sign-off run of the changed slice, ``signoff run
+signoff/demap_slice_eco.toml -j 8 --record`` on commit ``e2319db``, gives
+SIGNOFF PASS (its run before that passed every check but ``record``, which
+had no row yet):
+
+.. code-block:: text
+
+   frozen: cells_added 17, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 50
+   slack: setup +37.8 ps (func, SS), hold +6.9 ps (func, FF), as the frozen slice
+   power 40.8 mW on the workload run, IR drop 0.47%
+   equiv and rtl against the changed RTL, gatesim, coverage (lines 397 of 397,
+   branches 121 of 121), mutants (survivors 7, 28, 98, 101, 102 and 108), bench
+   with the changed scoreboard: pass
+
+The ``[frozen]`` table holds pins, pin order, outline, placement and the
+clock tree to the signed-off layout, with the eight removed cells listed and
+their reason. The change's own targets are at most 40 cells added, at most 10
+removed and none moved.
+
+Top
+---
+
+The slice's LEF is unchanged, byte for byte, and only its ``cfg_restart`` pin
+lost its timing arcs. The top keeps its signed-off layout and netlist, and
+its GDS is merged again with the changed slice (``make eco-top-finish``).
+
+The top's whole sign-off run on the changed slice, ``signoff run
+signoff/demap_top_eco.toml -j 10`` on commit ``7d710b8`` (74 minutes),
+passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had
+no row for it yet. Its figures equal the frozen top's:
+
+.. code-block:: text
+
+   slack: setup +20.5 ps (func, SS), hold +7.1 ps (func, FF), 37,206 timed endpoints
+          (37,222 before: the eight cfg_restart pins have no check now)
+   constrained, sdc, exceptions, clocks, electrical, corners, parasitics: pass
+   power 363.2 mW at TT, each slice with the 40.83 mW of its own run; IR drop as before
+   levels: the changed slice's run says PASS on the same GDS and RTL
+   bench, coverage, gatesim, equiv and rtl on the changed RTL, mutants
+   (control survivors 93, 97, 99, 101 and 106), drc, lvs: pass
+
+The top's ``[frozen]`` table is left out: its layout is the signed-off one,
+file for file, and the sign-off command refuses a start that equals the final
+layout.
+
+Flat timing and the project's own checks
+----------------------------------------
+
+``make check-flat`` on the top run above and the changed slice's run (both
+corners, both modes) passes: SS setup +2.7 ps, on the same chain path as
+before (``u_slice_1``'s last chain flop, now ``cfg_words_q[0]``, to
+``scan_out[26]``, +3.0 ps before), FF hold +6.9 ps inside a slice. The scan
+flush passes through all 16 chains of the changed slice (230 to 232 flops)
+and all 156 chains at the top, the four-state reset check passes on the
+changed RTL and both netlists at both levels, and idle power is 0.16% of
+full load for the slice and 3.56% for the top, as before.
+
+What was not run
+----------------
+
+The changed design's bench checks that ``RESTART`` no longer acts, but that
+check can fail only on hand-made RTL variants (tried on scratch copies that
+keep the arm or clear at once), since no mutant reaches a pin without load.
+The interface rule that a resync also ends the error state cannot be told
+apart at the ports, because every return to traffic passes a start. The new
+mutant survivors are listed in the README.

@@ -25,8 +25,19 @@ width 500) and the placed one in `doc/images/demap_slice_place.png`.*
 commit `caffa51`, 29 checks passed (figures in `runs/signoff.csv`, record in
 `runs/top_route.rst`), so both levels are signed off at the specification's
 targets. Neither run left an item open, so there is no `signoff/pending`
-list. CI (`make ci`) passed on commit `caffa51`, 10 steps in 22m02s on a
-clean clone without HOME.
+list.
+
+The late change (parse errors end at the next superframe start) is built as
+an ECO on the signed-off slice (`make eco`, `eco/`, `flow/eco/`). The
+changed slice signs off: `signoff run signoff/demap_slice_eco.toml --record`
+gives SIGNOFF PASS on commit `e2319db`, 29 checks passed, with 17 cells
+added, 8 removed and none moved. The top on the changed slice,
+`signoff/demap_top_eco.toml`, passes every check but `record` on commit
+`7d710b8` (the first run has no row in `runs/signoff.csv` to compare), and
+its run with `--record`, which writes that row, had not finished at this
+commit. Record in `runs/late_change.rst`.
+CI (`make ci`) passed on commit `379d825`, 13 steps in 22m42s on a clean
+clone without HOME.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
@@ -34,8 +45,10 @@ clean clone without HOME.
 | Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off on `6c25daa` |
 | Setup and hold, top | met in every mode, extracted | setup +20.5 ps (SS, `sym_valid` to a symbol register), hold +7.1 ps (FF), both modes | top sign-off on `caffa51`, `runs/top_route.rst` |
 | Setup and hold, flat | met across both levels, extracted | setup +3.0 ps (SS, func, `u_slice_1`'s last chain flop to `scan_out[26]`), hold +6.9 ps (FF, inside a slice); shift passes | `make check-flat` on `caffa51` |
+| Setup and hold after the late change | as above, at every level and flat | slice setup +37.8 ps, hold +6.9 ps; top setup +20.5 ps, hold +7.1 ps; flat setup +2.7 ps (the same chain path, now from `u_slice_1`'s `cfg_words_q[0]`), hold +6.9 ps | `demap_slice_eco` sign-off on `e2319db`, `demap_top_eco` sign-off on `7d710b8`, `make eco-check-flat` on `7d710b8` |
+| Late change keeps the slice's outline, pins and macros | unchanged | pins, pin order, outline, placement and clock tree kept; 17 cells added, 8 removed, none moved | `[frozen]` of `demap_slice_eco` on `e2319db` |
 | SLVT share | at most 35% of cells | 0% at synthesis; no SLVT cell in the slice's routed or the top's ECO netlist | `make count-cells` (synthesis), a search of the layout netlists on `caffa51` |
-| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells) | `make checks` on `caffa51` |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells), the same after the late change | `make checks` on `caffa51`, `make eco-check-power` on `7d710b8` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
 | Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
 | Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47% VDD, 0.38% VSS; top 1.32% VDD, 1.17% VSS | slice sign-off on `6c25daa`, top on `caffa51` |
@@ -92,6 +105,14 @@ Done:
   levels, floorplan and chain lengths, SLVT share; `make signoff` rebuilds
   both levels from a clean checkout and runs them with the sign-off command.
 - RTL freeze.
+- The late change as an ECO: the RTL and bench patches in `eco/`, applied to
+  a copy of the sources; the changed slice made from the signed-off routed
+  database by `flow/eco/slice_eco.tcl` (new fan-in cone, dead registers out
+  of their chains, dead logic swept, incremental route); its own sign-off
+  configurations `demap_slice_eco` and `demap_top_eco` with the same limits;
+  the project's own checks on the changed design (scan flush, four-state
+  reset, idle power at both levels, flat timing, all passing on `7d710b8`);
+  `make signoff`, `make handoff` and CI include it.
 - The design review's rows (`doc/design_review.rst`): each row's covering
   test or run passes in the runs above, that is the bench runs (at both
   levels in sign-off), the model's tests (in CI), the IR check in both
@@ -99,9 +120,18 @@ Done:
   check, and the scan flush.
 
 Open:
-- The late functional change after sign-off (the specification's ECO) has
-  not been started, so design review rows L4 and R2 still need their run on
-  it. The top's hold ECO stage is a layout step and not that change.
+- The top's whole sign-off run on the changed slice with `--record`
+  had not finished at this commit, so the changed top is not yet signed off.
+- The late change's cone is built new from the resynthesized netlist, so it
+  repeats the exit-error lookup that the layout already has (17 cells added,
+  where the old next state took two). Its checks that `RESTART` has
+  no effect can fail only on hand-made RTL variants, since no mutant reaches
+  a pin without load, and the interface rule that a resync also ends the
+  error state cannot be told apart at the ports any more.
+- Mutants that survive on the changed design (the bars pass): slice 7, 102
+  and 108 (clock-gate terms), 101 (the written flag's write term), 98 and 28
+  (as 98 and 28 below); top 93 (a write-turn term of the buffer), 97, 99,
+  101 and 106. The top's control bar is met with one mutant to spare.
 - Gaps in the project's own checks: the scan flush recognises the router's
   buffers by name prefix, four of its netlist checks at the top (a chain bit
   on two slice pins, a slice pin fed from a net that is not a port, a slice
@@ -126,21 +156,26 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests and the case check, the sign-off command's function
-checks at both levels (lock, design, bench and mutants), the slice's flow
-through placement with the floorplan check, equivalence of the placed slice
-with the RTL, and the early constraint checks of both levels. Other targets:
+checks at both levels (lock, design, bench, mutants and coverage), the same
+checks and the model's tests on the late change's patched copy, the slice's
+flow through placement with the floorplan check, equivalence of the placed
+slice with the RTL, and the early constraint checks of both levels. Other
+targets:
 `make synth-slice`, `make synth-top`, `make count-cells`, `make slice-layout`,
 `make slice-finish`, `make top-layout`, `make top-finish` (clock tree,
 route, hold ECO and GDS), `make handoff` (both levels' views with a checksum
-list), `make sim TEST=NAME`, `make checks`, `make check-flat`, and
-`make signoff`, which rebuilds every level to GDS and runs the sign-off
-command and the project's own checks (outside CI). A stage reruns only when
+list), `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`
+(the late change: patched copy, synthesis, `eco-slice` on the routed slice,
+GDS and views of both levels), `make eco-checks` (the own checks on the
+changed design), and `make signoff`, which rebuilds every level to GDS, the
+late change included, and runs the sign-off command and the project's own
+checks on both designs (outside CI). A stage reruns only when
 the content of its inputs or settings changes.
 
 The project needs the machine's tools: the `signoff` sign-off command,
 synthesis, place-and-route, simulation and equivalence tools (named with their
 versions in `tools/README.rst`), OpenROAD, Verilator, Python 3 with pytest,
-and the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and is
+GNU patch, and the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and is
 never committed.
 
 | Folder | Contents |
@@ -150,7 +185,8 @@ never committed.
 | `model/` | reference model and the codebook package generator |
 | `tests/` | model tests and generated replay cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, and their make rules |
+| `flow/` | layout scripts, one per stage, and their make rules; `flow/eco/` the late change's |
+| `eco/` | the late change's RTL and bench patches |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table and run records |
