@@ -85,7 +85,7 @@ the change broke nothing.
      - 0
 
 The whole sign-off run of the changed slice, ``signoff run
-signoff/demap_slice_eco.toml -j 8 --record`` on commit ``e2319db``, gives
+signoff/demap_slice_eco.toml -j 8 --record`` on commit ``44fb385``, gives
 SIGNOFF PASS (its run before that passed every check but ``record``, which
 had no row yet):
 

@@ -30,7 +30,7 @@ list.
 The late change (parse errors end at the next superframe start) is built as
 an ECO on the signed-off slice (`make eco`, `eco/`, `flow/eco/`). The
 changed slice signs off: `signoff run signoff/demap_slice_eco.toml --record`
-gives SIGNOFF PASS on commit `e2319db`, 29 checks passed, with 17 cells
+gives SIGNOFF PASS on commit `44fb385`, 29 checks passed, with 17 cells
 added, 8 removed and none moved. The top on the changed slice,
 `signoff/demap_top_eco.toml`, passes every check but `record` on commit
 `7d710b8` (the first run has no row in `runs/signoff.csv` to compare), and
@@ -45,8 +45,8 @@ clone without HOME.
 | Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off on `6c25daa` |
 | Setup and hold, top | met in every mode, extracted | setup +20.5 ps (SS, `sym_valid` to a symbol register), hold +7.1 ps (FF), both modes | top sign-off on `caffa51`, `runs/top_route.rst` |
 | Setup and hold, flat | met across both levels, extracted | setup +3.0 ps (SS, func, `u_slice_1`'s last chain flop to `scan_out[26]`), hold +6.9 ps (FF, inside a slice); shift passes | `make check-flat` on `caffa51` |
-| Setup and hold after the late change | as above, at every level and flat | slice setup +37.8 ps, hold +6.9 ps; top setup +20.5 ps, hold +7.1 ps; flat setup +2.7 ps (the same chain path, now from `u_slice_1`'s `cfg_words_q[0]`), hold +6.9 ps | `demap_slice_eco` sign-off on `e2319db`, `demap_top_eco` sign-off on `7d710b8`, `make eco-check-flat` on `7d710b8` |
-| Late change keeps the slice's outline, pins and macros | unchanged | pins, pin order, outline, placement and clock tree kept; 17 cells added, 8 removed, none moved | `[frozen]` of `demap_slice_eco` on `e2319db` |
+| Setup and hold after the late change | as above, at every level and flat | slice setup +37.8 ps, hold +6.9 ps; top setup +20.5 ps, hold +7.1 ps; flat setup +2.7 ps (the same chain path, now from `u_slice_1`'s `cfg_words_q[0]`), hold +6.9 ps | `demap_slice_eco` sign-off on `44fb385`, `demap_top_eco` sign-off on `7d710b8`, `make eco-check-flat` on `7d710b8` |
+| Late change keeps the slice's outline, pins and macros | unchanged | pins, pin order, outline, placement and clock tree kept; 17 cells added, 8 removed, none moved | `[frozen]` of `demap_slice_eco` on `44fb385` |
 | SLVT share | at most 35% of cells | 0% at synthesis; no SLVT cell in the slice's routed or the top's ECO netlist | `make count-cells` (synthesis), a search of the layout netlists on `caffa51` |
 | Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells), the same after the late change | `make checks` on `caffa51`, `make eco-check-power` on `7d710b8` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |

@@ -16,5 +16,5 @@ tree. Records are the `.rst` files named in the last column.
 | top grid and input buffers | 6c25daa | top | routed, GDS; power, ir, slack, electrical | +53.0 (sign-off, SS) | 0 | +1.0 (sign-off, FF) | 0 | 0 router markers | cell area 5,346 | top_route.rst |
 | slice whole sign-off again | 6c25daa | slice | whole sign-off: PASS, figures as on 5928910 | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 | 0 | cell area 3,539, die 9,336 | slice_route.rst |
 | top hold ECO, whole sign-off | caffa51 | top | ECO, GDS, whole sign-off: PASS | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | cell area 5,372, die 136,301 | top_route.rst |
-| late change, slice ECO and whole sign-off | e2319db | slice (changed) | ECO on the routed slice, GDS, views, whole sign-off: PASS | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 (incremental) | 0 router markers | cell area 3,539.4, 17 cells added, 8 removed | late_change.rst |
+| late change, slice ECO and whole sign-off | 44fb385 | slice (changed) | ECO on the routed slice, GDS, views, whole sign-off: PASS | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 (incremental) | 0 router markers | cell area 3,539.4, 17 cells added, 8 removed | late_change.rst |
 | late change, top on the changed slice, whole sign-off | 7d710b8 | top | GDS merged again, whole sign-off: all but record pass (no row yet) | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | cell area 5,372, die 136,301 (layout unchanged) | late_change.rst |
