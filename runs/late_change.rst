@@ -113,7 +113,8 @@ its GDS is merged again with the changed slice (``make eco-top-finish``).
 The top's whole sign-off run on the changed slice, ``signoff run
 signoff/demap_top_eco.toml -j 10`` on commit ``7d710b8`` (74 minutes),
 passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had
-no row for it yet. Its figures equal the frozen top's:
+no row for it yet. The run with ``--record`` on commit ``379d825`` gives
+SIGNOFF PASS with the same figures, which equal the frozen top's:
 
 .. code-block:: text
 
@@ -132,14 +133,15 @@ layout.
 Flat timing and the project's own checks
 ----------------------------------------
 
-``make check-flat`` on the top run above and the changed slice's run (both
-corners, both modes) passes: SS setup +2.7 ps, on the same chain path as
+``make eco-check-flat`` (the flat check on the top run above and the changed
+slice's run, both corners, both modes) passes on commit ``fd52f5a``: SS setup +2.7 ps, on the same chain path as
 before (``u_slice_1``'s last chain flop, now ``cfg_words_q[0]``, to
 ``scan_out[26]``, +3.0 ps before), FF hold +6.9 ps inside a slice. The scan
 flush passes through all 16 chains of the changed slice (230 to 232 flops)
 and all 156 chains at the top, the four-state reset check passes on the
 changed RTL and both netlists at both levels, and idle power is 0.16% of
-full load for the slice and 3.56% for the top, as before.
+full load for the slice and 3.56% for the top, as before (``make
+eco-checks`` items on commit ``44fb385``).
 
 What was not run
 ----------------

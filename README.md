@@ -31,11 +31,12 @@ The late change (parse errors end at the next superframe start) is built as
 an ECO on the signed-off slice (`make eco`, `eco/`, `flow/eco/`). The
 changed slice signs off: `signoff run signoff/demap_slice_eco.toml --record`
 gives SIGNOFF PASS on commit `44fb385`, 29 checks passed, with 17 cells
-added, 8 removed and none moved. The top on the changed slice,
-`signoff/demap_top_eco.toml`, passes every check but `record` on commit
-`7d710b8` (the first run has no row in `runs/signoff.csv` to compare), and
-its run with `--record`, which writes that row, had not finished at this
-commit. Record in `runs/late_change.rst`.
+added, 8 removed and none moved. The top on the changed slice signs off
+too: `signoff run signoff/demap_top_eco.toml --record` gives SIGNOFF PASS on
+commit `379d825`, 29 checks passed, with the top's layout unchanged. With
+flat timing and the project's own checks passing on the changed design, the
+late change is signed off at every level and flat. Record in
+`runs/late_change.rst`.
 CI (`make ci`) passed on commit `379d825`, 13 steps in 22m42s on a clean
 clone without HOME.
 
@@ -45,10 +46,10 @@ clone without HOME.
 | Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off on `6c25daa` |
 | Setup and hold, top | met in every mode, extracted | setup +20.5 ps (SS, `sym_valid` to a symbol register), hold +7.1 ps (FF), both modes | top sign-off on `caffa51`, `runs/top_route.rst` |
 | Setup and hold, flat | met across both levels, extracted | setup +3.0 ps (SS, func, `u_slice_1`'s last chain flop to `scan_out[26]`), hold +6.9 ps (FF, inside a slice); shift passes | `make check-flat` on `caffa51` |
-| Setup and hold after the late change | as above, at every level and flat | slice setup +37.8 ps, hold +6.9 ps; top setup +20.5 ps, hold +7.1 ps; flat setup +2.7 ps (the same chain path, now from `u_slice_1`'s `cfg_words_q[0]`), hold +6.9 ps | `demap_slice_eco` sign-off on `44fb385`, `demap_top_eco` sign-off on `7d710b8`, `make eco-check-flat` on `7d710b8` |
+| Setup and hold after the late change | as above, at every level and flat | slice setup +37.8 ps, hold +6.9 ps; top setup +20.5 ps, hold +7.1 ps; flat setup +2.7 ps (the same chain path, now from `u_slice_1`'s `cfg_words_q[0]`), hold +6.9 ps | `demap_slice_eco` sign-off on `44fb385`, `demap_top_eco` sign-off on `379d825`, `make eco-check-flat` on `fd52f5a` |
 | Late change keeps the slice's outline, pins and macros | unchanged | pins, pin order, outline, placement and clock tree kept; 17 cells added, 8 removed, none moved | `[frozen]` of `demap_slice_eco` on `44fb385` |
 | SLVT share | at most 35% of cells | 0% at synthesis; no SLVT cell in the slice's routed or the top's ECO netlist | `make count-cells` (synthesis), a search of the layout netlists on `caffa51` |
-| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells), the same after the late change | `make checks` on `caffa51`, `make eco-check-power` on `7d710b8` |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.56% (5.97 mW against 167.6 mW of cells), the same after the late change | `make checks` on `caffa51`, `make eco-check-power` on `44fb385` |
 | Slice starting utilization | 54% | 54.07% | `runs/slice_place.rst` |
 | Channels between slices | at most 12 um | 8.262 um | `runs/top_place.rst` |
 | Static IR drop | 1.0% slice, 2.0% top (3% in all) | slice 0.47% VDD, 0.38% VSS; top 1.32% VDD, 1.17% VSS | slice sign-off on `6c25daa`, top on `caffa51` |
@@ -111,7 +112,7 @@ Done:
   of their chains, dead logic swept, incremental route); its own sign-off
   configurations `demap_slice_eco` and `demap_top_eco` with the same limits;
   the project's own checks on the changed design (scan flush, four-state
-  reset, idle power at both levels, flat timing, all passing on `7d710b8`);
+  reset, idle power at both levels, flat timing, all passing on `44fb385` and, for flat timing, `fd52f5a`);
   `make signoff`, `make handoff` and CI include it.
 - The design review's rows (`doc/design_review.rst`): each row's covering
   test or run passes in the runs above, that is the bench runs (at both
@@ -120,8 +121,6 @@ Done:
   check, and the scan flush.
 
 Open:
-- The top's whole sign-off run on the changed slice with `--record`
-  had not finished at this commit, so the changed top is not yet signed off.
 - The late change's cone is built new from the resynthesized netlist, so it
   repeats the exit-error lookup that the layout already has (17 cells added,
   where the old next state took two). Its checks that `RESTART` has
