@@ -133,9 +133,10 @@ layout.
 Flat timing and the project's own checks
 ----------------------------------------
 
-``make eco-check-flat`` (the flat check on the top run above and the changed
-slice's run, both corners, both modes) passes on commit ``fd52f5a``: SS setup +2.7 ps, on the same chain path as
-before (``u_slice_1``'s last chain flop, now ``cfg_words_q[0]``, to
+``make eco-check-flat`` (the flat check on the top run above and the
+changed slice's run, both corners, both modes) passes on commit
+``fd52f5a``: SS setup +2.7 ps, on the same chain path as before
+(``u_slice_1``'s last chain flop, now ``cfg_words_q[0]``, to
 ``scan_out[26]``, +3.0 ps before), FF hold +6.9 ps inside a slice. The scan
 flush passes through all 16 chains of the changed slice (230 to 232 flops)
 and all 156 chains at the top, the four-state reset check passes on the
