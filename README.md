@@ -112,8 +112,9 @@ Done:
   of their chains, dead logic swept, incremental route); its own sign-off
   configurations `demap_slice_eco` and `demap_top_eco` with the same limits;
   the project's own checks on the changed design (scan flush, four-state
-  reset, idle power at both levels, flat timing, all passing on `44fb385` and, for flat timing, `fd52f5a`);
-  `make signoff`, `make handoff` and CI include it.
+  reset, idle power at both levels, flat timing, all passing on `44fb385`
+  and, for flat timing, `fd52f5a`); `make signoff`, `make handoff` and CI
+  include it.
 - The design review's rows (`doc/design_review.rst`): each row's covering
   test or run passes in the runs above, that is the bench runs (at both
   levels in sign-off), the model's tests (in CI), the IR check in both
@@ -121,6 +122,10 @@ Done:
   check, and the scan flush.
 
 Open:
+- `make signoff` with the late change has not been run from a clean
+  checkout as one command: its stages, the four sign-off runs and the own
+  checks were each run on their own, as the records say. CI with the late
+  change passed on a clean clone.
 - The late change's cone is built new from the resynthesized netlist, so it
   repeats the exit-error lookup that the layout already has (17 cells added,
   where the old next state took two). Its checks that `RESTART` has
@@ -128,7 +133,7 @@ Open:
   a pin without load, and the interface rule that a resync also ends the
   error state cannot be told apart at the ports any more.
 - Mutants that survive on the changed design (the bars pass): slice 7, 102
-  and 108 (clock-gate terms), 101 (the written flag's write term), 98 and 28
+  and 108 (clock-gate terms), 101 (the write term of a half's written-word count), 98 and 28
   (as 98 and 28 below); top 93 (a write-turn term of the buffer), 97, 99,
   101 and 106. The top's control bar is met with one mutant to spare.
 - Gaps in the project's own checks: the scan flush recognises the router's
