@@ -45,15 +45,47 @@ endef
 # $(call signoff_check,item,make target and settings)
 define signoff_check
 	-+@$(if $(signoff_dry),$(signoff_make) $(2),start=$$(date +%s); echo "signoff: make $(2)"; \
-	$(signoff_make) $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; status=$$?; \
+	$(signoff_make) -j 1 $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; status=$$?; \
 	$(call signoff_record,$(1),[ $$status -eq 0 ]))
 
 endef
 
+# Items after the layout stages
+# They run in three lanes: the frozen design's sign-off runs, the changed design's, and the
+# own checks one after another. A top's run waits for its slice's, whose report its levels
+# check reads. Every item runs whatever the earlier ones gave.
+SIGNOFF_LANES ?= 3
+signoff_own_targets = \
+    $(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
+        $(check)-$(level)^$(check)@CHECK_LEVEL=$(level))) \
+    $(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
+        $(check)-$(level)_eco^eco-$(check)@ECO_CHECK_LEVEL=$(level))) \
+    slice-check-floorplan^slice-check-floorplan count-cells^count-cells \
+    check-flat^check-flat check-flat-eco^eco-check-flat
+signoff_own_items = $(foreach spec,$(signoff_own_targets),$(firstword $(subst ^, ,$(spec))))
+signoff_own_command = $(subst @, ,$(lastword $(subst ^, ,$(filter $(1)^%,$(signoff_own_targets)))))
+
+.PHONY: signoff-items $(signoff_items:%=signoff-item-%)
+signoff-items: $(signoff_items:%=signoff-item-%)
+
+$(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),signoff-item-signoff-$(level)): signoff-item-signoff-%:
+	$(call signoff_run,$*)
+signoff-item-signoff-demap_top: signoff-item-signoff-demap_slice
+signoff-item-signoff-demap_top_eco: signoff-item-signoff-demap_slice_eco
+
+$(signoff_own_items:%=signoff-item-%): signoff-item-%:
+	$(call signoff_check,$*,$(call signoff_own_command,$*))
+
+# The own checks run in a row, and flat timing reads the top's sign-off extraction.
+$(foreach pair,$(join $(wordlist 2,99,$(signoff_own_items)),\
+        $(addprefix ^,$(wordlist 1,$(words $(wordlist 2,99,$(signoff_own_items))),$(signoff_own_items)))),\
+    $(eval signoff-item-$(firstword $(subst ^, ,$(pair))): signoff-item-$(lastword $(subst ^, ,$(pair)))))
+signoff-item-check-flat: signoff-item-signoff-demap_top
+signoff-item-check-flat-eco: signoff-item-signoff-demap_top_eco
+
 # Each level is rebuilt to GDS first, the late change included, and a stage that fails or
-# has no target yet stops the run there. The slice is signed off before the top, whose
-# levels check reads the slice's run, and the frozen design before the changed one.
-# The other items all run whatever the earlier ones gave.
+# has no target yet stops the run there. The slice is signed off before the top, and the
+# frozen design beside the changed one.
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOG_DIR)
@@ -61,15 +93,7 @@ signoff:
 	$(foreach stage,$(SIGNOFF_SLICE_STAGES) $(SIGNOFF_TOP_STAGES) $(SIGNOFF_ECO_STAGES),$(call signoff_stage,$(stage)))
 	@for file in $(SIGNOFF_GDS); do \
 	    test -s $$file || { echo "signoff: $$file is missing after the layout stages"; exit 1; }; done
-	$(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),$(call signoff_run,$(level)))
-	$(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
-	    $(call signoff_check,$(check)-$(level),$(check) CHECK_LEVEL=$(level))))
-	$(call signoff_check,check-flat,check-flat)
-	$(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
-	    $(call signoff_check,$(check)-$(level)_eco,eco-$(check) ECO_CHECK_LEVEL=$(level))))
-	$(call signoff_check,check-flat-eco,eco-check-flat)
-	$(call signoff_check,slice-check-floorplan,slice-check-floorplan)
-	$(call signoff_check,count-cells,count-cells)
+	+@$(signoff_make) -j $(SIGNOFF_LANES) signoff-items
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@failed=0; for item in $(signoff_items); do \
