@@ -27,36 +27,95 @@ def lengthen_chain(args):
     sys.exit(f"break copy: no chain found in {args.source}")
 
 
-def block_scan_input(source, block):
-    # The scan_in connection of the last instance of the block, and its nets from bit 0 up
-    text = Path(source).read_text()
+def last_instance(text, source, block):
     instances = list(re.finditer(rf"^\s*{re.escape(block)}\s+(\S+)\s*\(", text, re.M))
     if not instances:
         sys.exit(f"break copy: no instance of {block} in {source}")
-    start = instances[-1].end()
-    pin = re.compile(r"\.scan_in\(\s*(\{[^{}]*\})\s*\)").search(text, start)
-    if not pin or pin.end() > text.find(";", start):
-        sys.exit(f"break copy: {instances[-1].group(1)} has no scan_in concatenation in {source}")
+    return instances[-1]
+
+
+def block_scan_pin(source, block, port="scan_in"):
+    # The connection of a scan pin of the last instance of the block, and its nets from bit 0 up
+    text = Path(source).read_text()
+    instance = last_instance(text, source, block)
+    pin = re.compile(rf"\.{port}\(\s*(\{{[^{{}}]*\}})\s*\)").search(text, instance.end())
+    if not pin or pin.end() > text.find(";", instance.end()):
+        sys.exit(f"break copy: {instance.group(1)} has no {port} concatenation in {source}")
     nets = [net.strip() for net in pin.group(1).strip("{}").split(",")][::-1]
     if len(nets) < 2:
-        sys.exit(f"break copy: {instances[-1].group(1)} has fewer than two scan inputs in {source}")
+        sys.exit(f"break copy: {instance.group(1)} has fewer than two bits of {port} in {source}")
     return text, pin, nets
 
 
-def write_scan_input(args, text, pin, nets):
+def write_scan_pin(args, text, pin, nets):
     Path(args.out).write_text(text[:pin.start(1)] + "{" + ", ".join(nets[::-1]) + "}" + text[pin.end(1):])
 
 
 def tie_block_scan_input(args):
-    text, pin, nets = block_scan_input(args.source, args.block)
+    text, pin, nets = block_scan_pin(args.source, args.block)
     nets[0] = "1'b0"
-    write_scan_input(args, text, pin, nets)
+    write_scan_pin(args, text, pin, nets)
 
 
 def cross_block_scan_inputs(args):
-    text, pin, nets = block_scan_input(args.source, args.block)
+    text, pin, nets = block_scan_pin(args.source, args.block)
     nets[0], nets[1] = nets[1], nets[0]
-    write_scan_input(args, text, pin, nets)
+    write_scan_pin(args, text, pin, nets)
+
+
+def short_block_scan_bits(args):
+    # Bits 0 and 1 of the pin are shorted by a second driver in the direction of the shift,
+    # so bit 0 of scan_in hears two chain inputs and bit 0 of scan_out drives two chain outputs.
+    text, pin, nets = block_scan_pin(args.source, args.block, args.pin)
+    if any(re.match(r"\d*'", net) for net in nets[:2]):
+        sys.exit(f"break copy: bit 0 or 1 of {args.pin} is tied in {args.source}")
+    sink, driver = (nets[0], nets[1]) if args.pin == "scan_in" else (nets[1], nets[0])
+    end = text.find(";", pin.end()) + 1
+    Path(args.out).write_text(f"{text[:end]}\n  assign {sink} = {driver} ;{text[end:]}")
+
+
+def enable_on_block_scan_input(args):
+    # Bit 0 of scan_in moved to the net of the instance's own scan_en pin
+    text, pin, nets = block_scan_pin(args.source, args.block)
+    start = last_instance(text, args.source, args.block).end()
+    enable = re.compile(r"\.scan_en\(\s*([^(){},\s]+)\s*\)").search(text, start)
+    if not enable or enable.end() > text.find(";", start) or re.match(r"\d*'", enable.group(1)):
+        sys.exit(f"break copy: the last {args.block} has no scan_en net in {args.source}")
+    nets[0] = enable.group(1)
+    write_scan_pin(args, text, pin, nets)
+
+
+def open_block_scan_output(args):
+    # The scan_out connection of the last instance taken out, the way a netlist shows an open pin
+    text, pin, _ = block_scan_pin(args.source, args.block, "scan_out")
+    after = re.compile(r"\s*,\s*").match(text, pin.end())
+    if after:
+        Path(args.out).write_text(text[:pin.start()] + text[after.end():])
+    else:
+        before = re.compile(r",\s*$").search(text, 0, pin.start())
+        Path(args.out).write_text(text[:before.start() if before else pin.start()] + text[pin.end():])
+
+
+def float_block_scan_output(args):
+    # Bit 0 of scan_out on a new net that goes nowhere
+    text, pin, nets = block_scan_pin(args.source, args.block, "scan_out")
+    if re.search(r"\bscan_out_open\b", text):
+        sys.exit(f"break copy: {args.source} already holds a net scan_out_open")
+    nets[0] = "scan_out_open"
+    write_scan_pin(args, text, pin, nets)
+
+
+def shorten_chain(args):
+    # The first chain loses one flop, so the list no longer adds up to the netlist.
+    lines = Path(args.source).read_text().splitlines()
+    for number, line in enumerate(lines):
+        cells = line.split("\t")
+        if number > 0 and len(cells) > 2 and cells[2].isdigit() and int(cells[2]) > 1:
+            cells[2] = str(int(cells[2]) - 1)
+            lines[number] = "\t".join(cells)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            return
+    sys.exit(f"break copy: no chain of two flops or more in {args.source}")
 
 
 def move_flop(args):
@@ -133,17 +192,23 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in (("tie-scan-input", tie_scan_input), ("tie-block-scan-input", tie_block_scan_input),
                            ("cross-block-scan-inputs", cross_block_scan_inputs),
-                           ("lengthen-chain", lengthen_chain), ("move-flop", move_flop),
-                           ("drop-line", drop_line), ("idle-from-workload", idle_from_workload),
-                           ("hide-nets", hide_nets)):
+                           ("short-block-scan-bits", short_block_scan_bits),
+                           ("enable-on-block-scan-input", enable_on_block_scan_input),
+                           ("open-block-scan-output", open_block_scan_output),
+                           ("float-block-scan-output", float_block_scan_output),
+                           ("lengthen-chain", lengthen_chain), ("shorten-chain", shorten_chain),
+                           ("move-flop", move_flop), ("drop-line", drop_line),
+                           ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets)):
         command = commands.add_parser(name)
         command.add_argument("source")
         command.add_argument("out")
         command.set_defaults(function=function)
         if name == "lengthen-chain":
             command.add_argument("--length", type=int, required=True)
-        if name in ("tie-block-scan-input", "cross-block-scan-inputs"):
+        if "block" in name:
             command.add_argument("--block", required=True)
+        if name == "short-block-scan-bits":
+            command.add_argument("--pin", choices=("scan_in", "scan_out"), required=True)
         if name == "drop-line":
             command.add_argument("--text", required=True)
     args = parser.parse_args()

@@ -83,71 +83,76 @@ check-scan:
 	    --max-length $(CHECK_CHAIN_LIMIT) \
 	    --model $(CHECK_SCAN_DIR)/cells.v $(foreach model,$(CHECK_OWN_MODELS),--model $(model)) \
 	    --bench checks/scan_flush_tb.sv --out $(CHECK_SCAN_DIR)
-	$(call simulate_check,$(CHECK_SCAN_DIR)/files.f,scan_flush_tb,,$(CHECK_SCAN_DIR)/sim.log)
-	@$(PYTHON) checks/scan_flush.py judge --out $(CHECK_SCAN_DIR) --log $(CHECK_SCAN_DIR)/sim.log
+	@$(check_make) check-scan-simulation CHECK_SCAN_DIR=$(CHECK_SCAN_DIR); \
+	$(PYTHON) checks/scan_flush.py judge --out $(CHECK_SCAN_DIR) --log $(CHECK_SCAN_DIR)/sim.log --status $$?
 
-# One scan input of a netlist copy tied low, and a chain list copy with one chain too long.
-# A level with blocks also takes a block's netlist copy with one scan input tied low, two
-# copies of the level's netlist with bit 0 of the last block instance's scan_in tied low or
-# crossed with bit 1, and a copy of the block's chain list with one flop moved from its
-# second chain to its first.
+# The verdict is also given after a failed simulation, so that it names the failing chains.
+.PHONY: check-scan-simulation
+check-scan-simulation:
+	$(call simulate_check,$(CHECK_SCAN_DIR)/files.f,scan_flush_tb,,$(CHECK_SCAN_DIR)/sim.log)
+
+# Broken copies, each of which must fail with its own message: a netlist with one scan input
+# tied low, and a chain list with one chain too long. A level with blocks also takes a block
+# netlist with one scan input tied low, block chain lists with one flop moved from the second
+# chain to the first or taken off the first, and level netlists whose last block instance has
+# bit 0 of scan_in tied low, crossed with bit 1, shorted to bit 1 or on the scan_en net, its
+# scan_out left open, or bit 0 of scan_out on a net of its own or shorted to bit 1.
 check_scan_bad = $(CHECK_DIR)/bad/scan
-check_scan_message = grep '^scan flush:' $(1) | tail -1
-check_scan_errors = grep -m 1 '^SCAN ERROR' $(1); echo "chains with wrong bits: $$(grep -c '^SCAN ERROR' $(1))"
 check_scan_block = $(firstword $(call check_blocks,$(CHECK_LEVEL)))
 check_scan_block_netlist = $(firstword $(CHECK_BLOCK_NETLISTS))
 check_scan_block_chains = $(lastword $(subst =, ,$(firstword $(CHECK_BLOCK_CHAINS))))
+check_scan_bad_netlist = $(check_scan_bad)/$(1)_$(notdir $(CHECK_NETLIST))
+
+# Messages of the failures, as grep patterns
+check_scan_level_chain = ($(CHECK_LEVEL) chain .* bits wrong
+check_scan_block_chain = ($(check_scan_block) .* chain .* bits wrong
+check_scan_two_outputs = scan_out\[0\] reaches scan_out\[[0-9]*\], scan_out\[[0-9]*\], not one bit
+check_scan_short_list = the chain list of $(check_scan_block) holds [0-9]* flops and its netlist [0-9]* scan flops
+
+# $(call check_scan_expect,run,variables,message,fault)
+define check_scan_expect
+	@$(check_make) check-scan $(2) CHECK_SCAN_DIR=$(check_scan_bad)/$(1) > $(check_scan_bad)/$(1).log 2>&1; \
+	status=$$?; grep -m 1 -e '$(3)' $(check_scan_bad)/$(1).log || tail -n 3 $(check_scan_bad)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "check-scan-fail: the flush passed $(4)"; exit 1; fi; \
+	if ! grep -q -e '$(3)' $(check_scan_bad)/$(1).log; then \
+	    echo "check-scan-fail: the flush failed on $(4), but for another reason"; exit 1; fi
+endef
+
+# $(call check_scan_pin_fault,run,break mode,message,fault)
+define check_scan_pin_fault
+	@$(PYTHON) checks/break_copy.py $(2) $(CHECK_NETLIST) $(call check_scan_bad_netlist,$(1)) --block $(check_scan_block)
+	$(call check_scan_expect,$(1),CHECK_NETLIST=$(call check_scan_bad_netlist,$(1)),$(3),a $(check_scan_block) instance with $(4))
+endef
 
 define check_scan_fail_blocks
 	$(call check_inputs,$@,$(check_scan_block_netlist) $(check_scan_block_chains))
 	@$(PYTHON) checks/break_copy.py tie-scan-input $(check_scan_block_netlist) \
 	    $(check_scan_bad)/block_$(notdir $(check_scan_block_netlist))
-	@$(check_make) check-scan CHECK_BLOCK_NETLISTS=$(check_scan_bad)/block_$(notdir $(check_scan_block_netlist)) \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/block_tied > $(check_scan_bad)/block_tied.log 2>&1; \
-	status=$$?; $(call check_scan_errors,$(check_scan_bad)/block_tied/sim.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/block_tied/sim.log; then \
-	    echo "check-scan-fail: the flush passed a $(check_scan_block) netlist with a scan input tied low"; exit 1; fi
-	@$(PYTHON) checks/break_copy.py tie-block-scan-input $(CHECK_NETLIST) \
-	    $(check_scan_bad)/pin_tied_$(notdir $(CHECK_NETLIST)) --block $(check_scan_block)
-	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/pin_tied_$(notdir $(CHECK_NETLIST)) \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/pin_tied > $(check_scan_bad)/pin_tied.log 2>&1; \
-	status=$$?; $(call check_scan_message,$(check_scan_bad)/pin_tied.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'scan_in\[0\] is tied or unconnected' $(check_scan_bad)/pin_tied.log; then \
-	    echo "check-scan-fail: the flush passed a $(check_scan_block) instance with scan_in[0] tied low"; exit 1; fi
-	@$(PYTHON) checks/break_copy.py cross-block-scan-inputs $(CHECK_NETLIST) \
-	    $(check_scan_bad)/crossed_$(notdir $(CHECK_NETLIST)) --block $(check_scan_block)
-	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/crossed_$(notdir $(CHECK_NETLIST)) \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/crossed > $(check_scan_bad)/crossed.log 2>&1; \
-	status=$$?; $(call check_scan_message,$(check_scan_bad)/crossed.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'not on the port bits of the RTL' $(check_scan_bad)/crossed.log; then \
-	    echo "check-scan-fail: the flush passed a $(check_scan_block) instance with scan_in[0] and scan_in[1] crossed"; exit 1; fi
+	$(call check_scan_expect,block_tied,CHECK_BLOCK_NETLISTS=$(check_scan_bad)/block_$(notdir $(check_scan_block_netlist)),$(check_scan_block_chain),a $(check_scan_block) netlist with a scan input tied low)
 	@$(PYTHON) checks/break_copy.py move-flop $(check_scan_block_chains) $(check_scan_bad)/moved_flop.tsv
-	@$(check_make) check-scan CHECK_BLOCK_CHAINS=$(check_scan_block)=$(check_scan_bad)/moved_flop.tsv \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/moved > $(check_scan_bad)/moved.log 2>&1; \
-	status=$$?; $(call check_scan_errors,$(check_scan_bad)/moved/sim.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/moved/sim.log; then \
-	    echo "check-scan-fail: the flush passed a $(check_scan_block) chain list with one flop moved"; exit 1; fi
+	$(call check_scan_expect,moved,CHECK_BLOCK_CHAINS=$(check_scan_block)=$(check_scan_bad)/moved_flop.tsv,$(check_scan_block_chain),a $(check_scan_block) chain list with one flop moved)
+	@$(PYTHON) checks/break_copy.py shorten-chain $(check_scan_block_chains) $(check_scan_bad)/short_chain.tsv
+	$(call check_scan_expect,short,CHECK_BLOCK_CHAINS=$(check_scan_block)=$(check_scan_bad)/short_chain.tsv,$(check_scan_short_list),a $(check_scan_block) chain list one flop short)
+	$(call check_scan_pin_fault,pin_tied,tie-block-scan-input,scan_in\[0\] is tied or unconnected,scan_in[0] tied low)
+	$(call check_scan_pin_fault,crossed,cross-block-scan-inputs,not on the port bits of the RTL,scan_in[0] and scan_in[1] crossed)
+	$(call check_scan_pin_fault,in_shorted,short-block-scan-bits --pin scan_in,scan_in\[0\] is reached from scan_in\[[0-9]*\] and scan_in\[[0-9]*\],scan_in[0] shorted to scan_in[1])
+	$(call check_scan_pin_fault,in_enable,enable-on-block-scan-input,scan_in\[0\] is reached from no scan_in bit of $(CHECK_LEVEL),scan_in[0] on the scan_en net)
+	$(call check_scan_pin_fault,out_open,open-block-scan-output,scan_out\[0\] is not connected,scan_out left open)
+	$(call check_scan_pin_fault,out_floating,float-block-scan-output,scan_out\[0\] reaches no port bit,scan_out[0] on a net of its own)
+	$(call check_scan_pin_fault,out_shorted,short-block-scan-bits --pin scan_out,$(check_scan_two_outputs),scan_out[0] shorted to scan_out[1])
 endef
 
 check-scan-fail:
 	$(call check_inputs,$@,$(CHECK_NETLIST) $(CHECK_CHAINS))
 	@rm -rf $(check_scan_bad)
 	@mkdir -p $(check_scan_bad)
-	@$(PYTHON) checks/break_copy.py tie-scan-input $(CHECK_NETLIST) $(check_scan_bad)/$(notdir $(CHECK_NETLIST))
+	@$(PYTHON) checks/break_copy.py tie-scan-input $(CHECK_NETLIST) $(call check_scan_bad_netlist,tied)
+	$(call check_scan_expect,tied,CHECK_NETLIST=$(call check_scan_bad_netlist,tied),$(check_scan_level_chain),a netlist with a scan input tied low)
 	@$(PYTHON) checks/break_copy.py lengthen-chain $(CHECK_CHAINS) $(check_scan_bad)/long_chain.tsv \
 	    --length $$(( $(CHECK_CHAIN_LIMIT) + 1 ))
-	@$(check_make) check-scan CHECK_NETLIST=$(check_scan_bad)/$(notdir $(CHECK_NETLIST)) \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/tied > $(check_scan_bad)/tied.log 2>&1; \
-	status=$$?; $(call check_scan_errors,$(check_scan_bad)/tied/sim.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'SCAN FAIL' $(check_scan_bad)/tied/sim.log; then \
-	    echo "check-scan-fail: the flush passed a netlist with a scan input tied low"; exit 1; fi
-	@$(check_make) check-scan CHECK_CHAINS=$(check_scan_bad)/long_chain.tsv \
-	    CHECK_SCAN_DIR=$(check_scan_bad)/long > $(check_scan_bad)/long.log 2>&1; \
-	status=$$?; $(call check_scan_message,$(check_scan_bad)/long.log); \
-	if [ $$status -eq 0 ] || ! grep -q 'more than $(CHECK_CHAIN_LIMIT)' $(check_scan_bad)/long.log; then \
-	    echo "check-scan-fail: the flush passed a chain of $(CHECK_CHAIN_LIMIT) + 1 flops"; exit 1; fi
+	$(call check_scan_expect,long,CHECK_CHAINS=$(check_scan_bad)/long_chain.tsv,more than $(CHECK_CHAIN_LIMIT),a chain of $(CHECK_CHAIN_LIMIT) + 1 flops)
 	$(if $(check_scan_block),$(check_scan_fail_blocks))
-	@echo "check-scan-fail: the scan flush failed on $(if $(check_scan_block),all six,both) broken copies, as it must"
+	@echo "check-scan-fail: the scan flush failed on $(if $(check_scan_block),all twelve,both) broken copies, as it must"
 
 # Four-state reset
 # Each view runs from X through reset in functional operation, where scan_out must be

@@ -291,7 +291,7 @@ def block_chains(args, modules, top, width, text):
                 chains.append({"clock": chain["clock"], "length": chain["length"],
                                "in": ["scan_in", sources[(instance, chain["in"][1])]],
                                "out": ["scan_out", destinations[(instance, chain["out"][1])]],
-                               "label": f"{instance} chain {chain['index']}"})
+                               "label": f"{name} {instance} chain {chain['index']}"})
         summary.append(f"{len(instances)} instances of {name} with {len(listed)} chains each, traced from "
                        f"the netlist's connections, bit i of instance k on bit {block_width} * k + i")
         summary.append(f"{len(depths)} scan pins of {name} connect to the ports through {min(depths)} to "
@@ -419,27 +419,39 @@ def judge(args):
     if not log.exists():
         fail(f"{log} is missing")
     results = {}
+    first_errors = {}
     verdict = None
     for line in log.read_text().splitlines():
         if not line.startswith("SCAN"):
             continue
         match = re.match(r"SCAN chain (\d+): (\d+) flops, (\d+) bits checked, (\d+) wrong$", line)
+        error = re.match(r"SCAN ERROR chain (\d+): (.*)$", line)
         if match:
             index, length, checked, wrong = map(int, match.groups())
             results[index] = (length, checked, wrong)
+        elif error:
+            first_errors.setdefault(int(error.group(1)), error.group(2))
         elif line in ("SCAN PASS", "SCAN FAIL"):
             verdict = line
-        elif not line.startswith("SCAN ERROR"):
+        else:
             fail(f"line not understood in {log}: {line}")
+
+    # Failing chains, by instance and port bits
     problems = []
     for chain in chains:
         result = results.get(chain["index"])
-        name = f"chain {chain['index']} ({chain['label']}, scan_in[{chain['in'][1]}])"
+        name = (f"chain {chain['index']} ({chain['label']}, scan_in[{chain['in'][1]}] "
+                f"to scan_out[{chain['out'][1]}])")
         if result is None:
             problems.append(f"{name} has no result")
-        elif result[0] != chain["length"] or result[1] == 0 or result[2] != 0:
+        elif result[0] != chain["length"] or result[1] == 0:
             problems.append(f"{name}: {result[0]} flops, {result[1]} bits checked, {result[2]} wrong")
+        elif result[2] != 0:
+            first = first_errors.get(chain["index"], "no error line")
+            problems.append(f"{name}: {result[2]} of {result[1]} bits wrong ({first})")
     failed = len(problems)
+    if args.status != 0:
+        problems.append(f"the simulation ended with status {args.status}")
     if verdict != "SCAN PASS":
         problems.append(f"the bench ended with {verdict or 'no verdict'}")
     lengths = [chain["length"] for chain in chains]
@@ -473,6 +485,7 @@ def main():
     verdict = commands.add_parser("judge")
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--log", required=True)
+    verdict.add_argument("--status", type=int, required=True, help="exit status of the simulation")
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)
