@@ -6,7 +6,7 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # The failure runs call make on this file alone, so it brings the tool commands itself.
-ifndef POPPY
+ifndef PNR
 include tools/tools.mk
 endif
 include tools/checks_tools.mk
