@@ -218,7 +218,7 @@
      if (new_frame)
        sb.frame_started(current, clock, activity != 0);
      else if (valid && position_now > 0 && !replay_active) begin
-@@ -1168,37 +1166,57 @@
+@@ -1168,37 +1166,63 @@
      check_counters(0);
    endtask
  
@@ -237,13 +237,16 @@
 +  // parsed whole. With one clock without sym_valid in between the error
 +  // comes first and the start ends it. Slice 0 stores no word of superframe
 +  // 6, whose half still holds its words of superframe 4, and must read as
-+  // zeros all the same. RESTART writes before, during and just ahead of these
-+  // errors must change nothing.
++  // zeros all the same. It stores no word of superframes 11 and 12 either, so
++  // superframe 12 lands on the half that holds superframe 10 with nothing
++  // written since, and must read as zeros too. RESTART writes before, during
++  // and just ahead of these errors must change nothing.
    task automatic run_parse_errors();
 -    logic [7:0] planned_unparsed [12];
-+    logic [7:0] planned_unparsed [13];
-+    int after_frame [14];
-+    int after_slice [14];
++    logic [7:0] planned_unparsed [14];
++    int after_frame [15];
++    int after_slice [15];
++    int empty_frames [3];
      int sweep_first;
      watchdog_clocks = 52000;
      default_permille = 600;
@@ -276,6 +279,8 @@
 +    plan_for(8).set_error(6, ERROR_NO_MATCH, 253, $urandom_range(0, DIMS - 1));
 +    plan_for(9).set_error(0, ERROR_NO_MATCH, 200, $urandom_range(0, DIMS - 1));
 +    plan_for(6).set_error(0, ERROR_NO_MATCH, 1, 0);
++    plan_for(11).set_error(0, ERROR_NO_MATCH, 1, 0);
++    plan_for(12).set_error(0, ERROR_NO_MATCH, 1, 0);
 +
 +    // cycle 255 errors that coincide with the next start
 +    plan_for(4).set_error(0, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
@@ -283,9 +288,10 @@
 +    plan_for(9).set_error(5, ERROR_PAST_END, LAST_CYCLE, $urandom_range(DIMS - LONGEST + 1, DIMS - 1));
 +
 +    planned_unparsed = '{default: 8'h00};
-+    after_frame = '{3, 3, 4, 4, 5, 6, 7, 8, 9, 9, 10, 5, 5, 10};
-+    after_slice = '{0, 1, 4, 6, 3, 2, 5, 0, 3, 6, 0, 0, 7, 5};
-+    sweep_first = 14;
++    after_frame = '{3, 3, 4, 4, 5, 6, 7, 8, 9, 9, 10, 5, 5, 10, 13};
++    after_slice = '{0, 1, 4, 6, 3, 2, 5, 0, 3, 6, 0, 0, 7, 5, 0};
++    empty_frames = '{6, 11, 12};
++    sweep_first = 15;
      plan_sweep(sweep_first);
      reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
      enable(1);
@@ -296,7 +302,7 @@
      wait_frame(3, 40);
      check_status();
      if (alarm_parse !== 1'b1)
-@@ -1209,37 +1227,25 @@
+@@ -1209,37 +1233,25 @@
      if (alarm_parse !== 1'b0)
        fail("alarm_parse high after STATUS.PARSE was cleared");
  
@@ -333,19 +339,19 @@
 -    reg_write_expect(REG_RESTART, 32'h01, RESP_OKAY);
 -    wait_resolved(10);
 +    reg_write_expect(REG_RESTART, 32'h81, RESP_OKAY);
-+    wait_resolved(11);
++    wait_resolved(12);
  
 -    for (int n = 2; n <= 11; n++) begin
-+    for (int n = 2; n <= 12; n++) begin
++    for (int n = 2; n <= 13; n++) begin
        logic [7:0] unparsed;
        superframe frame;
        frame = sb.find(n);
 -      if (n <= 10)
-+      if (n <= 11)
++      if (n <= 12)
          expect_done(n);
        for (int k = 0; k < SLICES; k++)
          unparsed[k] = frame.unparsed[k];
-@@ -1247,40 +1253,43 @@
+@@ -1247,40 +1259,44 @@
          fail($sformatf("bench: superframe %0d starts with slices %b in error, planned %b", n, unparsed,
                         planned_unparsed[n]));
      end
@@ -388,9 +394,10 @@
 +    if (sb.find(4).stream_bits[0] < 64 * WORD_BITS)
 +      fail($sformatf("bench: slice 0 stored only %0d words of superframe 4",
 +                     sb.find(4).stream_bits[0] / WORD_BITS));
-+    if (sb.find(6).stream_bits[0] != 0)
-+      fail($sformatf("bench: slice 0 stored %0d bits of superframe 6 before its error",
-+                     sb.find(6).stream_bits[0]));
++    foreach (empty_frames[i])
++      if (sb.find(empty_frames[i]).stream_bits[0] != 0)
++        fail($sformatf("bench: slice 0 stored %0d bits of superframe %0d before its error",
++                       sb.find(empty_frames[i]).stream_bits[0], empty_frames[i]));
 +    if (sb.find(5).start_clock != sb.find(4).entry[LAST_CYCLE] + 1
 +        || sb.find(10).start_clock != sb.find(9).entry[LAST_CYCLE] + 1)
 +      fail("bench: a coinciding cycle 255 error does not meet the next start");
@@ -401,8 +408,8 @@
 +      fail("bench: slice 2 of superframe 5 should fill its words before its cycle 255 error");
 +    note($sformatf("superframe 6 ends with %0d clocks without sym_valid",
 +                   sb.find(7).start_clock - sb.find(6).entry[LAST_CYCLE] - 1));
-+    if (sb.parse_errors != 15)
-+      fail($sformatf("bench: %0d parse errors planned to count, not 15", sb.parse_errors));
++    if (sb.parse_errors != 17)
++      fail($sformatf("bench: %0d parse errors planned to count, not 17", sb.parse_errors));
      check_status();
      check_counters(1);
      if (driven_index >= sweep_first)
@@ -411,12 +418,12 @@
      run_sweep(sweep_first);
 -    if (sb.parse_errors != 8 + SWEEP_FRAMES * SLICES)
 -      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 8 + SWEEP_FRAMES * SLICES));
-+    if (sb.parse_errors != 15 + SWEEP_FRAMES * SLICES)
-+      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 15 + SWEEP_FRAMES * SLICES));
++    if (sb.parse_errors != 17 + SWEEP_FRAMES * SLICES)
++      fail($sformatf("bench: %0d parse errors counted, planned %0d", sb.parse_errors, 17 + SWEEP_FRAMES * SLICES));
      check_status();
      check_counters(1);
    endtask
-@@ -1340,8 +1349,8 @@
+@@ -1340,8 +1356,8 @@
        end
    endfunction
  
@@ -427,7 +434,7 @@
    task automatic run_sweep(int first);
      int checked;
      int straddling;
-@@ -1355,7 +1364,6 @@
+@@ -1355,7 +1371,6 @@
        superframe frame;
        wait_frame(first + step, SF_CYCLES / 2);
        if (step < SWEEP_FRAMES) begin
@@ -435,7 +442,7 @@
          frame = sb.find(first + step);
          for (int k = 0; k < SLICES; k++) begin
            if (frame.unparsed[k])
-@@ -1445,14 +1453,15 @@
+@@ -1445,14 +1460,15 @@
      wait_resolved(2);
      expect_done(2);
  

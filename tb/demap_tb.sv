@@ -1881,6 +1881,69 @@ module demap_tb;
     check_counters(1);
   endtask
 
+  // Loss of frame with parse errors in the last 16 payload cycles of the
+  // superframe that ends where lock drops, as the last part of the relock
+  // run. Each of them counts, but one in payload cycle 255 is
+  // found in the clock of the loss and may or may not count. None may count
+  // twice. Every slice takes every payload cycle from 240 to 255 over the 16
+  // losses, two apart from its neighbour. The errors of the first superframe
+  // after the last relock must all count. The slices must be out of their
+  // error state from superframe 'first' on.
+  task automatic run_loss_errors(int first);
+    localparam int LOSSES = 16;
+    localparam int LOSS_PERIOD = 7;
+    localparam int LAST_CYCLES = 16;
+    int open_errors;
+    int last;
+    logic [31:0] counted;
+    watchdog_clocks += 31000;
+    open_errors = 0;
+    for (int loss = 0; loss < LOSSES; loss++) begin
+      int base;
+      base = first + LOSS_PERIOD * loss;
+      for (int n = base + 1; n <= base + LOCK_MISSES; n++)
+        plan_for(n).set_align_errors($urandom_range(ALIGN_ERRORS + 1, 20));
+      for (int k = 0; k < SLICES; k++) begin
+        int cycle;
+        cycle = LAST_CYCLE - (loss + 2 * k) % LAST_CYCLES;
+        plan_for(base + LOCK_MISSES - 1).set_error(k, ERROR_NO_MATCH, cycle,
+            $urandom_range(0, (cycle == LAST_CYCLE) ? DIMS - LONGEST : DIMS - 1));
+        open_errors += (cycle == LAST_CYCLE);
+      end
+    end
+    last = first + LOSS_PERIOD * LOSSES;
+    for (int k = 0; k < SLICES; k++)
+      plan_for(last).set_error(k, ERROR_NO_MATCH, $urandom_range(1, 200), $urandom_range(0, DIMS - 1));
+
+    for (int loss = 0; loss < LOSSES; loss++) begin
+      superframe frame;
+      int base;
+      base = first + LOSS_PERIOD * loss;
+      wait_frame(base + LOCK_MISSES + 1, 0);
+      frame = sb.find(base + LOCK_MISSES - 1);
+      if (lof_clock != sb.find(base + LOCK_MISSES).start_clock || sb.find(base + 1).out_state != OUT_DONE)
+        fail($sformatf("bench: lock should drop where superframe %0d ends, after superframe %0d has left",
+                       frame.index, base + 1));
+      for (int k = 0; k < SLICES; k++)
+        if (frame.unparsed[k] || frame.error_cycle[k] <= LAST_CYCLE - LAST_CYCLES)
+          fail($sformatf("bench: superframe %0d slice %0d has no error in its last %0d payload cycles",
+                         frame.index, k, LAST_CYCLES));
+    end
+    wait_resolved(last);
+    expect_done(last);
+
+    reg_read(REG_PARSE_ERRORS, counted);
+    note($sformatf("PARSE_ERRORS reads %0d: %0d errors in lock, %0d of them in payload cycle 255 before a loss",
+                   counted, sb.parse_errors, open_errors));
+    if (int'(counted) < sb.parse_errors - open_errors || int'(counted) > sb.parse_errors)
+      fail($sformatf("PARSE_ERRORS reads %0d, expected %0d to %0d", counted, sb.parse_errors - open_errors,
+                     sb.parse_errors));
+    reg_read(REG_LOST_WORDS, counted);
+    if (counted != 0)
+      fail($sformatf("LOST_WORDS reads %0d", counted));
+    check_status();
+  endtask
+
   // Main
 
   initial begin
@@ -1899,7 +1962,10 @@ module demap_tb;
       "worst_rate": run_worst_rate();
       "overflow": run_overflow();
       "parse_errors": run_parse_errors();
-      "relock": run_relock();
+      "relock": begin
+        run_relock();
+        run_loss_errors(driven_index + 2);
+      end
       "registers": run_registers();
       "model_case": run_model_case();
       "codebooks": run_codebooks();
