@@ -109,9 +109,13 @@ endmodule
     if missing:
         fail("missing " + " ".join(missing))
     (out / "files.f").write_text("\n".join(dict.fromkeys(files)) + "\n")
-    table = [{"name": name, "scope": "activity_dump/bench/" + scope.replace(".", "/"),
+    # A block placed several times is reported once for each placement.
+    table = [{"name": name, "label": name if "." not in scope else f"{name}/{scope.split('.')[-1]}",
+              "scope": "activity_dump/bench/" + scope.replace(".", "/"),
               "db": layouts[name][0], "spef": layouts[name][1], "sdc": layouts[name][2]}
              for name, scope in parts]
+    if len({part["label"] for part in table}) != len(table):
+        fail("two layout scopes share a label: " + ", ".join(part["label"] for part in table))
     (out / "parts.json").write_text(json.dumps(table, indent=1))
     print(f"idle power: {len(table)} layout scopes dumped: " + ", ".join(part["scope"] for part in table))
 
@@ -174,7 +178,7 @@ def read_power(path):
 
 
 def run_session(args, command, runs_dir, out, threads, part, run, run_windows):
-    report_dir = out / part["name"] / run
+    report_dir = out / part["label"] / run
     report_dir.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ, THREADS=str(threads),
                        POWER_DB=part["db"], POWER_SPEF=part["spef"], POWER_SDC=part["sdc"],
@@ -188,17 +192,17 @@ def run_session(args, command, runs_dir, out, threads, part, run, run_windows):
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                     timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
-            fail(f"the power run of {part['name']} on {run} ran past {args.timeout} s")
+            fail(f"the power run of {part['label']} on {run} ran past {args.timeout} s")
         except OSError as error:
-            fail(f"the power run of {part['name']} on {run} could not start: {error}")
+            fail(f"the power run of {part['label']} on {run} could not start: {error}")
     if status != 0:
-        fail(f"the power run of {part['name']} on {run} ended with status {status}, log in {log}")
-    print(f"idle power: {part['name']} {run}: {time.time() - started:.0f} s")
+        fail(f"the power run of {part['label']} on {run} ended with status {status}, log in {log}")
+    print(f"idle power: {part['label']} {run}: {time.time() - started:.0f} s")
     results = {}
     for name, start, end in run_windows:
         annotated, pins = read_annotation(report_dir / f"{name}.annotation.rpt")
         standard, macro = read_power(report_dir / f"{name}.power.json")
-        results[(part["name"], name)] = (start, end, annotated, pins, standard, macro)
+        results[(part["label"], name)] = (start, end, annotated, pins, standard, macro)
     return results
 
 
@@ -231,15 +235,15 @@ def analyse(args):
     low_annotation = []
     for run, run_windows in windows.items():
         for name, start, end in run_windows:
-            standard = sum(results[(part["name"], name)][4] for part in parts)
-            macro = sum(results[(part["name"], name)][5] for part in parts)
-            annotated = min(results[(part["name"], name)][2] for part in parts)
+            standard = sum(results[(part["label"], name)][4] for part in parts)
+            macro = sum(results[(part["label"], name)][5] for part in parts)
+            annotated = min(results[(part["label"], name)][2] for part in parts)
             totals[name] = standard
             lines.append(f"| {name} | {start:.3f} | {end:.3f} | {standard:.4f} | {macro:.4f} | {annotated:.1f}% |")
             for part in parts:
-                share = results[(part["name"], name)][2]
+                share = results[(part["label"], name)][2]
                 if share < args.annotation_pct:
-                    low_annotation.append(f"{part['name']} in window {name}: {share:.1f}% of the pins have "
+                    low_annotation.append(f"{part['label']} in window {name}: {share:.1f}% of the pins have "
                                           f"activity, below {args.annotation_pct:g}%")
 
     full = totals["workload"]
