@@ -75,7 +75,7 @@ include signoff/signoff.mk
 
 SYNTH_SETTINGS = $(synthesis_version) | $(SYNTH_VT) | $(SYNTH_DONT_USE)
 
-.PHONY: all ci check-codebook-package synth-slice synth-top count-cells equiv-slice early-slice early-top \
+.PHONY: all ci check-codebook-package synth-slice synth-top count-cells count-cells-fail own-checks-fail equiv-slice early-slice early-top \
     clean-synth FORCE
 FORCE:
 
@@ -143,6 +143,36 @@ endef
 count-cells: $(SLICE_NETLIST) $(TOP_NETLIST)
 	@$(call count_cells,demap_slice,$(SLICE_NETLIST),)
 	@$(call count_cells,demap_top,$(TOP_NETLIST),demap_slice)
+
+# The count on two broken copies of the slice's netlist: every LVT and RVT cell made SLVT,
+# and one cell renamed to a master that has no layout.
+COUNT_BAD_DIR ?= build/bad/cells
+
+# $(call count_cells_expect,copy,message pattern,fault)
+define count_cells_expect
+	@$(call count_cells,demap_slice,$(COUNT_BAD_DIR)/$(1).v,) > $(COUNT_BAD_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -m 1 -e '$(2)' $(COUNT_BAD_DIR)/$(1).log || tail -n 3 $(COUNT_BAD_DIR)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "count-cells-fail: the count passed $(3)"; exit 1; fi; \
+	if ! grep -q -e '$(2)' $(COUNT_BAD_DIR)/$(1).log; then \
+	    echo "count-cells-fail: the count failed on $(3), but for another reason"; exit 1; fi
+endef
+
+count-cells-fail: $(SLICE_NETLIST)
+	@rm -rf $(COUNT_BAD_DIR)
+	@mkdir -p $(COUNT_BAD_DIR)
+	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $(SLICE_NETLIST) > $(COUNT_BAD_DIR)/slvt.v
+	$(call count_cells_expect,slvt,SLVT is .* over $(SLVT_LIMIT_PCT)%,a netlist of SLVT cells)
+	@sed -E '0,/^( *)([A-Za-z0-9]+)(_ASAP7_75t_[LR]) /s//\1\2x9\3 /' $(SLICE_NETLIST) > $(COUNT_BAD_DIR)/unknown.v
+	$(call count_cells_expect,unknown,which has no layout in the kit,a netlist with a cell that has no layout)
+	@echo "count-cells-fail: the count failed on both broken copies, as it must"
+
+# Every own check on its broken inputs, at both levels
+own-checks-fail:
+	$(MAKE) --no-print-directory checks-fail CHECK_LEVEL=demap_slice
+	$(MAKE) --no-print-directory checks-fail CHECK_LEVEL=demap_top
+	$(MAKE) --no-print-directory check-flat-fail
+	$(MAKE) --no-print-directory slice-check-floorplan-fail
+	$(MAKE) --no-print-directory count-cells-fail
 
 # Equivalence of the slice's latest layout netlist with the RTL
 equiv-slice: $(SLICE_EQUIV_DIR).passed

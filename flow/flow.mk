@@ -24,7 +24,7 @@ SLICE_VIEW_CORNERS ?= SS TT FF
 # stage folder whose routed layout the GDS, the picture and the views are made from
 SLICE_FINAL_DIR ?= $(SLICE_BUILD)/route
 
-.PHONY: slice-floorplan slice-pdn slice-place slice-picture slice-check-floorplan slice-layout \
+.PHONY: slice-floorplan slice-pdn slice-place slice-picture slice-check-floorplan slice-check-floorplan-fail slice-layout \
         slice-cts slice-route slice-gds slice-route-picture slice-views slice-finish
 slice-floorplan: $(SLICE_BUILD)/floorplan/demap_slice.odb
 slice-pdn: $(SLICE_BUILD)/pdn/demap_slice.odb
@@ -111,6 +111,33 @@ slice-check-floorplan: $(SLICE_BUILD)/place/demap_slice.odb
 	  --floorplan $(SLICE_BUILD)/floorplan/demap_slice.def \
 	  --placed $(SLICE_BUILD)/place/demap_slice.def \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
+
+# The floorplan check on two broken copies of the placed DEF: the first SRAM in the other
+# orientation, and one scan flop swapped for a flop without scan.
+SLICE_FLOORPLAN_BAD ?= $(SLICE_BUILD)/bad/floorplan
+comma := ,
+
+# $(call floorplan_expect,copy,message pattern,fault)
+define floorplan_expect
+	@$(PYTHON) flow/check_floorplan.py --settings flow/slice/config.mk \
+	  --floorplan $(SLICE_BUILD)/floorplan/demap_slice.def --placed $(SLICE_FLOORPLAN_BAD)/$(1).def \
+	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) > $(SLICE_FLOORPLAN_BAD)/$(1).log 2>&1; status=$$?; \
+	grep -m 1 -e '$(2)' $(SLICE_FLOORPLAN_BAD)/$(1).log || tail -n 3 $(SLICE_FLOORPLAN_BAD)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "slice-check-floorplan-fail: the check passed $(3)"; exit 1; fi; \
+	if ! grep -q -e '$(2)' $(SLICE_FLOORPLAN_BAD)/$(1).log; then \
+	    echo "slice-check-floorplan-fail: the check failed on $(3), but for another reason"; exit 1; fi
+endef
+
+slice-check-floorplan-fail: $(SLICE_BUILD)/place/demap_slice.odb
+	@rm -rf $(SLICE_FLOORPLAN_BAD)
+	@mkdir -p $(SLICE_FLOORPLAN_BAD)
+	@sed -E '0,/( fakeram_256x64 \+ FIXED \( [0-9]+ [0-9]+ \) )FN ;/s//\1N ;/' \
+	  $(SLICE_BUILD)/place/demap_slice.def > $(SLICE_FLOORPLAN_BAD)/sram_turned.def
+	$(call floorplan_expect,sram_turned,is N$(comma) the floorplan wants FN,an SRAM in the other orientation)
+	@sed -E '0,/ SDFHx1_ASAP7_75t_L \+ PLACED/s// DFFHQNx1_ASAP7_75t_L + PLACED/' \
+	  $(SLICE_BUILD)/place/demap_slice.def > $(SLICE_FLOORPLAN_BAD)/plain_flop.def
+	$(call floorplan_expect,plain_flop,1 flops without scan,a flop without scan)
+	@echo "slice-check-floorplan-fail: the floorplan check failed on both broken copies, as it must"
 
 # clock tree, with setup and hold repair at the slow and the fast corner
 slice_cts_files = $(SLICE_BUILD)/place/inputs.sha256 $(SLICE_SDC) flow/slice/cts.tcl \
