@@ -33,12 +33,13 @@ signoff_record = if $(2); then result=PASS; else result=FAIL; fi; \
     | tee -a $(SIGNOFF_LOG_DIR)/summary.txt
 
 # Only SIGNOFF PASS counts, since an open item leaves the level unsigned although the command exits 0.
+# The verdict line goes on with the level's name and counts.
 # $(call signoff_run,level)
 define signoff_run
 	-@start=$$(date +%s); echo "signoff: signoff run signoff/$(1).toml, log in $(SIGNOFF_LOG_DIR)/signoff-$(1).log"; \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG_DIR)/signoff-$(1).log 2>&1; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-$(1).log); echo "signoff: $(1) $$verdict"; \
-	$(call signoff_record,signoff-$(1),[ "$$verdict" = "SIGNOFF PASS" ])
+	$(call signoff_record,signoff-$(1),echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)')
 
 endef
 
