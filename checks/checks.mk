@@ -265,21 +265,24 @@ check-power-analyse:
 check_power_bad = $(CHECK_DIR)/bad/power
 
 check-power-fail:
-	@test -f $(CHECK_POWER_DIR)/workload.vcd || $(check_make) check-power-runs
+	@test -f $(CHECK_POWER_DIR)/workload.vcd && grep -q '"label"' $(CHECK_POWER_DIR)/parts.json \
+	    || $(check_make) check-power-runs
 	@rm -rf $(check_power_bad)
 	@mkdir -p $(check_power_bad)
 	@$(PYTHON) checks/break_copy.py idle-from-workload $(CHECK_POWER_DIR) $(check_power_bad)/busy_idle
 	@$(check_make) check-power-analyse CHECK_POWER_RUNS=$(check_power_bad)/busy_idle \
 	    CHECK_POWER_REPORTS=$(check_power_bad)/busy_idle/reports > $(check_power_bad)/busy_idle.log 2>&1; \
 	status=$$?; grep 'idle power:' $(check_power_bad)/busy_idle.log | tail -2; \
-	if [ $$status -eq 0 ] || ! grep -q 'of full load, over' $(check_power_bad)/busy_idle.log; then \
-	    echo "check-power-fail: the power check passed an idle window under full load"; exit 1; fi
+	if [ $$status -eq 0 ]; then echo "check-power-fail: the power check passed an idle window under full load"; exit 1; fi; \
+	if ! grep -q 'of full load, over' $(check_power_bad)/busy_idle.log; then \
+	    echo "check-power-fail: the power check failed on an idle window under full load, but for another reason"; exit 1; fi
 	@$(PYTHON) checks/break_copy.py hide-nets $(CHECK_POWER_DIR) $(check_power_bad)/hidden_nets
 	@$(check_make) check-power-analyse CHECK_POWER_RUNS=$(check_power_bad)/hidden_nets \
 	    CHECK_POWER_REPORTS=$(check_power_bad)/hidden_nets/reports > $(check_power_bad)/hidden_nets.log 2>&1; \
 	status=$$?; grep 'idle power:' $(check_power_bad)/hidden_nets.log | tail -2; \
-	if [ $$status -eq 0 ] || ! grep -q 'of the pins have activity' $(check_power_bad)/hidden_nets.log; then \
-	    echo "check-power-fail: the power check passed a dump that annotates few pins"; exit 1; fi
+	if [ $$status -eq 0 ]; then echo "check-power-fail: the power check passed a dump that annotates few pins"; exit 1; fi; \
+	if ! grep -q 'of the pins have activity' $(check_power_bad)/hidden_nets.log; then \
+	    echo "check-power-fail: the power check failed on a dump that annotates few pins, but for another reason"; exit 1; fi
 	@echo "check-power-fail: the power check failed on both broken copies, as it must"
 
 # Flat timing

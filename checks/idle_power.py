@@ -211,6 +211,8 @@ def analyse(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     parts = json.loads((Path(args.prepared) / "parts.json").read_text())
+    if any("label" not in part for part in parts):
+        fail(f"{Path(args.prepared) / 'parts.json'} gives no label for each layout scope: prepare the runs again")
     command = shlex.split(args.layout_command) + [str(Path(__file__).resolve().parent / "power.tcl")]
 
     windows = {}
