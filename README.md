@@ -37,7 +37,12 @@ commit `379d825`, 29 checks passed, with the top's layout unchanged. With
 flat timing and the project's own checks passing on the changed design, the
 late change is signed off at every level and flat. Record in
 `runs/late_change.rst`.
-CI (`make ci`) passed on commit `379d825`, 13 steps in 22m42s on a clean
+
+`make signoff` rebuilt every level to GDS in a clean clone, the late change
+included, and gave SIGNOFF PASS in all four sign-off runs with every own
+check passing (20 items, 0 failed, on commit `df1c3cf`, record in
+`runs/make_signoff.rst`). The rebuilt layouts equal the signed-off ones.
+CI (`make ci`) passed on commit `899eb46`, 13 steps in 18m45s on a clean
 clone without HOME.
 
 | Target (the specification's) | Limit | Measured | Where |
@@ -93,7 +98,9 @@ Done:
   the first synthesis.
 - Self-checking testbench of twelve runs (`tb/`), written from the
   specification; all twelve pass on the RTL and in gate-level simulation on
-  both levels' netlists. Coverage is 100% of lines and branches at both levels.
+  both levels' netlists, frozen and changed (`make signoff` on `df1c3cf`).
+  Coverage is 100% of lines and branches at both levels. The mutation bars
+  pass at both levels with 85% of the control mutants caught.
 - Constraints by mode for both levels and synthesis of both.
 - Both levels' layout flows from floorplan to GDS, with scan stitched by
   location, clock trees, routing and fill; the top is built on the slice's
@@ -101,10 +108,12 @@ Done:
   collects both levels' views.
 - The slice's whole sign-off run (SIGNOFF PASS) and the top's whole
   sign-off run after its hold ECO (SIGNOFF PASS).
-- The project's own checks, each seen to fail on a bad input: scan flush
-  through every chain, four-state reset, idle power, flat timing across both
-  levels, floorplan and chain lengths, SLVT share; `make signoff` rebuilds
-  both levels from a clean checkout and runs them with the sign-off command.
+- The project's own checks: scan flush through every chain, four-state
+  reset, idle power, flat timing across both levels, floorplan and chain
+  lengths, SLVT share. Each fails on its broken inputs as it must
+  (`make own-checks-fail` on `899eb46`, 26 broken copies). `make signoff`
+  rebuilds both levels from a clean checkout and runs them with the
+  sign-off command.
 - RTL freeze.
 - The late change as an ECO: the RTL and bench patches in `eco/`, applied to
   a copy of the sources; the changed slice made from the signed-off routed
@@ -122,32 +131,23 @@ Done:
   check, and the scan flush.
 
 Open:
-- `make signoff` with the late change has not been run from a clean
-  checkout as one command: its stages, the four sign-off runs and the own
-  checks were each run on their own, as the records say. CI with the late
-  change passed on a clean clone.
 - The late change's cone is built new from the resynthesized netlist, so it
   repeats the exit-error lookup that the layout already has (17 cells added,
   where the old next state took two). Its checks that `RESTART` has
   no effect can fail only on hand-made RTL variants, since no mutant reaches
   a pin without load, and the interface rule that a resync also ends the
   error state cannot be told apart at the ports any more.
-- Mutants that survive on the changed design (the bars pass): slice 7, 102
-  and 108 (clock-gate terms), 101 (the write term of a half's written-word count), 98 and 28
-  (as 98 and 28 below); top 93 (a write-turn term of the buffer), 97, 99,
-  101 and 106. The top's control bar is met with one mutant to spare.
+- Mutants that survive the bench (the bars pass at both levels, numbers of
+  the changed design's draws): slice 102 and 108 and top 101 and 106 only
+  keep a clock gate open, and the bench does not count gated clock edges;
+  slice 7 (a read port's pending term) is equivalent; slice 28 and 98 and
+  top 97 drop a reset term whose stale value is reloaded before a slice is
+  active again. `runs/make_signoff.rst` gives the reasons.
 - Gaps in the project's own checks: the scan flush recognises the router's
-  buffers by name prefix, four of its netlist checks at the top (a chain bit
-  on two slice pins, a slice pin fed from a net that is not a port, a slice
-  output on no or two ports, the slice's chain list against its netlist)
-  have not been seen to fail, and a failing top run does not name the
-  broken chain.
-- Mutants that survive the bench (the bars pass at both levels): at the top
-  97 (the packer's `pack_keep` loses its reset term, which shows only if the
-  demapper were inactive for exactly one clock, which no legal input does),
-  99, 101 and 106 (they only keep a clock gate open); in the slice 8, 103
-  and 109 (clock gates), 98 (as 97) and 28 (an accumulator reload while idle,
-  masked by the fill of 0 at every superframe start).
+  buffers by name prefix, and some of its input checks have not been seen
+  to fail (an inverting repeater path, the level's total flop count, flops
+  without scan or without QN, the chain list's format, a missing chain list
+  or instance, a scan_in and scan_out width mismatch).
 - Thin margins: flat setup +3.0 ps (a slice's chain end to a top
   `scan_out` port in functional mode) and the top's +7.1 ps of hold at FF.
 - The placer puts the gearbox in the middle of the corridor (x 270 to
@@ -168,12 +168,14 @@ targets:
 `make synth-slice`, `make synth-top`, `make count-cells`, `make slice-layout`,
 `make slice-finish`, `make top-layout`, `make top-finish` (clock tree,
 route, hold ECO and GDS), `make handoff` (both levels' views with a checksum
-list), `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`
+list), `make sim TEST=NAME`, `make checks`, `make check-flat`,
+`make own-checks-fail` (every own check on its broken inputs), `make eco`
 (the late change: patched copy, synthesis, `eco-slice` on the routed slice,
 GDS and views of both levels), `make eco-checks` (the own checks on the
 changed design), and `make signoff`, which rebuilds every level to GDS, the
 late change included, and runs the sign-off command and the project's own
-checks on both designs (outside CI). A stage reruns only when
+checks on both designs (outside CI, about 85 minutes once the layouts are
+built, the frozen and the changed design's runs side by side). A stage reruns only when
 the content of its inputs or settings changes.
 
 The project needs the machine's tools: the `signoff` sign-off command,

@@ -19,3 +19,4 @@ tree. Records are the `.rst` files named in the last column.
 | late change, slice ECO and whole sign-off | 44fb385 | slice (changed) | ECO on the routed slice, GDS, views, whole sign-off: PASS | +37.8 (sign-off, SS) | 0 | +6.9 (sign-off, FF) | 0 (incremental) | 0 router markers | cell area 3,539.4, 17 cells added, 8 removed | late_change.rst |
 | late change, top on the changed slice, whole sign-off | 7d710b8 | top | GDS merged again, whole sign-off: all but record pass (no row yet) | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | cell area 5,372, die 136,301 (layout unchanged) | late_change.rst |
 | late change, top on the changed slice, run with --record | 379d825 | top | whole sign-off: PASS | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | as above | late_change.rst |
+| make signoff from a clean checkout, both designs | stages c8f6d57, run df1c3cf | slice and top, frozen and changed | layouts rebuilt to GDS, four whole sign-offs: PASS, own checks: PASS | +37.8 slice, +20.5 top (sign-off, SS) | 0 | +6.9 slice, +7.1 top (sign-off, FF) | 0 | 0 | as recorded | make_signoff.rst |
