@@ -85,15 +85,74 @@ def enable_on_block_scan_input(args):
     write_scan_pin(args, text, pin, nets)
 
 
+def without_connection(text, connection):
+    # A pin connection taken out with one of the commas beside it
+    after = re.compile(r"\s*,\s*").match(text, connection.end())
+    if after:
+        return text[:connection.start()] + text[after.end():]
+    before = re.compile(r",\s*$").search(text, 0, connection.start())
+    return text[:before.start() if before else connection.start()] + text[connection.end():]
+
+
 def open_block_scan_output(args):
     # The scan_out connection of the last instance taken out, the way a netlist shows an open pin
     text, pin, _ = block_scan_pin(args.source, args.block, "scan_out")
-    after = re.compile(r"\s*,\s*").match(text, pin.end())
-    if after:
-        Path(args.out).write_text(text[:pin.start()] + text[after.end():])
+    Path(args.out).write_text(without_connection(text, pin))
+
+
+def invert_block_scan_input(args):
+    # The repeater that drives bit 0 of scan_in of the last instance becomes an inverter, or a
+    # buffer if it was an inverter, so the path from the level's port inverts once.
+    text, _, nets = block_scan_pin(args.source, args.block)
+    output = rf"\.Y\(\s*{re.escape(nets[0])}\s*\)"
+    driver = re.compile(rf"^\s*(\w+?)_ASAP7_75t_(\w+)(\s+[^\s(;]+\s*\([^;]*?{output})", re.M).search(text)
+    if not driver:
+        sys.exit(f"break copy: no cell drives {nets[0]} in {args.source}")
+    cell, flavour = driver.group(1), driver.group(2)
+    if re.match(r"(INV|CKINV)", cell):
+        swapped = "BUFx2"
+    elif re.match(r"(BUF|HB\d)", cell):
+        swapped = "INVx2"
     else:
-        before = re.compile(r",\s*$").search(text, 0, pin.start())
-        Path(args.out).write_text(text[:before.start() if before else pin.start()] + text[pin.end():])
+        sys.exit(f"break copy: {nets[0]} is driven by {cell}, not by a repeater, in {args.source}")
+    Path(args.out).write_text(text[:driver.start(1)] + f"{swapped}_ASAP7_75t_{flavour}" + text[driver.start(3):])
+
+
+def drop_block_instances(args):
+    text = Path(args.source).read_text()
+    instances = list(re.finditer(rf"^[ \t]*{re.escape(args.block)}\s+\S+\s*\(", text, re.M))
+    if not instances:
+        sys.exit(f"break copy: no instance of {args.block} in {args.source}")
+    for instance in reversed(instances):
+        end = text.find(";", instance.end()) + 1
+        if text[end:end + 1] == "\n":
+            end += 1
+        text = text[:instance.start()] + text[end:]
+    Path(args.out).write_text(text)
+
+
+def drop_flop_pin(args):
+    # One pin of the first scan flop left out of its instance
+    text = Path(args.source).read_text()
+    scan_input = re.search(r"\.SI\(", text)
+    if not scan_input:
+        sys.exit(f"break copy: no scan flop in {args.source}")
+    start = text.rfind(";", 0, scan_input.start()) + 1
+    end = text.find(";", scan_input.start())
+    connection = re.compile(rf"\.{args.pin}\(\s*[^()]*?\s*\)").search(text, start, end)
+    if not connection:
+        sys.exit(f"break copy: the first scan flop in {args.source} has no pin {args.pin}")
+    Path(args.out).write_text(without_connection(text, connection))
+
+
+def narrow_scan_output(args):
+    # scan_out declared one bit narrower than scan_in
+    text = Path(args.source).read_text()
+    declaration = re.compile(r"^(\s*output\s+(?:wire\s+)?\[)(\d+)(:0\]\s*scan_out\s*;)", re.M).search(text)
+    if not declaration or int(declaration.group(2)) < 1:
+        sys.exit(f"break copy: no scan_out bus of two bits or more in {args.source}")
+    Path(args.out).write_text(text[:declaration.start(2)] + str(int(declaration.group(2)) - 1)
+                              + text[declaration.end(2):])
 
 
 def float_block_scan_output(args):
@@ -103,6 +162,28 @@ def float_block_scan_output(args):
         sys.exit(f"break copy: {args.source} already holds a net scan_out_open")
     nets[0] = "scan_out_open"
     write_scan_pin(args, text, pin, nets)
+
+
+def edit_chain(args):
+    # One cell of the first chain, or of the header, set to another value
+    lines = Path(args.source).read_text().splitlines()
+    if len(lines) < 2:
+        sys.exit(f"break copy: no chain found in {args.source}")
+    header = lines[0].split("\t")
+    if args.column not in header:
+        sys.exit(f"break copy: {args.source} has no column {args.column}")
+    number = 0 if args.header else 1
+    cells = lines[number].split("\t")
+    cells[header.index(args.column)] = args.value
+    lines[number] = "\t".join(cells)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+
+def empty_chain_list(args):
+    lines = Path(args.source).read_text().splitlines()
+    if not lines:
+        sys.exit(f"break copy: {args.source} is empty")
+    Path(args.out).write_text(lines[0] + "\n")
 
 
 def shorten_chain(args):
@@ -196,6 +277,10 @@ def main():
                            ("enable-on-block-scan-input", enable_on_block_scan_input),
                            ("open-block-scan-output", open_block_scan_output),
                            ("float-block-scan-output", float_block_scan_output),
+                           ("invert-block-scan-input", invert_block_scan_input),
+                           ("drop-block-instances", drop_block_instances),
+                           ("drop-flop-pin", drop_flop_pin), ("narrow-scan-output", narrow_scan_output),
+                           ("edit-chain", edit_chain), ("empty-chain-list", empty_chain_list),
                            ("lengthen-chain", lengthen_chain), ("shorten-chain", shorten_chain),
                            ("move-flop", move_flop), ("drop-line", drop_line),
                            ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets)):
@@ -209,6 +294,12 @@ def main():
             command.add_argument("--block", required=True)
         if name == "short-block-scan-bits":
             command.add_argument("--pin", choices=("scan_in", "scan_out"), required=True)
+        if name == "drop-flop-pin":
+            command.add_argument("--pin", choices=("SI", "QN"), required=True)
+        if name == "edit-chain":
+            command.add_argument("--column", required=True)
+            command.add_argument("--value", required=True)
+            command.add_argument("--header", action="store_true", help="edit the header instead of the first chain")
         if name == "drop-line":
             command.add_argument("--text", required=True)
     args = parser.parse_args()

@@ -91,12 +91,21 @@ check-scan:
 check-scan-simulation:
 	$(call simulate_check,$(CHECK_SCAN_DIR)/files.f,scan_flush_tb,,$(CHECK_SCAN_DIR)/sim.log)
 
-# Broken copies, each of which must fail with its own message: a netlist with one scan input
-# tied low, and a chain list with one chain too long. A level with blocks also takes a block
-# netlist with one scan input tied low, block chain lists with one flop moved from the second
-# chain to the first or taken off the first, and level netlists whose last block instance has
-# bit 0 of scan_in tied low, crossed with bit 1, shorted to bit 1 or on the scan_en net, its
-# scan_out left open, or bit 0 of scan_out on a net of its own or shorted to bit 1.
+# Broken copies, each of which must fail with its own message. Every level takes netlists
+# with one scan input tied low, the first scan flop without its SI or QN pin, or scan_out one
+# bit narrower than scan_in. It also takes chain lists with one chain too long, the first chain
+# one flop short, a header column renamed, the header alone, or a first chain whose flop
+# count is not a number or is 0, whose scan_in bit cannot be read, which has the number of
+# the second chain, which ends on scan_en, or which starts on scan_in[0] as another chain does.
+# A level with blocks also takes a block netlist with one scan input tied low, block chain
+# lists with one flop moved from the second chain to the first or taken off the first, and
+# level netlists without any block instance or whose last block instance has bit 0 of
+# scan_in tied low, crossed with bit 1, shorted to bit 1, on the scan_en net or behind an
+# inverter, its scan_out left open, or bit 0 of scan_out on a net of its own or shorted to
+# bit 1.
+# Two more runs of a level with blocks take no copy. A block chain list given without its
+# module name must fail on the option. With no block chain list at all the blocks' chains are
+# not traced, so the port check fails on the bits that the blocks serve.
 check_scan_bad = $(CHECK_DIR)/bad/scan
 check_scan_block = $(firstword $(call check_blocks,$(CHECK_LEVEL)))
 check_scan_block_netlist = $(firstword $(CHECK_BLOCK_NETLISTS))
@@ -108,6 +117,10 @@ check_scan_level_chain = ($(CHECK_LEVEL) chain .* bits wrong
 check_scan_block_chain = ($(check_scan_block) .* chain .* bits wrong
 check_scan_two_outputs = scan_out\[0\] reaches scan_out\[[0-9]*\], scan_out\[[0-9]*\], not one bit
 check_scan_short_list = the chain list of $(check_scan_block) holds [0-9]* flops and its netlist [0-9]* scan flops
+check_scan_count = the chain lists hold [0-9]* flops and the netlists [0-9]* scan flops
+check_scan_shared_bit = $(CHECK_LEVEL): scan_in bits [0-9]* start or end no chain, and scan_in bits 0 serve more than one chain
+check_scan_block_ports = $(CHECK_LEVEL): scan_in bits 0 to [0-9]* start or end no chain
+check_scan_inverting = 1 scan paths through the router.s repeaters invert, first scan_in\[[0-9]*\] to
 
 # $(call check_scan_expect,run,variables,message,fault)
 define check_scan_expect
@@ -122,6 +135,18 @@ endef
 define check_scan_pin_fault
 	@$(PYTHON) checks/break_copy.py $(2) $(CHECK_NETLIST) $(call check_scan_bad_netlist,$(1)) --block $(check_scan_block)
 	$(call check_scan_expect,$(1),CHECK_NETLIST=$(call check_scan_bad_netlist,$(1)),$(3),a $(check_scan_block) instance with $(4))
+endef
+
+# $(call check_scan_netlist_fault,run,break mode,message,fault)
+define check_scan_netlist_fault
+	@$(PYTHON) checks/break_copy.py $(2) $(CHECK_NETLIST) $(call check_scan_bad_netlist,$(1))
+	$(call check_scan_expect,$(1),CHECK_NETLIST=$(call check_scan_bad_netlist,$(1)),$(3),a netlist with $(4))
+endef
+
+# $(call check_scan_list_fault,run,break mode,message,fault)
+define check_scan_list_fault
+	@$(PYTHON) checks/break_copy.py $(2) $(CHECK_CHAINS) $(check_scan_bad)/$(1).tsv
+	$(call check_scan_expect,$(1),CHECK_CHAINS=$(check_scan_bad)/$(1).tsv,$(3),a chain list with $(4))
 endef
 
 define check_scan_fail_blocks
@@ -140,6 +165,12 @@ define check_scan_fail_blocks
 	$(call check_scan_pin_fault,out_open,open-block-scan-output,scan_out\[0\] is not connected,scan_out left open)
 	$(call check_scan_pin_fault,out_floating,float-block-scan-output,scan_out\[0\] reaches no port bit,scan_out[0] on a net of its own)
 	$(call check_scan_pin_fault,out_shorted,short-block-scan-bits --pin scan_out,$(check_scan_two_outputs),scan_out[0] shorted to scan_out[1])
+	$(call check_scan_pin_fault,inverted,invert-block-scan-input,$(check_scan_inverting),an inverter before scan_in[0])
+	@$(PYTHON) checks/break_copy.py drop-block-instances $(CHECK_NETLIST) $(call check_scan_bad_netlist,no_block) \
+	    --block $(check_scan_block)
+	$(call check_scan_expect,no_block,CHECK_NETLIST=$(call check_scan_bad_netlist,no_block),$(CHECK_LEVEL) holds no instance of $(check_scan_block),a netlist without $(check_scan_block) instances)
+	$(call check_scan_expect,unnamed_list,CHECK_BLOCK_CHAINS=$(check_scan_block_chains),is not MODULE=FILE,a $(check_scan_block) chain list without its module name)
+	$(call check_scan_expect,no_block_list,CHECK_BLOCK_CHAINS=,$(check_scan_block_ports),no $(check_scan_block) chain list)
 endef
 
 check-scan-fail:
@@ -151,8 +182,20 @@ check-scan-fail:
 	@$(PYTHON) checks/break_copy.py lengthen-chain $(CHECK_CHAINS) $(check_scan_bad)/long_chain.tsv \
 	    --length $$(( $(CHECK_CHAIN_LIMIT) + 1 ))
 	$(call check_scan_expect,long,CHECK_CHAINS=$(check_scan_bad)/long_chain.tsv,more than $(CHECK_CHAIN_LIMIT),a chain of $(CHECK_CHAIN_LIMIT) + 1 flops)
+	$(call check_scan_netlist_fault,no_si,drop-flop-pin --pin SI,flip-flops or latches of $(CHECK_LEVEL) have no scan input,a scan flop without SI)
+	$(call check_scan_netlist_fault,no_qn,drop-flop-pin --pin QN,scan flops have no QN output,a scan flop without QN)
+	$(call check_scan_netlist_fault,narrow,narrow-scan-output,$(CHECK_LEVEL): scan_in has [0-9]* bits and scan_out [0-9]*,scan_out one bit narrow)
+	$(call check_scan_list_fault,list_short,shorten-chain,$(check_scan_count),one flop short)
+	$(call check_scan_list_fault,list_header,edit-chain --header --column flops --value length,does not start with the columns,a renamed column)
+	$(call check_scan_list_fault,list_count,edit-chain --column flops --value many,line 2 cannot be read,a flop count that is not a number)
+	$(call check_scan_list_fault,list_bit,edit-chain --column scan_in --value 'scan_in[]',scan_in\[\] is not a port bit,a port bit that cannot be read)
+	$(call check_scan_list_fault,list_empty,edit-chain --column flops --value 0,chain 0 has 0 flops,a chain of no flops)
+	$(call check_scan_list_fault,list_numbers,edit-chain --column chain --value 1,does not number its chains 0 to,two chains numbered 1)
+	$(call check_scan_list_fault,list_none,empty-chain-list,lists no chain,no chain)
+	$(call check_scan_list_fault,list_port,edit-chain --column scan_out --value scan_en,a chain of $(CHECK_LEVEL) starts or ends on a port other than scan_out,a chain ending on scan_en)
+	$(call check_scan_list_fault,list_shared,edit-chain --column scan_in --value 'scan_in[0]',$(check_scan_shared_bit),two chains on scan_in[0])
 	$(if $(check_scan_block),$(check_scan_fail_blocks))
-	@echo "check-scan-fail: the scan flush failed on $(if $(check_scan_block),all twelve,both) broken copies, as it must"
+	@echo "check-scan-fail: the scan flush failed on all $(if $(check_scan_block),26 broken copies and both runs without a copy,14 broken copies), as it must"
 
 # Four-state reset
 # Each view runs from X through reset in functional operation, where scan_out must be
