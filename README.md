@@ -111,7 +111,8 @@ Done:
 - The project's own checks: scan flush through every chain, four-state
   reset, idle power, flat timing across both levels, floorplan and chain
   lengths, SLVT share. Each fails on its broken inputs as it must
-  (`make own-checks-fail` on `899eb46`, 26 broken copies). `make signoff`
+  (`make own-checks-fail` on `2358ba2`, 54 broken inputs, 42 of them
+  for the scan flush). `make signoff`
   rebuilds both levels from a clean checkout and runs them with the
   sign-off command.
 - RTL freeze.
@@ -144,10 +145,10 @@ Open:
   top 97 drop a reset term whose stale value is reloaded before a slice is
   active again. `runs/make_signoff.rst` gives the reasons.
 - Gaps in the project's own checks: the scan flush recognises the router's
-  buffers by name prefix, and some of its input checks have not been seen
-  to fail (an inverting repeater path, the level's total flop count, flops
-  without scan or without QN, the chain list's format, a missing chain list
-  or instance, a scan_in and scan_out width mismatch).
+  buffers by name prefix. Two of its messages cannot be reached from a
+  broken input, because an earlier step fails first: a block's netlist
+  that is missing stops the cell models, and a level given no block chain
+  list fails on the port bits that the blocks serve.
 - Thin margins: flat setup +3.0 ps (a slice's chain end to a top
   `scan_out` port in functional mode) and the top's +7.1 ps of hold at FF.
 - The placer puts the gearbox in the middle of the corridor (x 270 to
