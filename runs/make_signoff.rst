@@ -93,9 +93,22 @@ the reset term of a packer or compactor register, whose stale value is
 reloaded from cleared stages in the clock before the slice becomes active
 again.
 
-Not run
--------
+Release bars
+------------
 
-The run did not use ``--release``. The own checks' failure runs are not part
-of ``make signoff``; ``make own-checks-fail`` on ``899eb46`` failed every
-broken copy as it must.
+``make signoff`` does not use ``--release``. We ran each configuration with
+``--release`` on its own, with the layouts above, and every run passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS demap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS demap_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS demap_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS demap_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``demap_slice`` run was on ``bb15713``, the ``demap_slice_eco`` and
+``demap_top`` runs on ``2358ba2`` and the ``demap_top_eco`` run on
+``2295aba``. These commits change only the own checks and the records.
+
+The own checks' failure runs are not part of ``make signoff``.
+``make own-checks-fail`` on ``2358ba2`` failed every broken input as it must.

@@ -42,8 +42,10 @@ late change is signed off at every level and flat. Record in
 included, and gave SIGNOFF PASS in all four sign-off runs with every own
 check passing (20 items, 0 failed, on commit `df1c3cf`, record in
 `runs/make_signoff.rst`). The rebuilt layouts equal the signed-off ones.
-CI (`make ci`) passed on commit `899eb46`, 13 steps in 18m45s on a clean
-clone without HOME.
+Each of the four configurations also gives SIGNOFF PASS with the release
+bars (`signoff run --release`, on `bb15713` to `2295aba`, same record).
+CI (`make ci`) passed on commit `2295aba`, 13 steps in 22m16s on a clean
+clone without HOME, beside two sign-off runs (18m45s on `899eb46`).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
