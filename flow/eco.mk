@@ -58,7 +58,8 @@ $(ECO_SLICE_STAGE)/cones.tcl: eco-synth-slice flow/eco/extract_cones.py
 
 # the change on the routed slice
 eco_slice_files = $(ECO_FROZEN_SLICE)/route/inputs.sha256 $(ECO_SLICE_STAGE)/cones.tcl $(SLICE_SDC) \
-                  flow/eco/slice_eco.tcl flow/common/corners.tcl flow/common/corner_report.tcl
+                  flow/eco/slice_eco.tcl flow/common/corners.tcl flow/common/clock_tree.tcl \
+                  flow/common/route.tcl flow/common/corner_report.tcl
 eco_slice_settings = CTS_WIRE_LAYER SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS FILL_CELLS
 # in ps, just under zero so that hold repair fixes what the change breaks and pads nothing else
 export ECO_HOLD_MARGIN = -0.01

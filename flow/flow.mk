@@ -86,7 +86,7 @@ $(SLICE_BUILD)/pdn/demap_slice.odb: $(SLICE_BUILD)/pdn/inputs.sha256 $(SLICE_BUI
 
 # placement
 slice_place_files = $(SLICE_BUILD)/pdn/inputs.sha256 $(SLICE_SDC) flow/slice/place.tcl \
-                    flow/common/platform.tcl flow/common/scan_insert.tcl flow/common/report.tcl \
+                    flow/common/platform.tcl flow/common/scan_stitch.tcl flow/common/report.tcl \
                     flow/common/path_summary.py
 slice_place_settings = PLACE_DENSITY SCAN_MAX_LENGTH
 
@@ -141,7 +141,7 @@ slice-check-floorplan-fail: $(SLICE_BUILD)/place/demap_slice.odb
 
 # clock tree, with setup and hold repair at the slow and the fast corner
 slice_cts_files = $(SLICE_BUILD)/place/inputs.sha256 $(SLICE_SDC) flow/slice/cts.tcl \
-                  flow/common/corners.tcl flow/common/corner_report.tcl
+                  flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/corner_report.tcl
 slice_cts_settings = CTS_WIRE_LAYER CTS_BUFFER_SIZES CTS_ROOT_SIZE CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 
@@ -154,7 +154,8 @@ $(SLICE_BUILD)/cts/demap_slice.odb: $(SLICE_BUILD)/cts/inputs.sha256 $(SLICE_BUI
 
 # routing, fill and extraction
 slice_route_files = $(SLICE_BUILD)/cts/inputs.sha256 $(SLICE_SDC) flow/slice/route.tcl \
-                    flow/common/corners.tcl flow/common/corner_report.tcl
+                    flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/route.tcl \
+                    flow/common/corner_report.tcl
 slice_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT \
                        CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS
 

@@ -97,7 +97,7 @@ $(TOP_BUILD)/pdn/demap_top.odb: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_BUILD)/floo
 
 # placement
 top_place_files = $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) flow/top/place.tcl \
-                  flow/top/scan_chains.tcl flow/common/platform.tcl flow/common/scan_insert.tcl \
+                  flow/top/scan_chains.tcl flow/common/platform.tcl flow/common/scan_stitch.tcl \
                   flow/common/report.tcl flow/common/path_summary.py
 top_place_settings = TOP_PLACE_DENSITY TOP_SCAN_MAX_LENGTH
 
@@ -120,7 +120,7 @@ $(TOP_BUILD)/place/demap_top.png: $(TOP_BUILD)/place/demap_top.odb
 # clock tree, with setup and hold repair at the slow and the fast corner
 top_cts_files = $(TOP_BUILD)/place/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
                 $(PNR_SETTINGS) flow/top/cts.tcl flow/top/slice_clocks.tcl flow/top/constraints.tcl \
-                flow/common/corners.tcl flow/common/corner_report.tcl
+                flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/corner_report.tcl
 top_cts_settings = PNR_SETTINGS TOP_CELL_PADDING TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER_SIZES TOP_CTS_ROOT_SIZE \
                    TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_MAX_SKEW TOP_CTS_NDR \
                    TOP_AXI_DELAY_SIZE TOP_AXI_DELAY_LIMIT TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
@@ -136,7 +136,7 @@ $(TOP_BUILD)/cts/demap_top.odb: $(TOP_BUILD)/cts/inputs.sha256 $(TOP_BUILD)/plac
 # routing, fill and extraction
 top_route_files = $(TOP_BUILD)/cts/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow/top/route.tcl \
                   flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl \
-                  flow/common/corner_report.tcl
+                  flow/common/clock_tree.tcl flow/common/route.tcl flow/common/corner_report.tcl
 top_route_settings = PNR_SETTINGS TOP_CELL_PADDING TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
                      TOP_MIN_CLK_ROUTING_LAYER TOP_ROUTING_ADJUSTMENTS TOP_CONGESTION_ITERATIONS \
                      TOP_CTS_WIRE_LAYER TOP_SCAN_ENABLE_CYCLES TOP_SETUP_MARGIN \
@@ -152,7 +152,7 @@ $(TOP_BUILD)/route/demap_top.odb: $(TOP_BUILD)/route/inputs.sha256 $(TOP_BUILD)/
 # hold ECO on the routed layout
 top_eco_files = $(TOP_BUILD)/route/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow/top/eco.tcl \
                 flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl \
-                flow/common/corner_report.tcl
+                flow/common/clock_tree.tcl flow/common/route.tcl flow/common/corner_report.tcl
 top_eco_settings = $(top_route_settings) TOP_ECO_HOLD_MARGIN
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 FORCE

@@ -8,6 +8,8 @@ set platform $::env(PLATFORM_DIR)
 
 read_db $::env(INPUT_DB)
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/route.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -23,13 +25,8 @@ set log [open $reports/eco_edits.txt w]
 source $::env(ECO_CONES)
 
 # timing of the signed-off layout
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(INPUT_SPEF)
-}
-foreach corner {slow fast} {
-  puts [format "before the change, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+read_corner_spef $::env(INPUT_SPEF)
+print_corner_slacks {before the change}
 
 proc is_register {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
@@ -151,15 +148,9 @@ proc sweep {nets} {
   }
 }
 
-# Placement stays: every placed cell is locked while the new ones are legalised.
+# placement stays
 remove_fillers
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed_before [$inst getName] 1
-    $inst setPlacementStatus LOCKED
-  }
-}
+set placed_before [lock_placement]
 global_route -start_incremental
 
 # new cones
@@ -361,49 +352,23 @@ detailed_placement
 # endpoint of the signed-off layout that meets hold narrowly (over 300 buffers), which
 # the change has no need of.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(INPUT_SPEF)
-}
-foreach corner {slow fast} {
-  puts [format "after the change, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+read_corner_spef $::env(INPUT_SPEF)
+print_corner_slacks {after the change}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold $::env(HOLD_CELLS) -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 
+set placed_since [unlock_placement $placed_before]
 set repair_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name]} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {![string match eco_late_* $name]} {
+foreach inst $placed_since {
+  if {![string match eco_late_* [$inst getName]]} {
     incr repair_cells
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
 }
+set changed_nets [dict merge $changed_nets [signal_nets $placed_since]]
 puts "eco: $repair_cells repair cells added, [dict size $changed_nets] nets rerouted"
-dict for {name net} $changed_nets {
-  if {[catch {$net getWire} wire]} {
-    continue
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $changed_nets
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # detailed route of the changed nets, then fill
@@ -412,11 +377,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # final checks
-check_placement -verbose
-puts "check_placement: no faults"
-drt::check_drc -output_file $reports/final_drc.rpt
-set drc_count [[$block findMarkerCategory DRC] getMarkerCount]
-puts "check_drc: $drc_count markers"
+set drc_count [check_routed_layout $reports/final_drc.rpt]
 
 write_db $results/$design.odb
 write_def $results/$design.def
@@ -484,9 +445,7 @@ close $chains_out
 # extracted timing at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$design.spef
-}
+read_corner_spef $results/$design.spef
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $flow_dir/common/corner_report.tcl

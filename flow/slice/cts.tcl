@@ -6,10 +6,9 @@ set results $::env(STAGE_DIR)
 
 read_db $::env(INPUT_DB)
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-
-set block [ord::get_db_block]
 
 # clock wires
 # The tree runs on M4 to M6, so it is estimated with M5's values rather than the
@@ -20,11 +19,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # The SRAMs' clock pins stay on the register tree. The builder balances them with the
 # registers here, where taking them off and giving each a buffer of its own on the tree
 # changed neither their arrival nor the hold cells to speak of.
-set cts_buffers {}
-foreach size $::env(CTS_BUFFER_SIZES) {
-  lappend cts_buffers BUF${size}_ASAP7_75t_L
-}
-clock_tree_synthesis -buf_list $cts_buffers \
+clock_tree_synthesis -buf_list [clock_buffer_cells $::env(CTS_BUFFER_SIZES)] \
   -root_buf BUF$::env(CTS_ROOT_SIZE)_ASAP7_75t_L \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -49,23 +44,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # setup, then hold at both corners
-# The kit's hold buffers (HB*) fall under the bar on narrow cells and are freed for
-# hold repair alone. They give more delay per cell than BUFx2, which halved the
-# hold cells here.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-}
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
-set hold_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $names_before [$inst getName]]} {
-    incr hold_cells
-  }
-}
+set hold_cells [repair_hold $::env(HOLD_CELLS) -hold_margin $::env(HOLD_MARGIN)]
 
 # legal placement
 detailed_placement

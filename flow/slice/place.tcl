@@ -7,7 +7,7 @@ set results $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 source $flow_dir/common/platform.tcl
 read_sdc $::env(SDC)
-source $flow_dir/common/scan_insert.tcl
+source $flow_dir/common/scan_stitch.tcl
 
 # The functional constraints hold scan_en low. The layout leaves it free, so that its buffer
 # tree is repaired and the enable paths are timed.

@@ -12,12 +12,12 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 }
 
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
 source $flow_dir/top/constraints.tcl
 read_liberty -corner slow $::env(SLICE_LIB)
 read_liberty -corner fast $::env(SLICE_LIB_FAST)
 top_read_sdc
 
-set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
@@ -35,11 +35,7 @@ set_wire_rc -clock -layer $::env(TOP_CTS_WIRE_LAYER)
 # builder makes their clock pins early by that much and their own flops line up with ours.
 # Only the upper half of the tree gets the wide rule. By default the nets into the slices
 # took it too, and one of them overflowed the gcell at a slice's clock pin.
-set cts_buffers {}
-foreach size $::env(TOP_CTS_BUFFER_SIZES) {
-  lappend cts_buffers BUF${size}_ASAP7_75t_L
-}
-clock_tree_synthesis -buf_list $cts_buffers \
+clock_tree_synthesis -buf_list [clock_buffer_cells $::env(TOP_CTS_BUFFER_SIZES)] \
   -root_buf BUF$::env(TOP_CTS_ROOT_SIZE)_ASAP7_75t_L \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
@@ -85,28 +81,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 top_read_sdc
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts [format "tree, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+print_corner_slacks tree
 
 # setup, then hold at both corners
-# The kit's hold buffers are freed for hold repair alone.
 top_keep_port_nets
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-}
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-set_dont_use $::env(TOP_HOLD_CELLS)
-set hold_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $names_before [$inst getName]]} {
-    incr hold_cells
-  }
-}
+set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN)]
 
 # legal placement
 detailed_placement

@@ -14,6 +14,8 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 }
 
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/route.tcl
 source $flow_dir/top/constraints.tcl
 read_liberty -corner slow $::env(SLICE_LIB)
 read_liberty -corner fast $::env(SLICE_LIB_FAST)
@@ -22,18 +24,12 @@ top_read_sdc
 set_wire_rc -clock -layer $::env(TOP_CTS_WIRE_LAYER)
 set_placement_padding -global -left $::env(TOP_CELL_PADDING) -right $::env(TOP_CELL_PADDING)
 
-set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
 # extracted timing of the routed layout
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(INPUT_SPEF)
-}
-foreach corner {slow fast} {
-  puts [format "routed, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+read_corner_spef $::env(INPUT_SPEF)
+print_corner_slacks routed
 
 # hold repair
 # Detailed routing takes a few ps from the hold that repair left on the global routes,
@@ -41,45 +37,16 @@ foreach corner {slow fast} {
 # included, a few ps earlier than the top alone. Repair here works on the extracted
 # wires with the ECO's own margin. Only new cells move.
 remove_fillers
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed_before [$inst getName] 1
-    $inst setPlacementStatus LOCKED
-  }
-}
+set placed_before [lock_placement]
 global_route -start_incremental
 top_keep_port_nets
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
-set_dont_use $::env(TOP_HOLD_CELLS)
+repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
 detailed_placement
-set eco_cells 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name]} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  incr eco_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+set new_cells [unlock_placement $placed_before]
+set eco_cells [llength $new_cells]
+set changed_nets [signal_nets $new_cells]
 puts "eco: $eco_cells hold cells added, [dict size $changed_nets] nets rerouted"
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $changed_nets
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # detailed route of the changed nets, then fill
@@ -90,11 +57,7 @@ filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 
 # final checks
-check_placement -verbose
-puts "check_placement: no faults"
-drt::check_drc -output_file $reports/final_drc.rpt
-set drc_count [[$block findMarkerCategory DRC] getMarkerCount]
-puts "check_drc: $drc_count markers"
+set drc_count [check_routed_layout $reports/final_drc.rpt]
 
 write_db $results/$design.odb
 write_def $results/$design.def
@@ -103,9 +66,7 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(TOP_FILL_CELLS)]
 # extracted timing at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$design.spef
-}
+read_corner_spef $results/$design.spef
 top_read_sdc
 source $flow_dir/common/corner_report.tcl
 source $flow_dir/top/slice_clocks.tcl

@@ -8,7 +8,7 @@ read_db $::env(INPUT_DB)
 source $flow_dir/common/platform.tcl
 read_liberty $::env(SLICE_LIB)
 read_sdc $::env(SDC)
-source $flow_dir/common/scan_insert.tcl
+source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/top/scan_chains.tcl
 
 # The functional constraints hold scan_en low. The layout leaves it free, so that its buffer

@@ -13,6 +13,8 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 }
 
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/route.tcl
 source $flow_dir/top/constraints.tcl
 read_liberty -corner slow $::env(SLICE_LIB)
 read_liberty -corner fast $::env(SLICE_LIB_FAST)
@@ -23,43 +25,8 @@ set_wire_rc -clock -layer $::env(TOP_CTS_WIRE_LAYER)
 # the clock tree stage's room around each cell, for legalization here
 set_placement_padding -global -left $::env(TOP_CELL_PADDING) -right $::env(TOP_CELL_PADDING)
 
-set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
-
-# The router writes its congestion report only where overflow is left, and goes on all
-# the same, so the stage stops on any entry in it.
-proc stop_on_overflow {report_file} {
-  if {![file exists $report_file]} {
-    return
-  }
-  set edges 0
-  set tracks 0
-  set stream [open $report_file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-      incr edges
-      incr tracks $excess
-    }
-  }
-  close $stream
-  if {$edges == 0 && [file size $report_file] > 0} {
-    error "route: $report_file holds no congestion entry that could be read"
-  }
-  if {$edges > 0} {
-    error "route: overflow on the $edges gcell edges listed in $report_file, $tracks tracks in all"
-  }
-}
-
-proc hold_cell_count {block names_before} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $names_before [$inst getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 # global route
 # The slices' abstracts block M1 to M6, so only M7 runs over them. Nets are routed without
@@ -81,21 +48,11 @@ stop_on_overflow $reports/congestion.rpt
 # overflowed the corridor.
 estimate_parasitics -global_routing
 top_read_sdc
-foreach corner {slow fast} {
-  puts [format "global route, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+print_corner_slacks {global route}
 top_keep_port_nets
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-}
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-set_dont_use $::env(TOP_HOLD_CELLS)
-set hold_cells [hold_cell_count $block $names_before]
+set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN)]
 detailed_placement
 
 # global route again, in full
@@ -103,10 +60,7 @@ global_route -guide_file $results/route.guide -congestion_report_file $reports/c
   -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -critical_nets_percentage 0 -verbose
 stop_on_overflow $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts [format "global route repaired, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+print_corner_slacks {global route repaired}
 
 # detailed route
 set_thread_count $::env(TOP_ROUTE_THREADS)
@@ -121,11 +75,7 @@ filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 
 # final checks
-check_placement -verbose
-puts "check_placement: no faults"
-drt::check_drc -output_file $reports/final_drc.rpt
-set drc_count [[$block findMarkerCategory DRC] getMarkerCount]
-puts "check_drc: $drc_count markers"
+set drc_count [check_routed_layout $reports/final_drc.rpt]
 
 write_db $results/$design.odb
 write_def $results/$design.def
@@ -134,9 +84,7 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(TOP_FILL_CELLS)]
 # extracted timing at both corners, the one SPEF read for each
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$design.spef
-}
+read_corner_spef $results/$design.spef
 top_read_sdc
 source $flow_dir/common/corner_report.tcl
 source $flow_dir/top/slice_clocks.tcl

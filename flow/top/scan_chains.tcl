@@ -1,4 +1,4 @@
-# Scan stitching of the top's own flops, with the procs of flow/common/scan_insert.tcl
+# Scan stitching of the top's own flops, with the procs of flow/common/scan_stitch.tcl
 
 proc top_scan_leads_to_block {net} {
   if {$net eq "NULL"} {
@@ -107,138 +107,35 @@ proc top_scan_move_port {bterm inst} {
 }
 
 proc top_scan_stitch {port_names max_length report_file} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
-  set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-
   set scan_in_ports [lmap name $port_names {$block findBTerm $name}]
-  set chain_count [llength $scan_in_ports]
 
-  # flops of each clock domain
-  set domains [dict create]
-  set seen [dict create]
-  foreach clock [all_clocks] {
-    set flops {}
-    foreach cell [all_registers -clock $clock -edge_triggered] {
-      set inst [sta::sta_to_db_inst $cell]
-      set name [$inst getName]
-      if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $name]} {
-        dict set seen $name 1
-        lappend flops $inst
-      }
-    }
-    if {[llength $flops] > 0} {
-      dict set domains [get_name $clock] $flops
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
-      error "scan: [$inst getName] is reached by no clock"
-    }
-  }
+  set domains [scan_domains]
+  set shares [scan_shares $domains $max_length [llength $scan_in_ports]]
 
-  # each domain gets the chains it needs, and spare ports go where chains are longest
-  set shares [dict create]
-  set used 0
-  dict for {clock flops} $domains {
-    set share [expr {int(ceil(double([llength $flops]) / $max_length))}]
-    dict set shares $clock $share
-    incr used $share
-    puts "scan: $clock has [llength $flops] flops, $share chains of at most $max_length"
-  }
-  if {$used > $chain_count} {
-    error "scan: $used chains of at most $max_length flops are needed, and the top has $chain_count scan ports of its own"
-  }
-  for {} {$used < $chain_count} {incr used} {
-    set longest ""
-    set length 0
-    dict for {clock flops} $domains {
-      set per_chain [expr {double([llength $flops]) / [dict get $shares $clock]}]
-      if {$per_chain > $length} {
-        set longest $clock
-        set length $per_chain
-      }
-    }
-    dict incr shares $longest
-  }
-
-  # vertical strips from west to east, each walked north along its west half and back
-  # south, so that both of its ends face the scan ports on the south edge
-  set chains {}
-  dict for {clock flops} $domains {
-    set count [llength $flops]
-    set share [dict get $shares $clock]
-    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
-    for {set strip 0} {$strip < $share} {incr strip} {
-      set members [lrange $by_x [expr {$strip * $count / $share}] [expr {($strip + 1) * $count / $share - 1}]]
-      set middle [lindex $members [expr {[llength $members] / 2}] 1]
-      set up {}
-      set down {}
-      foreach item $members {
-        lassign $item inst x
-        set y [lindex [$inst getLocation] 1]
-        if {$x < $middle} {
-          lappend up [list $inst $y]
-        } else {
-          lappend down [list $inst $y]
-        }
-      }
-      set order [concat [lsort -integer -increasing -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
-      lappend chains [list $clock 0 [lmap item $order {lindex $item 0}]]
-    }
-  }
+  # Each strip is walked north along its west half and back south, so that both of its
+  # ends face the scan ports on the south edge.
+  set chains [scan_strips $domains $shares north]
 
   # strips and ports both in order from west to east
   set chains [lsort -integer -index 1 [lmap chain $chains {
-    lassign $chain clock x flops
+    lassign $chain clock flops
     set sum 0
     foreach inst $flops {
       incr sum [lindex [$inst getLocation] 0]
     }
     list $clock [expr {$sum / [llength $flops]}] $flops
   }]]
-  set ports_by_x [lsort -integer -index 1 [lmap bterm $scan_in_ports {
-    list $bterm [lindex [$bterm getFirstPinLocation] 1]
-  }]]
+  set ports_by_x [scan_ports_by_x $scan_in_ports]
 
-  set scan_enable [[$block findBTerm scan_en] getNet]
   set out [open $report_file w]
   puts $out "chain\tclock\tflops\tscan_in\tscan_out\tfirst\tlast"
   set index 0
   foreach chain $chains {
     lassign $chain clock x flops
-    set in_port [lindex $ports_by_x $index 0]
-    regexp {^scan_in(\[\d+\])?$} [$in_port getName] -> bit
-    set out_port [$block findBTerm scan_out$bit]
-    if {$out_port eq "NULL"} {
-      error "scan: no scan_out$bit beside [$in_port getName]"
-    }
-
-    # enable buffer in the middle of the chain
-    set sum_x 0
-    set sum_y 0
-    foreach inst $flops {
-      lassign [$inst getLocation] flop_x flop_y
-      incr sum_x $flop_x
-      incr sum_y $flop_y
-    }
-    set enable_buffer [odb::dbInst_create $block $buffer_master top_scan_enable_buffer_$index]
-    scan_place_at $enable_buffer [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-    [$enable_buffer findITerm A] connect $scan_enable
-    set enable_net [scan_new_net $block top_scan_enable_$index]
-    [$enable_buffer findITerm Y] connect $enable_net
-
-    # scan path
-    set previous [$in_port getNet]
-    if {$previous eq "NULL"} {
-      set previous [scan_new_net $block [$in_port getName]]
-      $in_port connect $previous
-    }
-    foreach inst $flops {
-      [$inst findITerm SI] connect $previous
-      [$inst findITerm SE] connect $enable_net
-      set previous [scan_output_net $block [$inst findITerm QN]]
-    }
+    set in_port [lindex $ports_by_x $index]
+    set out_port [scan_out_port $in_port]
+    set last_net [scan_connect_chain $flops $in_port top_scan_enable_buffer_$index top_scan_enable_$index]
 
     # The netlist drives the port low through a buffer; the chain takes its place.
     set old [$out_port getNet]
@@ -246,7 +143,7 @@ proc top_scan_stitch {port_names max_length report_file} {
       $out_port disconnect
       top_scan_prune $old
     }
-    $out_port connect $previous
+    $out_port connect $last_net
 
     # the pair moves under the ends of its chain
     top_scan_move_port $in_port [lindex $flops 0]
@@ -257,6 +154,7 @@ proc top_scan_stitch {port_names max_length report_file} {
     incr index
   }
   close $out
-  puts "scan: [dict size $seen] flops in $index chains of the top, the longest\
+  set flop_count [llength [concat {*}[dict values $domains]]]
+  puts "scan: $flop_count flops in $index chains of the top, the longest\
         [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 2]}]]"
 }
