@@ -21,3 +21,8 @@ proc top_keep_port_nets {} {
     set_dont_touch [get_nets -of_objects $port]
   }
 }
+
+# options of the hold repair that the tool settings may add
+if {![info exists ::top_hold_repair_options]} {
+  set ::top_hold_repair_options {}
+}

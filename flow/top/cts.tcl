@@ -86,7 +86,8 @@ print_corner_slacks tree
 # setup, then hold at both corners
 top_keep_port_nets
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN)]
+set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN) \
+  {*}$::top_hold_repair_options]
 
 # legal placement
 detailed_placement

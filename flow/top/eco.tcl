@@ -17,6 +17,7 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/clock_tree.tcl
 source $flow_dir/common/route.tcl
 source $flow_dir/top/constraints.tcl
+source $flow_dir/top/slice_clocks.tcl
 read_liberty -corner slow $::env(SLICE_LIB)
 read_liberty -corner fast $::env(SLICE_LIB_FAST)
 set ::clock_tree_built 1
@@ -31,7 +32,7 @@ file mkdir $reports
 read_corner_spef $::env(INPUT_SPEF)
 print_corner_slacks routed
 
-# hold repair
+# axi_aclk delay and hold repair
 # Detailed routing takes a few ps from the hold that repair left on the global routes,
 # and flat timing reads port paths against the mean arrival of every register, slices
 # included, a few ps earlier than the top alone. Repair here works on the extracted
@@ -39,12 +40,17 @@ print_corner_slacks routed
 remove_fillers
 set placed_before [lock_placement]
 global_route -start_incremental
+set clock_nets [top_axi_rebalance]
 top_keep_port_nets
-repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
+  {*}$::top_hold_repair_options
 detailed_placement
 set new_cells [unlock_placement $placed_before]
 set eco_cells [llength $new_cells]
 set changed_nets [signal_nets $new_cells]
+foreach net $clock_nets {
+  dict set changed_nets [$net getName] $net
+}
 puts "eco: $eco_cells hold cells added, [dict size $changed_nets] nets rerouted"
 destroy_wires $changed_nets
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
@@ -69,7 +75,6 @@ write_spef $results/$design.spef
 read_corner_spef $results/$design.spef
 top_read_sdc
 source $flow_dir/common/corner_report.tcl
-source $flow_dir/top/slice_clocks.tcl
 top_slice_clocks $reports/slice_clocks.txt
 set summary [open $reports/summary.txt a]
 puts $summary "eco_cells_added $eco_cells"

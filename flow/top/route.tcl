@@ -52,7 +52,8 @@ print_corner_slacks {global route}
 top_keep_port_nets
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN)]
+set hold_cells [repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN) \
+  {*}$::top_hold_repair_options]
 detailed_placement
 
 # global route again, in full

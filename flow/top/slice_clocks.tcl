@@ -97,3 +97,74 @@ proc top_slice_clocks {report_file} {
   }
   close $stream
 }
+
+# Delay buffers at the axi_aclk port, in order from the port
+proc top_axi_delay_chain {} {
+  set chain {}
+  set net [[ord::get_db_block] findNet axi_aclk]
+  while {1} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match axi_clock_delay* [$inst getName]] && [$iterm isInputSignal]} {
+        set next $inst
+      }
+    }
+    if {$next eq "NULL"} {
+      return $chain
+    }
+    lappend chain $next
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# Take one buffer out of a net: its loads move to the net that drives it
+proc top_remove_repeater {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $in_net
+}
+
+# The core tree comes out some 25 ps faster on its routes than on the placement's estimate,
+# and the short AXI tree does not, so axi_aclk lands late and every crossing from clk needs
+# hold buffers. On the extracted layout, delay buffers come off its port until it is within
+# half a buffer of clk's mean arrival at the slow corner. Returns the nets whose loads changed.
+proc top_axi_rebalance {} {
+  set gap [expr {[top_mean_arrival axi_aclk slow] - [top_mean_arrival clk slow]}]
+  set chain [top_axi_delay_chain]
+  if {[llength $chain] == 0} {
+    error "axi_aclk: no delay buffers at its port"
+  }
+  set last [[lindex $chain end] getName]
+  set step [expr {[top_clock_arrival [get_pins $last/Y] slow axi_aclk] - \
+                  [top_clock_arrival [get_pins $last/A] slow axi_aclk]}]
+  set count [expr {max(0, min(int(floor($gap / $step + 0.5)), [llength $chain]))}]
+  set nets {}
+  foreach inst [lrange $chain [expr {[llength $chain] - $count}] end] {
+    lappend nets [top_remove_repeater $inst]
+  }
+  puts [format "axi_aclk: %.1f ps behind clk's mean arrival, %d of %d delay buffers of %.1f ps taken out" \
+    $gap $count [llength $chain] $step]
+  return [lsort -unique $nets]
+}
