@@ -2,6 +2,7 @@
 """Deliberately broken copies of check inputs, for the runs that must see each check fail."""
 
 import argparse
+import gzip
 import re
 import sys
 from pathlib import Path
@@ -100,22 +101,92 @@ def open_block_scan_output(args):
     Path(args.out).write_text(without_connection(text, pin))
 
 
+def scan_input_driver(source, block):
+    # The cell that drives bit 0 of scan_in of the last instance, with its name, flavour and
+    # connections as groups 1 to 4
+    text, _, nets = block_scan_pin(source, block)
+    output = rf"\.Y\(\s*{re.escape(nets[0])}\s*\)"
+    driver = re.compile(rf"^\s*(\w+?)_ASAP7_75t_(\w+)(\s+[^\s(;]+\s*\()([^;]*?{output})", re.M).search(text)
+    if not driver:
+        sys.exit(f"break copy: no cell drives {nets[0]} in {source}")
+    return text, nets[0], driver
+
+
 def invert_block_scan_input(args):
     # The repeater that drives bit 0 of scan_in of the last instance becomes an inverter, or a
     # buffer if it was an inverter, so the path from the level's port inverts once.
-    text, _, nets = block_scan_pin(args.source, args.block)
-    output = rf"\.Y\(\s*{re.escape(nets[0])}\s*\)"
-    driver = re.compile(rf"^\s*(\w+?)_ASAP7_75t_(\w+)(\s+[^\s(;]+\s*\([^;]*?{output})", re.M).search(text)
-    if not driver:
-        sys.exit(f"break copy: no cell drives {nets[0]} in {args.source}")
+    text, net, driver = scan_input_driver(args.source, args.block)
     cell, flavour = driver.group(1), driver.group(2)
     if re.match(r"(INV|CKINV)", cell):
         swapped = "BUFx2"
     elif re.match(r"(BUF|HB\d)", cell):
         swapped = "INVx2"
     else:
-        sys.exit(f"break copy: {nets[0]} is driven by {cell}, not by a repeater, in {args.source}")
+        sys.exit(f"break copy: {net} is driven by {cell}, not by a repeater, in {args.source}")
     Path(args.out).write_text(text[:driver.start(1)] + f"{swapped}_ASAP7_75t_{flavour}" + text[driver.start(3):])
+
+
+def and_block_scan_input(args):
+    # The buffer that drives bit 0 of scan_in of the last instance becomes an AND gate with its
+    # second input tied high. The data still passes, but the cell is no buffer.
+    text, net, driver = scan_input_driver(args.source, args.block)
+    if not re.match(r"(BUF|HB\d)", driver.group(1)):
+        sys.exit(f"break copy: {net} is driven by {driver.group(1)}, not by a buffer, in {args.source}")
+    Path(args.out).write_text(text[:driver.start(1)] + f"AND2x2_ASAP7_75t_{driver.group(2)}" + driver.group(3)
+                              + ".B(1'b1), " + text[driver.start(4):])
+
+
+def liberty_cell(text, cell, path):
+    # Start and end of a cell's group, the end just past its closing brace
+    start = re.compile(rf"^[ \t]*cell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)\s*\{{", re.M).search(text)
+    if not start:
+        sys.exit(f"break copy: no cell {cell} in {path}")
+    depth = 0
+    for brace in re.finditer(r"[{}]", text[start.end() - 1:]):
+        depth += 1 if brace.group(0) == "{" else -1
+        if depth == 0:
+            return start.start(), start.end() - 1 + brace.end()
+    sys.exit(f"break copy: cell {cell} in {path} does not end")
+
+
+def break_liberty(args):
+    # The Liberty file that holds the cell driving bit 0 of scan_in of the last block instance
+    # is copied with that cell changed, and the list of files to use is written beside it.
+    _, net, driver = scan_input_driver(args.source, args.block)
+    cell = f"{driver.group(1)}_ASAP7_75t_{driver.group(2)}"
+    pattern = re.compile(rf"^[ \t]*cell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)", re.M)
+    texts = {}
+    for path in args.liberty:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            texts[path] = stream.read()
+    holders = [path for path, text in texts.items() if pattern.search(text)]
+    if len(holders) != 1:
+        sys.exit(f"break copy: {cell}, which drives {net}, is in {len(holders)} of the Liberty files")
+    path = holders[0]
+    text = texts[path]
+    start, end = liberty_cell(text, cell, path)
+    group = text[start:end]
+    if args.change == "drop-cell":
+        broken = text[:start] + text[end:]
+    elif args.change == "cut":
+        broken = text[:(start + end) // 2]
+    else:
+        function = re.compile(r"^([ \t]*function\s*:\s*)\"([^\"]*)\"\s*;[ \t]*\n", re.M).search(group)
+        if not function:
+            sys.exit(f"break copy: cell {cell} in {path} has no function")
+        if args.change == "drop-function":
+            group = group[:function.start()] + group[function.end():]
+        else:
+            group = group[:function.start(2)] + f"!({function.group(2)})" + group[function.end(2):]
+        broken = text[:start] + group + text[end:]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / Path(path).name.removesuffix(".gz")
+    copy.write_text(broken)
+    files = [str(copy) if name == path else name for name in args.liberty]
+    (out / "liberty.txt").write_text(" ".join(files) + "\n")
+    print(f"break copy: {cell}, which drives {net}, with {args.change} in {copy}")
 
 
 def drop_block_instances(args):
@@ -278,6 +349,8 @@ def main():
                            ("open-block-scan-output", open_block_scan_output),
                            ("float-block-scan-output", float_block_scan_output),
                            ("invert-block-scan-input", invert_block_scan_input),
+                           ("and-block-scan-input", and_block_scan_input),
+                           ("break-liberty-of-block-scan-input", break_liberty),
                            ("drop-block-instances", drop_block_instances),
                            ("drop-flop-pin", drop_flop_pin), ("narrow-scan-output", narrow_scan_output),
                            ("edit-chain", edit_chain), ("empty-chain-list", empty_chain_list),
@@ -302,6 +375,10 @@ def main():
             command.add_argument("--header", action="store_true", help="edit the header instead of the first chain")
         if name == "drop-line":
             command.add_argument("--text", required=True)
+        if name == "break-liberty-of-block-scan-input":
+            command.add_argument("--liberty", action="append", required=True)
+            command.add_argument("--change", choices=("drop-function", "invert-function", "drop-cell", "cut"),
+                                 required=True)
     args = parser.parse_args()
     args.function(args)
 

@@ -16,6 +16,14 @@ CHECK_LEVEL ?= demap_slice
 CHECK_DIR ?= build/checks/$(CHECK_LEVEL)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Liberty of every flavour at one corner, since repair may bring any of them. The SRAM's one
+# view serves every corner.
+# $(call kit_liberty,corner)
+kit_liberty_views = SEQ_%_nldm_220123.lib AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
+    OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz
+kit_liberty = $(foreach flavor,LVT RVT SLVT,$(foreach view,$(kit_liberty_views),\
+    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavor)_$(1),$(view)))) $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+
 # Limits of the specification
 CHECK_CHAIN_LIMIT = 300
 CHECK_IDLE_LIMIT_PCT = 15
@@ -65,14 +73,17 @@ checks-fail: check-scan-fail check-reset-fail check-power-fail
 # Scan flush
 # The chains of the layout netlist are shifted with a pattern from the chain lists, which
 # must cover every scan port and every scan flop. A block's chain list names the block's
-# own ports, and its chains are traced to the level's ports in the level's netlist.
+# own ports, and its chains are traced to the level's ports in the level's netlist, through
+# the cells that the Liberty describes as buffers or inverters.
 CHECK_CHAINS ?= build/$(CHECK_LEVEL)/place/scan_chains.tsv
+CHECK_SCAN_LIBERTY ?= $(call kit_liberty,SS)
 CHECK_BLOCK_CHAINS ?= $(foreach block,$(call check_blocks,$(CHECK_LEVEL)),$(block)=build/$(block)/place/scan_chains.tsv)
 CHECK_SCAN_DIR ?= $(CHECK_DIR)/scan
 check_block_chain_files = $(foreach spec,$(CHECK_BLOCK_CHAINS),$(lastword $(subst =, ,$(spec))))
 
 check-scan:
-	$(call check_inputs,$@,$(CHECK_DESIGN) $(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(CHECK_CHAINS) $(check_block_chain_files))
+	$(call check_inputs,$@,$(CHECK_DESIGN) $(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS) $(CHECK_CHAINS) $(check_block_chain_files) \
+	    $(CHECK_SCAN_LIBERTY))
 	@rm -rf $(CHECK_SCAN_DIR)
 	@mkdir -p $(CHECK_SCAN_DIR)
 	@$(call check_cell_models,$(CHECK_NETLIST) $(CHECK_BLOCK_NETLISTS),$(CHECK_SCAN_DIR)/cells.v)
@@ -80,7 +91,7 @@ check-scan:
 	    $(foreach netlist,$(CHECK_NETLIST),--netlist $(netlist)) \
 	    $(foreach netlist,$(CHECK_BLOCK_NETLISTS),--block-netlist $(netlist)) \
 	    --chains $(CHECK_CHAINS) $(foreach spec,$(CHECK_BLOCK_CHAINS),--block-chains $(spec)) \
-	    --max-length $(CHECK_CHAIN_LIMIT) \
+	    --max-length $(CHECK_CHAIN_LIMIT) $(foreach file,$(CHECK_SCAN_LIBERTY),--liberty $(file)) \
 	    --model $(CHECK_SCAN_DIR)/cells.v $(foreach model,$(CHECK_OWN_MODELS),--model $(model)) \
 	    --bench checks/scan_flush_tb.sv --out $(CHECK_SCAN_DIR)
 	@$(check_make) check-scan-simulation CHECK_SCAN_DIR=$(CHECK_SCAN_DIR); \
@@ -100,12 +111,15 @@ check-scan-simulation:
 # A level with blocks also takes a block netlist with one scan input tied low, block chain
 # lists with one flop moved from the second chain to the first or taken off the first, and
 # level netlists without any block instance or whose last block instance has bit 0 of
-# scan_in tied low, crossed with bit 1, shorted to bit 1, on the scan_en net or behind an
-# inverter, its scan_out left open, or bit 0 of scan_out on a net of its own or shorted to
-# bit 1.
-# Two more runs of a level with blocks take no copy. A block chain list given without its
-# module name must fail on the option. With no block chain list at all the blocks' chains are
-# not traced, so the port check fails on the bits that the blocks serve.
+# scan_in tied low, crossed with bit 1, shorted to bit 1, on the scan_en net, behind an
+# inverter or behind an AND gate with its other input tied high, its scan_out left open, or
+# bit 0 of scan_out on a net of its own or shorted to bit 1. The cell that drives that bit 0
+# of scan_in is also changed in a copy of its Liberty file: its function is taken out or
+# inverted, its cell is taken out, or the file is cut short inside it.
+# Four more runs of a level with blocks take no copy. A block chain list given without its
+# module name must fail on the option, and so must a level given no Liberty or one file
+# twice. With no block chain list at all the blocks' chains are not traced, so the port check
+# fails on the bits that the blocks serve.
 check_scan_bad = $(CHECK_DIR)/bad/scan
 check_scan_block = $(firstword $(call check_blocks,$(CHECK_LEVEL)))
 check_scan_block_netlist = $(firstword $(CHECK_BLOCK_NETLISTS))
@@ -121,6 +135,13 @@ check_scan_count = the chain lists hold [0-9]* flops and the netlists [0-9]* sca
 check_scan_shared_bit = $(CHECK_LEVEL): scan_in bits [0-9]* start or end no chain, and scan_in bits 0 serve more than one chain
 check_scan_block_ports = $(CHECK_LEVEL): scan_in bits 0 to [0-9]* start or end no chain
 check_scan_inverting = 1 scan paths through the router.s repeaters invert, first scan_in\[[0-9]*\] to
+check_scan_some_inverting = [0-9]* scan paths through the router.s repeaters invert, first
+check_scan_not_repeater = which is neither a buffer nor an inverter in the Liberty
+check_scan_and_gate = (AND2x2_ASAP7_75t_[A-Z]*), $(check_scan_not_repeater) (2 inputs and 1 output)
+check_scan_unknown_cell = cells* of $(CHECK_LEVEL) are in no Liberty file given, first
+check_scan_cut_liberty = the Liberty cannot be read: .* ends inside library
+check_scan_twice = the Liberty cannot be read: cell .* is described in .* and in
+check_scan_no_liberty = which needs the cells. Liberty (--liberty)
 
 # $(call check_scan_expect,run,variables,message,fault)
 define check_scan_expect
@@ -149,6 +170,13 @@ define check_scan_list_fault
 	$(call check_scan_expect,$(1),CHECK_CHAINS=$(check_scan_bad)/$(1).tsv,$(3),a chain list with $(4))
 endef
 
+# $(call check_scan_liberty_fault,run,change,message,fault)
+define check_scan_liberty_fault
+	@$(PYTHON) checks/break_copy.py break-liberty-of-block-scan-input $(CHECK_NETLIST) $(check_scan_bad)/$(1)_liberty \
+	    --block $(check_scan_block) --change $(2) $(foreach file,$(CHECK_SCAN_LIBERTY),--liberty $(file))
+	$(call check_scan_expect,$(1),CHECK_SCAN_LIBERTY="$$(cat $(check_scan_bad)/$(1)_liberty/liberty.txt)",$(3),a Liberty with $(4))
+endef
+
 define check_scan_fail_blocks
 	$(call check_inputs,$@,$(check_scan_block_netlist) $(check_scan_block_chains))
 	@$(PYTHON) checks/break_copy.py tie-scan-input $(check_scan_block_netlist) \
@@ -166,11 +194,18 @@ define check_scan_fail_blocks
 	$(call check_scan_pin_fault,out_floating,float-block-scan-output,scan_out\[0\] reaches no port bit,scan_out[0] on a net of its own)
 	$(call check_scan_pin_fault,out_shorted,short-block-scan-bits --pin scan_out,$(check_scan_two_outputs),scan_out[0] shorted to scan_out[1])
 	$(call check_scan_pin_fault,inverted,invert-block-scan-input,$(check_scan_inverting),an inverter before scan_in[0])
+	$(call check_scan_pin_fault,and_gate,and-block-scan-input,$(check_scan_and_gate),an AND gate for the buffer before scan_in[0])
+	$(call check_scan_liberty_fault,lib_function,drop-function,$(check_scan_not_repeater) (no function),the function of the buffer before scan_in[0] taken out)
+	$(call check_scan_liberty_fault,lib_inverted,invert-function,$(check_scan_some_inverting),the function of the buffer before scan_in[0] inverted)
+	$(call check_scan_liberty_fault,lib_cell,drop-cell,$(check_scan_unknown_cell),the buffer before scan_in[0] taken out)
+	$(call check_scan_liberty_fault,lib_cut,cut,$(check_scan_cut_liberty),its file cut short inside the buffer before scan_in[0])
 	@$(PYTHON) checks/break_copy.py drop-block-instances $(CHECK_NETLIST) $(call check_scan_bad_netlist,no_block) \
 	    --block $(check_scan_block)
 	$(call check_scan_expect,no_block,CHECK_NETLIST=$(call check_scan_bad_netlist,no_block),$(CHECK_LEVEL) holds no instance of $(check_scan_block),a netlist without $(check_scan_block) instances)
 	$(call check_scan_expect,unnamed_list,CHECK_BLOCK_CHAINS=$(check_scan_block_chains),is not MODULE=FILE,a $(check_scan_block) chain list without its module name)
 	$(call check_scan_expect,no_block_list,CHECK_BLOCK_CHAINS=,$(check_scan_block_ports),no $(check_scan_block) chain list)
+	$(call check_scan_expect,no_liberty,CHECK_SCAN_LIBERTY=,$(check_scan_no_liberty),no Liberty)
+	$(call check_scan_expect,lib_twice,CHECK_SCAN_LIBERTY="$(CHECK_SCAN_LIBERTY) $(firstword $(CHECK_SCAN_LIBERTY))",$(check_scan_twice),one Liberty file given twice)
 endef
 
 check-scan-fail:
@@ -195,7 +230,7 @@ check-scan-fail:
 	$(call check_scan_list_fault,list_port,edit-chain --column scan_out --value scan_en,a chain of $(CHECK_LEVEL) starts or ends on a port other than scan_out,a chain ending on scan_en)
 	$(call check_scan_list_fault,list_shared,edit-chain --column scan_in --value 'scan_in[0]',$(check_scan_shared_bit),two chains on scan_in[0])
 	$(if $(check_scan_block),$(check_scan_fail_blocks))
-	@echo "check-scan-fail: the scan flush failed on all $(if $(check_scan_block),26 broken copies and both runs without a copy,14 broken copies), as it must"
+	@echo "check-scan-fail: the scan flush failed on all $(if $(check_scan_block),31 broken copies and the four runs without a copy,14 broken copies), as it must"
 
 # Four-state reset
 # Each view runs from X through reset in functional operation, where scan_out must be
@@ -345,12 +380,7 @@ FLAT_SECONDS ?= 1800
 flat_corners = SS FF
 flat_modes = func shift
 
-# Every flavour is read, since repair may bring any of them. The SRAM's one view serves
-# every corner.
-flat_kit_views = SEQ_%_nldm_220123.lib AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
-    OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz
-flat_liberty = $(foreach flavor,LVT RVT SLVT,$(foreach view,$(flat_kit_views),\
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavor)_$(1),$(view)))) $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+flat_liberty = $(call kit_liberty,$(1))
 flat_netlists = $(FLAT_TOP_RUN)/layout/final.v $(if $(strip $(FLAT_INSTANCES)),$(FLAT_BLOCK_RUN)/layout/final.v)
 flat_block_spef = $(if $(strip $(FLAT_SPEF_INSTANCES)),$(FLAT_BLOCK_RUN)/parasitics/$(1).spef)
 flat_inputs = $(flat_netlists) $(foreach mode,$(flat_modes),$(FLAT_SDC_$(mode))) \

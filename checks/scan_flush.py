@@ -10,7 +10,8 @@ from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import INSTANCE, MODULE, NetlistError, count_cells, read_modules  # noqa: E402
+from liberty import LibertyError, read_cells  # noqa: E402
+from netlist import INSTANCE, MODULE, NOT_CELLS, NetlistError, count_cells, read_modules  # noqa: E402
 
 COLUMNS = ["chain", "clock", "flops", "scan_in", "scan_out"]
 PORT_BIT = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
@@ -21,9 +22,6 @@ ELEMENT = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[(\d+)(?::(\d+))?\])?$")
 CONSTANT = re.compile(r"^(\d*)'[bBhHdDoO][0-9a-fA-FxXzZ_]+$")
 BUS = re.compile(r"^\s*(?:input|output|inout|wire)\s+(?:wire\s+)?\[(\d+):(\d+)\]\s*([^;]+);", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+([^=;]+?)\s*=\s*([^=;]+?)\s*;", re.M)
-# The kit's buffers, hold buffers and inverters, which the router inserts on long nets
-REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
-INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def fail(message):
@@ -107,9 +105,13 @@ def check_ports(chains, width, name):
 
 
 class Connectivity:
-    """Nets of one module, with its repeaters and the scan pins of its block instances."""
+    """Nets of one module, with its repeaters and the scan pins of its block instances.
 
-    def __init__(self, text, name, blocks):
+    A repeater is a cell that the Liberty gives one input and one output, with the input or
+    its complement as the output's function, whatever the cell is called.
+    """
+
+    def __init__(self, text, name, blocks, cells):
         body = None
         for match in MODULE.finditer(text):
             if match.group(1) == name:
@@ -120,30 +122,53 @@ class Connectivity:
         for msb, lsb, names in BUS.findall(body):
             for bus in names.split(","):
                 self.buses[bus.strip()] = (int(msb), int(lsb))
+        # load entries are (kind, target, inverts, repeater instance)
         self.loads = {}
+        self.drivers = {}
+        self.kinds = {}
         self.block_inputs = {}
         self.block_outputs = {}
+        self.unknown = []
         for target, source in ASSIGN.findall(body):
             for sink, driver in zip(self.bits(target), self.bits(source)):
                 if sink is not None and driver is not None:
-                    self.loads.setdefault(driver, []).append(("repeater", sink, False))
-        for cell, instance, connections in INSTANCE.findall(body):
+                    self.loads.setdefault(driver, []).append(("repeater", sink, False, None))
+                    self.drivers[sink] = (None, None, driver)
+        for cell_name, instance, connections in INSTANCE.findall(body):
             instance = instance.strip()
-            if cell in blocks:
-                pins = self.pins(connections)
+            if cell_name in NOT_CELLS:
+                continue
+            pins = self.pins(connections)
+            if cell_name in blocks:
                 for bit, net in enumerate(pins.get("scan_in", [])):
                     self.block_inputs[(instance, bit)] = net
                     if net is not None:
-                        self.loads.setdefault(net, []).append(("block", (instance, bit), False))
+                        self.loads.setdefault(net, []).append(("block", (instance, bit), False, None))
                 for bit, net in enumerate(pins.get("scan_out", [])):
                     self.block_outputs[(instance, bit)] = net
-            elif REPEATER.match(cell):
-                pins = self.pins(connections)
-                if set(pins) != {"A", "Y"}:
-                    continue
-                source, sink = pins["A"][0], pins["Y"][0]
+                continue
+            cell = cells.get(cell_name)
+            if cell is None:
+                self.unknown.append((cell_name, instance))
+                continue
+            kind = cell.kind()
+            if kind:
+                self.kinds[instance] = kind
+                source = (pins.get(cell.inputs[0]) or [None])[0]
+                sink = (pins.get(cell.outputs[0]) or [None])[0]
+                if sink is not None:
+                    self.drivers[sink] = (instance, cell, source)
                 if source is not None and sink is not None:
-                    self.loads.setdefault(source, []).append(("repeater", sink, bool(INVERTER.match(cell))))
+                    self.loads.setdefault(source, []).append(("repeater", sink, kind == "inverter", instance))
+                continue
+            for pin, nets in pins.items():
+                for net in nets:
+                    if net is None:
+                        continue
+                    if pin in cell.outputs:
+                        self.drivers[net] = (instance, cell, None)
+                    elif pin in cell.inputs:
+                        self.loads.setdefault(net, []).append(("cell", (instance, cell), False, None))
 
     def bits(self, expression):
         """Net bits of a connection, bit 0 first, with None for a constant bit."""
@@ -179,23 +204,57 @@ class Connectivity:
     def pins(self, connections):
         return {pin: self.bits(expression) for pin, expression in CONNECTION.findall(connections)}
 
-    def reach(self, net, stop):
-        """Ends reached from a net through repeaters, with the repeaters and inversions on the way."""
+    def reach(self, net, stop, passed=None):
+        """Ends reached from a net through repeaters, with the repeaters and inversions on the way.
+
+        Other cells on the way end a path as ("cell", instance, cell). The repeaters of the paths
+        that end on a block pin or a stop net are added to passed.
+        """
         ends = []
         queue = deque([(net, 0, 0)])
-        seen = {net}
+        parents = {net: None}
         while queue:
             current, depth, inversions = queue.popleft()
             if current != net and stop(current):
                 ends.append((current, depth, inversions))
+                self.trace_back(parents, current, passed)
                 continue
-            for kind, target, inverts in self.loads.get(current, []):
+            for kind, target, inverts, instance in self.loads.get(current, []):
                 if kind == "block":
                     ends.append((("block",) + target, depth, inversions))
-                elif target not in seen:
-                    seen.add(target)
+                    self.trace_back(parents, current, passed)
+                elif kind == "cell":
+                    ends.append((("cell",) + target, depth, inversions))
+                elif target not in parents:
+                    parents[target] = (current, instance)
                     queue.append((target, depth + 1, inversions + inverts))
         return ends
+
+    def trace_back(self, parents, net, passed):
+        while passed is not None and parents.get(net):
+            net, instance = parents[net]
+            if instance is not None:
+                passed.add(instance)
+
+    def blocker(self, net):
+        """The first cell other than a repeater that drives the net through repeaters."""
+        seen = set()
+        while net in self.drivers and net not in seen:
+            seen.add(net)
+            instance, cell, source = self.drivers[net]
+            if cell is not None and not cell.kind():
+                return instance, cell
+            net = source
+        return None
+
+
+def stopped(found):
+    """The end of a message that names the cell a scan path meets, if any."""
+    if not found:
+        return ""
+    instance, cell = found
+    return (f", since its path meets {instance} ({cell.name}), which is neither a buffer nor an inverter "
+            f"in the Liberty ({cell.describe()})")
 
 
 def block_chains(args, modules, top, width, text):
@@ -212,10 +271,22 @@ def block_chains(args, modules, top, width, text):
     for name in sorted(placed - set(specs)):
         fail(f"{args.level} holds instances of {name}, but no chain list of {name} is given")
 
+    if not args.liberty:
+        fail(f"the chains of {', '.join(sorted(specs))} are traced through the router's repeaters, "
+             f"which needs the cells' Liberty (--liberty)")
     try:
-        wiring = Connectivity(text, args.level, set(specs))
+        cells = read_cells(args.liberty)
+    except (LibertyError, OSError, EOFError) as error:
+        fail(f"the Liberty cannot be read: {error}")
+    try:
+        wiring = Connectivity(text, args.level, set(specs), cells)
     except NetlistError as error:
         fail(str(error))
+    if wiring.unknown:
+        names = sorted({cell for cell, _ in wiring.unknown})
+        cell, instance = wiring.unknown[0]
+        fail(f"{len(wiring.unknown)} instances of {len(names)} cell{'s' if len(names) > 1 else ''} of {args.level} "
+             f"are in no Liberty file given, first {instance} ({cell})")
 
     def natural(name):
         return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
@@ -240,8 +311,9 @@ def block_chains(args, modules, top, width, text):
         sources = {}
         inverting = []
         depths = []
+        passed = set()
         for bit in range(width):
-            for end, depth, inversions in wiring.reach(("scan_in", bit), lambda net: False):
+            for end, depth, inversions in wiring.reach(("scan_in", bit), lambda net: False, passed):
                 if end[0] != "block":
                     continue
                 pin = (end[1], end[2])
@@ -259,15 +331,19 @@ def block_chains(args, modules, top, width, text):
                     net = wiring.block_inputs.get((instance, bit))
                     if net is None:
                         fail(f"{instance} scan_in[{bit}] is tied or unconnected")
-                    fail(f"{instance} scan_in[{bit}] is reached from no scan_in bit of {args.level}")
+                    fail(f"{instance} scan_in[{bit}] is reached from no scan_in bit of {args.level}"
+                         + stopped(wiring.blocker(net)))
                 net = wiring.block_outputs.get((instance, bit))
                 if net is None:
                     fail(f"{instance} scan_out[{bit}] is not connected")
-                ends = [found for found in wiring.reach(net, lambda current: current[0] == "scan_out")
-                        if found[0][0] == "scan_out" and found[0][1] is not None and found[0][1] < width]
+                found = wiring.reach(net, lambda current: current[0] == "scan_out", passed)
+                ends = [end for end in found
+                        if end[0][0] == "scan_out" and end[0][1] is not None and end[0][1] < width]
                 if len(ends) != 1:
-                    reached = ", ".join(f"scan_out[{found[0][1]}]" for found in ends) or "no port bit"
-                    fail(f"{instance} scan_out[{bit}] reaches {reached}, not one bit of scan_out")
+                    reached = ", ".join(f"scan_out[{end[0][1]}]" for end in ends) or "no port bit"
+                    cells_met = [end[0][1:] for end in found if end[0][0] == "cell"]
+                    fail(f"{instance} scan_out[{bit}] reaches {reached}, not one bit of scan_out"
+                         + ("" if ends else stopped(cells_met[0] if cells_met else None)))
                 destinations[(instance, bit)] = ends[0][0][1]
                 depths.append(ends[0][1])
                 if ends[0][2] % 2:
@@ -296,6 +372,9 @@ def block_chains(args, modules, top, width, text):
                        f"the netlist's connections, bit i of instance k on bit {block_width} * k + i")
         summary.append(f"{len(depths)} scan pins of {name} connect to the ports through {min(depths)} to "
                        f"{max(depths)} buffers or inverters")
+        kinds = [wiring.kinds[instance] for instance in passed]
+        summary.append(f"these paths pass {kinds.count('buffer')} buffers and {kinds.count('inverter')} "
+                       f"inverters, recognised by their function in the Liberty")
         counts.append((name, len(instances), block_flops))
     return chains, summary, counts
 
@@ -479,6 +558,8 @@ def main():
     setup.add_argument("--block-chains", action="append", default=[], metavar="MODULE=FILE",
                        help="chain list of a block, with its own scan ports")
     setup.add_argument("--max-length", type=int, required=True)
+    setup.add_argument("--liberty", action="append", default=[],
+                       help="Liberty file of the level's cells, needed with --block-chains")
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--bench", required=True)
     setup.add_argument("--out", required=True)
