@@ -299,6 +299,15 @@ the even slices in the south row. The columns are 8.262 um apart, inside the
 12 um limit for plain channels, and span 4 × 91.962 + 3 × 8.262 = 392.6 um.
 The rest of the width goes to the ends in proportion to their flops, 26.2 um
 west for the input stage and aligner and 47.0 um east for the gearbox.
+The placer does not put the gearbox there, though. Its 2,932 registers land
+in the corridor at x 250 to 400 um, between the third and fourth columns,
+where the read data of all eight slices meet. The east strip holds only the
+column pins' 772 output buffers and 592 repair buffers on their nets.
+Held to the east strip by a placement region, the gearbox pulled 6,791 nets
+across the strip's west edge, where the router counts 5,105 tracks, and
+global routing overflowed (record Top hold repair). The corridor's height
+is sized from cuts that take every read word to the east end, so the cuts
+east of the gearbox carry fewer wires than planned.
 Vertically a 20.25 um south strip, two slice rows of 101.520 um and the
 corridor fill the 290.79 um core.
 

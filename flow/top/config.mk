@@ -47,6 +47,9 @@ export TOP_SCAN_MAX_LENGTH = 300
 # placement
 export TOP_PLACE_DENSITY = 0.6
 
+# units whose registers placement holds to the east strip, none: see the gearbox's place
+export TOP_STRIP_UNITS =
+
 # sites of padding on each side of a cell, from the clock tree on
 export TOP_CELL_PADDING = 2
 

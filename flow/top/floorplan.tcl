@@ -79,7 +79,9 @@ set row_height [um [$site getHeight]]
 # corridor wires
 # A slice net that reaches a port (clock, scan) leaves by the south edge. A net shared by
 # several slices is a configuration broadcast. The others run along the corridor, inputs
-# from the west end and outputs to the gearbox at the east end.
+# from the west end and outputs as if to a gearbox at the east end. The placer puts the
+# gearbox's registers at x 250 to 400 um, where the read data meet, so the cuts east of
+# there carry fewer wires than counted and the count is an upper bound.
 set inputs [lrepeat $columns 0]
 set outputs [lrepeat $columns 0]
 set broadcast [dict create]
@@ -125,7 +127,8 @@ puts [format "floorplan: corridor wires by cut from west to east %s, %.2f um for
 # outline
 # Bottom up: the south strip for the register block, the south row, the corridor and the
 # north row flush with the core's top edge. The width follows from the aspect ratio, and
-# what the slice rows leave goes to the two ends by the flops of their units.
+# what the slice rows leave goes to the two ends by the flops of their units. The east
+# strip ends up holding only the column pins' buffers.
 set margin $::env(TOP_CORE_MARGIN)
 set channel $::env(TOP_SLICE_CHANNEL)
 set south_strip [snap_up $::env(TOP_SOUTH_STRIP) $row_height]

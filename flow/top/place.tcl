@@ -15,6 +15,30 @@ source $flow_dir/top/scan_chains.tcl
 # tree is repaired and the enable paths are timed.
 unset_case_analysis [get_ports scan_en]
 
+# east strip for the registers of TOP_STRIP_UNITS
+# Left empty, the placer puts the gearbox in the corridor where the read data meet. Held to
+# the east strip, it overflowed global routing at the strip's west edge (runs/top_hold.rst).
+if {[llength $::env(TOP_STRIP_UNITS)]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set strip_x [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : 0}
+  }]]}]
+  set region [odb::dbRegion_create $block east_strip]
+  odb::dbBox_create $region $strip_x [$core yMin] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region east_strip]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach unit $::env(TOP_STRIP_UNITS) {
+      if {[string first "$unit." [$inst getName]] == 0} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "east strip: $count registers held east of x [expr {$strip_x / double([$block getDbUnitsPerMicron])}] um"
+}
+
 # global placement
 set own_scan_ports [top_scan_own_ports]
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
