@@ -68,8 +68,8 @@ SLICE_TIMING_VIEW ?=
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 include checks/checks.mk
 include signoff/signoff.mk
 

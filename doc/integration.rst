@@ -183,33 +183,208 @@ and their order exist only in the netlist after layout.
 Hand-off
 --------
 
-``make handoff`` lays out both levels if they are not built yet and
-collects the views into ``build/handoff`` with a ``SHA256SUMS`` list.
+``make handoff`` lays out both levels if they are not built yet, writes the
+views below and collects them into ``build/handoff`` with a ``SHA256SUMS``
+list. It stops with ``handoff: FILE is missing or empty`` when a view is
+missing or empty. Each view is made again only when the content of its inputs
+changes, so on built layouts the whole target takes a few seconds.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Folder
      - Views
    * - ``demap_slice``
-     - GDS, abstract LEF, Liberty at SS, TT and FF (each corner written in a
-       tool session of its own, from the functional constraints without a
-       driving cell), routed netlist, SPEF, SDC for ``func`` and ``shift``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF, SDC
+       for ``func`` and ``shift``
    * - ``demap_top``
-     - GDS with the eight slices merged in, netlist after the hold ECO (the
-       slices as instances of ``demap_slice``), SPEF, SDC for ``func`` and
-       ``shift``
+     - GDS with the eight slices merged in, abstract LEF, Liberty at SS, TT
+       and FF, netlist after the hold ECO (the slices as instances of
+       ``demap_slice``), SPEF, SDC for ``func`` and ``shift``
    * - ``eco/demap_slice``
-     - The slice after the late change: its ECO database, GDS, LEF (the same
-       as before), Liberty at SS, TT and FF, netlist, SPEF, the changed chain
-       list, the list of edits and the flow's figures
+     - The slice after the late change: its ECO database (in the router's own
+       format, with the DEF beside it in ``build/eco/demap_slice/eco``), the
+       list of edits, the changed chain list and the flow's figures, then GDS,
+       LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC as above
    * - ``eco/demap_top``
-     - GDS of the top with the changed slice merged in. Its netlist, SPEF and
-       SDC are the signed-off ones.
+     - The top on the changed slice: GDS with the changed slice merged in,
+       LEF, Liberty at SS, TT and FF, and SDC, written on the changed slice's
+       views. Its netlist and SPEF are the frozen ones, since the top's layout
+       did not change, and are copied so that the folder stands alone.
 
-The slice's SDC counts its port budgets from the mean clock arrival at its
-registers, through a procedure of the sign-off command's SDC library, so it
-is read where that command is installed.
+Block views
+~~~~~~~~~~~
+
+The top's abstract is written from its routed database after the hold ECO
+(``flow/top/views.tcl``). It has the outline, every signal pin where the
+layout has it on the west, east and south edges, and an obstruction over the
+whole block on each layer from M1 to M9. The supply pins ``VDD`` and ``VSS``
+are the M9 stripes of the block's mesh (46 and 47 stripes, 1.6 um wide and
+10 um apart, run north to south), and the chip's bumps land on them. The M8
+mesh lies under the M9 obstruction. Chip signals must therefore go around the
+block, as they must around a slice inside it. The LEF of the top on the
+changed slice is the same file.
+
+Each corner's Liberty model is written in a tool session of its own, with the
+kit's views and the slice's view of that corner alone, because with several
+corners loaded the fast model got the slow clock-to-output delays. The
+session reads the functional constraints without their ``set_driving_cell``
+line, since the model writer would otherwise add the clock ports' driver to
+every arc, and without derates, which the chip applies once to the model's
+arcs. It reads the top's extracted SPEF, so the arcs hold the routed wires.
+
+``check_views.py`` compares each level's LEF and Liberty with its routed DEF
+and netlist. It fails on a pin that is missing, has no direction, has other
+shapes than in the DEF or does not reach the die's edge, on a supply pin off
+its layer, on a layer with wires but no full obstruction, and on a clock
+without its clock tree paths. Ports that have no check and no arc in the
+model are listed as warnings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Inputs without a check or an arc
+     - Reason
+   * - Top, frozen and changed
+     - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_wstrb[3:0]``,
+       ``scan_en``
+     - The register port takes aligned words and ignores the byte lanes, and
+       ``scan_en`` is held low in the functional constraints.
+   * - Slice, frozen
+     - ``scan_en``
+     - Held low in the functional constraints.
+   * - Slice, changed
+     - ``cfg_restart``, ``scan_en``
+     - ``cfg_restart`` has no load after the late change.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The chip's clock tree must balance the block's insertion delay against its
+own registers. The table gives the rising clock tree paths of the top's
+Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``) at an
+input transition of 20 ps, without derates. The shortest path on ``clk`` ends
+inside a slice (the slice's pin arrival plus its own tree), and the longest at
+a top register. Figures are from the hand-off views written from the
+signed-off layouts of ``a2b2e8f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Corner
+     - Min (ps)
+     - Max (ps)
+   * - ``clk``
+     - SS
+     - 345.1
+     - 392.4
+   * - ``clk``
+     - TT
+     - 261.6
+     - 295.9
+   * - ``clk``
+     - FF
+     - 211.9
+     - 240.0
+   * - ``axi_aclk``
+     - SS
+     - 414.4
+     - 431.6
+   * - ``axi_aclk``
+     - TT
+     - 313.3
+     - 323.2
+   * - ``axi_aclk``
+     - FF
+     - 251.0
+     - 258.9
+
+At 0 ps every figure is 4 to 6 ps smaller. On the changed slice the minimum
+on ``clk`` is 0.5 to 0.8 ps larger and the rest is the same. The AXI registers
+sit behind a delay chain at the ``axi_aclk`` port that meets the core tree, and
+the block is timed with both clocks in phase at its pins, so the difference
+between the two ports' figures is the block's own and the chip still delivers
+the two clocks in phase (section Clocks).
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC (``constraints/``) stays the source. It counts the port
+budgets from the mean clock arrival at each level's registers, through a
+procedure of the sign-off command's SDC library. For the hand-off each level's
+SDC is read as sign-off reads it, on the routed netlist with its SPEF at the
+slow and the fast corner and with clocks propagated, and written out again by
+the timer (``flow/common/constraints_out.tcl``). The written files hold every
+budget as a number against one reference register and need no helper library.
+The reference register is the one nearest the mean arrival at both corners.
+
+Each written file is then read alone, in a session of its own on the same
+netlist and SPEF, and must give the same worst setup and hold slack at both
+corners as the source. A warning while either file is read fails the check,
+except the expected one for ``axi_aclk`` (its generated clock has no path from
+``clk`` inside the block). Every level and mode gave identical slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Slice, func
+     - 32.108
+     - 27.540
+     - 318.770
+     - 6.999
+   * - Slice, shift
+     - 5757.370
+     - 116.466
+     - 5869.180
+     - 50.396
+   * - Top, func
+     - 16.609
+     - 31.890
+     - 231.006
+     - 9.666
+   * - Top, shift
+     - 5341.307
+     - 32.231
+     - 5646.606
+     - 9.666
+   * - Changed slice, func
+     - 32.131
+     - 27.620
+     - 313.099
+     - 6.997
+   * - Changed slice, shift
+     - 5753.687
+     - 125.082
+     - 5863.424
+     - 50.370
+   * - Top on the changed slice, func
+     - 16.609
+     - 31.890
+     - 230.702
+     - 9.666
+   * - Top on the changed slice, shift
+     - 5341.307
+     - 32.231
+     - 5646.606
+     - 9.666
+
+Slacks are in ps, from openroad on the routed netlists, and differ from the
+sign-off figures, which come from fresh extraction. In a session with one
+corner loaded, as at sign-off, the project's SDC can pick another reference
+register than the written file, and the two then differ by that register's
+offset from the mean. That case was not measured.
+
+``make handoff-fail`` shows the hand-off and its checks failing on broken
+inputs: the top's LEF pointed at a missing file, the changed top's LEF at an
+empty one, a slice LEF without ``rd_valid``, and a written slice SDC with a
+clock period of 900 ps instead of 912 ps (setup 12 ps worse at both corners).
 
 Late change
 -----------

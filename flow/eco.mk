@@ -114,6 +114,15 @@ eco-top-finish: eco-slice-finish
 	+@$(MAKE) --no-print-directory top-finish TOP_BUILD=$(ECO_TOP_BUILD) TOP_FINAL_DIR=$(ECO_FROZEN_TOP)/eco \
 	    SLICE_GDS=$(ECO_SLICE_BUILD)/finish/demap_slice.gds TOP_SLICE_VIEWS=$(ECO_SLICE_BUILD)/views
 
+# views for the chip of the top on the changed slice, and the checks of both levels' views
+.PHONY: eco-slice-views-check eco-top-views
+eco-slice-views-check: eco-slice-finish
+	+@$(MAKE) --no-print-directory slice-views-check SLICE_BUILD=$(ECO_SLICE_BUILD) SLICE_FINAL_DIR=$(ECO_SLICE_STAGE)
+
+eco-top-views: eco-slice-finish
+	+@$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_TOP_BUILD) TOP_FINAL_DIR=$(ECO_FROZEN_TOP)/eco \
+	    TOP_SLICE_VIEWS=$(ECO_SLICE_BUILD)/views
+
 eco: eco-top-finish eco-designs
 
 # the project's own checks on the changed design

@@ -209,4 +209,15 @@ $(SLICE_BUILD)/views/demap_slice_%.lib: $(SLICE_BUILD)/views/inputs.sha256 $(SLI
 $(SLICE_BUILD)/views/demap_slice.lef: $(SLICE_BUILD)/views/demap_slice_SS.lib
 	@test -s $@
 
+# The views against the routed layout and netlist: pins, supply pins, obstructions and arcs
+slice_view_libs = $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_BUILD)/views/demap_slice_$(corner).lib)
+
+.PHONY: slice-views-check
+slice-views-check: $(SLICE_BUILD)/views/check.txt
+
+$(SLICE_BUILD)/views/check.txt: $(slice_view_libs) $(SLICE_BUILD)/views/demap_slice.lef flow/common/check_views.py
+	$(PYTHON) flow/common/check_views.py --design demap_slice --def $(SLICE_FINAL_DIR)/demap_slice.def \
+	  --netlist $(SLICE_FINAL_DIR)/demap_slice.v --lef $(SLICE_BUILD)/views/demap_slice.lef \
+	  $(foreach lib,$(slice_view_libs),--liberty $(lib)) --clock clk --supply-layer M6 --out $@
+
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -187,4 +187,40 @@ $(TOP_BUILD)/finish/demap_top.png: $(TOP_FINAL_DIR)/demap_top.odb
 	  $(LAYOUT_VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
+# views for the chip
+# Each corner's timing model is written in a session of its own, with the slice's view of
+# the same corner, and the LEF with the slow one.
+TOP_VIEW_CORNERS ?= SS TT FF
+top_view_libs = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/views/demap_top_$(corner).lib)
+top_slice_view_libs = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_SLICE_VIEWS)/demap_slice_$(corner).lib)
+top_views_files = $(TOP_FINAL_DIR)/inputs.sha256 $(TOP_SDC) $(top_slice_view_libs) \
+                  flow/top/views.tcl flow/common/corners.tcl
+
+.PHONY: top-views
+top-views: $(TOP_BUILD)/views/check.txt
+
+$(TOP_BUILD)/views/inputs.sha256: $(TOP_FINAL_DIR)/inputs.sha256 $(top_slice_view_libs) FORCE
+	$(call top_stamp,$(top_views_files),PNR PLATFORM_DIR)
+
+$(TOP_BUILD)/views/demap_top_%.lib: $(TOP_BUILD)/views/inputs.sha256 $(TOP_FINAL_DIR)/demap_top.odb
+	$(if $(PNR),,$(error PNR is not set: the tools include gives the place-and-route command))
+	@rm -f $@ $(if $(filter SS,$*),$(@D)/demap_top.lef)
+	@echo "top view $*: log in $(@D)/views_$*.log"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) DESIGN=demap_top CORNER=$* SDC=$(TOP_SDC) INPUT_DB=$(TOP_FINAL_DIR)/demap_top.odb \
+	SPEF=$(TOP_FINAL_DIR)/demap_top.spef SLICE_LIB=$(TOP_SLICE_VIEWS)/demap_slice_$*.lib \
+	LEF_OUT=$(if $(filter SS,$*),$(@D)/demap_top.lef) \
+	  $(PNR) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }; \
+	echo "views_$*_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime_$*.txt
+	@test -s $@
+
+$(TOP_BUILD)/views/demap_top.lef: $(TOP_BUILD)/views/demap_top_SS.lib
+	@test -s $@
+
+# The views against the routed layout and netlist: pins, supply pins, obstructions and arcs
+$(TOP_BUILD)/views/check.txt: $(top_view_libs) $(TOP_BUILD)/views/demap_top.lef flow/common/check_views.py
+	$(PYTHON) flow/common/check_views.py --design demap_top --def $(TOP_FINAL_DIR)/demap_top.def \
+	  --netlist $(TOP_FINAL_DIR)/demap_top.v --lef $(TOP_BUILD)/views/demap_top.lef \
+	  $(foreach lib,$(top_view_libs),--liberty $(lib)) --clock clk --clock axi_aclk --supply-layer M9 --out $@
+
 .DEFAULT_GOAL := $(top_default_goal)

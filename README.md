@@ -107,7 +107,10 @@ Done:
 - Both levels' layout flows from floorplan to GDS, with scan stitched by
   location, clock trees, routing and fill; the top is built on the slice's
   own views (LEF, Liberty per corner, netlist, SPEF), and `make handoff`
-  collects both levels' views.
+  collects both levels' views. The top has views of its own for the chip
+  (abstract LEF, Liberty per corner, SDC written out by the timer), each
+  checked against its layout, as the integration notes describe (section
+  Hand-off).
 - The slice's whole sign-off run (SIGNOFF PASS) and the top's whole
   sign-off run after its hold ECO (SIGNOFF PASS).
 - The project's own checks: scan flush through every chain, four-state
@@ -170,8 +173,10 @@ slice with the RTL, and the early constraint checks of both levels. Other
 targets:
 `make synth-slice`, `make synth-top`, `make count-cells`, `make slice-layout`,
 `make slice-finish`, `make top-layout`, `make top-finish` (clock tree,
-route, hold ECO and GDS), `make handoff` (both levels' views with a checksum
-list), `make sim TEST=NAME`, `make checks`, `make check-flat`,
+route, hold ECO and GDS), `make handoff` (both levels' views for the chip,
+the top's own LEF, Liberty and written SDC included, with a checksum list),
+`make handoff-fail` (the hand-off and its view and constraint checks on broken
+inputs), `make sim TEST=NAME`, `make checks`, `make check-flat`,
 `make own-checks-fail` (every own check on its broken inputs), `make eco`
 (the late change: patched copy, synthesis, `eco-slice` on the routed slice,
 GDS and views of both levels), `make eco-checks` (the own checks on the
