@@ -1,6 +1,8 @@
 # Sign-off of both levels, included by the root Makefile
 
 SIGNOFF_JOBS ?= 4
+# --release for a release: the release bars on every configuration
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_LOG_DIR ?= build/make-signoff
 SIGNOFF_SLICE_STAGES ?= synth-slice slice-floorplan slice-pdn slice-place slice-cts slice-route slice-finish
 SIGNOFF_TOP_STAGES ?= synth-top top-floorplan top-pdn top-place top-cts top-route top-eco top-finish
@@ -36,8 +38,8 @@ signoff_record = if $(2); then result=PASS; else result=FAIL; fi; \
 # The verdict line goes on with the level's name and counts.
 # $(call signoff_run,level)
 define signoff_run
-	-@start=$$(date +%s); echo "signoff: signoff run signoff/$(1).toml, log in $(SIGNOFF_LOG_DIR)/signoff-$(1).log"; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG_DIR)/signoff-$(1).log 2>&1; \
+	-@start=$$(date +%s); echo "signoff: signoff run signoff/$(1).toml $(SIGNOFF_RUN_ARGS), log in $(SIGNOFF_LOG_DIR)/signoff-$(1).log"; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOG_DIR)/signoff-$(1).log 2>&1; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-$(1).log); echo "signoff: $(1) $$verdict"; \
 	$(call signoff_record,signoff-$(1),echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)')
 

@@ -74,8 +74,11 @@ export TOP_SETUP_MARGIN = 10
 # Sign-off read the fast corner's hold 2 ps worse than the routed layout did, and at a
 # margin of 5 one scan input missed by 1 ps.
 export TOP_HOLD_MARGIN = 10
-# The ECO after routing repairs hold on the extracted wires to this margin.
-export TOP_ECO_HOLD_MARGIN = 8
+# The ECO after routing repairs hold on the extracted wires to this margin. Flat timing
+# counts the symbol ports from the mean arrival of every register, slices included, and
+# read their hold 5 ps under the top's own figure: 8 left 3.0 ps there. 12 costs 100 cells,
+# 14 would cost 832.
+export TOP_ECO_HOLD_MARGIN = 12
 export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # M5 strap ends kept this far from the slices' pin edges
