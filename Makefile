@@ -71,6 +71,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 include checks/checks.mk
+include checks/survivors/survivors.mk
 include signoff/signoff.mk
 
 SYNTH_SETTINGS = $(synthesis_version) | $(SYNTH_VT) | $(SYNTH_DONT_USE)
