@@ -129,6 +129,22 @@ follows is an argument from the RTL, not a proof.
   Confirm with a second match, a superframe later. Gaps longer than one clock leave the
   stale value to the clear of the next stage. The top was not run through the checker.
 
+Slice 7 and the read port contract
+----------------------------------
+
+The difference that slice 7 makes is the read slot's phase after such a stop,
+which moves ``rd_valid`` and the word behind it by one clock. The read port
+contract (plan, section Read port contract) fixes when the gearbox pops, at
+least 8 clocks after ``rd_sf_start`` and then every 2 or 3 clocks, and asks
+only that a word is waiting at each pop. The bench checks the words at the
+pops, as the contract gives them, and not the clock in which ``rd_valid``
+rises. A test that caught slice 7 would have to hold the read port to a timing
+that the contract leaves free, so the mutant stays a survivor, now worded as
+not equivalent. Its claim in ``claims.tsv`` is ``differs``, which the run
+meets. The claims of 28, 98 and top 97 stay ``equivalent``, so ``make
+survivors`` fails until a proof answers, and is not part of ``make signoff``
+or CI.
+
 Idle power
 ----------
 
