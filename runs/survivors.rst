@@ -136,9 +136,9 @@ The difference that slice 7 makes is the read slot's phase after such a stop,
 which moves ``rd_valid`` and the word behind it by one clock. The read port
 contract (plan, section Read port contract) fixes when the gearbox pops, at
 least 8 clocks after ``rd_sf_start`` and then every 2 or 3 clocks, and asks
-only that a word is waiting at each pop. The bench checks the words at the
-pops, as the contract gives them, and not the clock in which ``rd_valid``
-rises. A test that caught slice 7 would have to hold the read port to a timing
+only that a word is waiting at each pop. The bench drives the top, where the
+gearbox pops each slice on that schedule, so only the words at the pops reach
+the ports and the clock in which ``rd_valid`` rises does not. A test that caught slice 7 would have to hold the read port to a timing
 that the contract leaves free, so the mutant stays a survivor, now worded as
 not equivalent. Its claim in ``claims.tsv`` is ``differs``, which the run
 meets. The claims of 28, 98 and top 97 stay ``equivalent``, so ``make
