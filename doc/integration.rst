@@ -93,6 +93,39 @@ per bit, which masks a lane whose ``col_valid`` is low. The alarms are level
 signals that follow the sticky status bits and their mask. In the functional
 mode the scan ports take the budgets of the symbol and column buses.
 
+The slice's ports are the top's business, but a flat timing run or a change
+of the top needs their budgets. They come from the plan's section Corridor:
+every slice pin faces a top register up to about 400 um away along the
+corridor, so an input is given 77 ps of clock to output, up to 150 ps of
+repeated M6 and one 2:1 mux (265 ps with derate, rounded up to 330 ps), and an
+output 150 ps of wire, a mux and the landing register's setup (210 ps with
+derate, 300 ps given). Like the top's, they count from the mean clock arrival
+at the slice's registers.
+
+.. list-table:: Slice port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay max / min
+     - Output delay max / min
+   * - ``rst_n``, ``sym_*``, ``cfg_*``, ``rd_*`` inputs
+     - func
+     - 330 / 0
+     -
+   * - ``rd_*``, ``sts_*`` outputs
+     - func
+     -
+     - 300 / 0
+   * - ``scan_en``, ``scan_in*``, ``scan_out*``
+     - func
+     - 330 / 0
+     - 300 / 0
+   * - Every port
+     - shift (10 ns clock)
+     - 4000 / 0
+     - 4000 / 0
+
 Pins
 ----
 
@@ -135,8 +168,8 @@ standard cells with the carrier down is at most 15% of their full-load power.
      - Value
      - Source
    * - Block at full load, TT
-     - 363.1 mW, of which 8 x 40.8 mW in the slices (plan: about 400 mW)
-     - Whole sign-off run of the top
+     - 362.5 mW, of which 8 x 40.8 mW in the slices (plan: about 400 mW)
+     - Whole sign-off run of the top in ``make signoff`` on ``0eb1292``
    * - One slice on the workload, TT
      - 40.8 mW, of which 24.8 mW in its four SRAMs
      - First whole sign-off run of the routed slice
@@ -144,14 +177,14 @@ standard cells with the carrier down is at most 15% of their full-load power.
      - 0.47% on VDD, 0.38% on VSS, from its M6 supply pins
      - The same run
    * - Static drop in the top, from the bumps
-     - 1.32% on VDD, 1.17% on VSS (9.3 and 8.2 mV), feeds as above
-     - Whole sign-off run of the top
+     - 1.31% on VDD, 1.20% on VSS (9.2 and 8.4 mV), feeds as above
+     - The same run
    * - Idle standard-cell power of one slice
      - 0.16% of its full-load figure
      - The project's idle-power check on the routed slice
    * - Idle standard-cell power of the block
-     - 3.56% (5.97 mW against 167.6 mW of cells, slices included)
-     - The project's idle-power check on the top after its hold ECO
+     - 3.65% (6.09 mW against 166.9 mW of cells, slices included)
+     - The project's idle-power check on the top in the same ``make signoff``
 
 The SRAM figures come from the kit's SRAM model only.
 
@@ -266,8 +299,8 @@ own registers. The table gives the rising clock tree paths of the top's
 Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``) at an
 input transition of 20 ps, without derates. The shortest path on ``clk`` ends
 inside a slice (the slice's pin arrival plus its own tree), and the longest at
-a top register. Figures are from the hand-off views written from the
-signed-off layouts of ``a2b2e8f``.
+a top register. Figures are from the hand-off views written from the layouts
+of ``0eb1292``.
 
 .. list-table::
    :header-rows: 1
@@ -278,31 +311,31 @@ signed-off layouts of ``a2b2e8f``.
      - Max (ps)
    * - ``clk``
      - SS
-     - 345.1
-     - 392.4
+     - 342.8
+     - 388.5
    * - ``clk``
      - TT
-     - 261.6
-     - 295.9
+     - 259.8
+     - 293.3
    * - ``clk``
      - FF
-     - 211.9
-     - 240.0
+     - 210.4
+     - 238.0
    * - ``axi_aclk``
      - SS
-     - 414.4
-     - 431.6
+     - 391.2
+     - 407.4
    * - ``axi_aclk``
      - TT
-     - 313.3
-     - 323.2
+     - 295.9
+     - 305.2
    * - ``axi_aclk``
      - FF
-     - 251.0
-     - 258.9
+     - 237.2
+     - 244.7
 
-At 0 ps every figure is 4 to 6 ps smaller. On the changed slice the minimum
-on ``clk`` is 0.5 to 0.8 ps larger and the rest is the same. The AXI registers
+On the changed slice the minimum on ``clk`` is 0.4 to 0.8 ps larger and the
+rest is the same. The AXI registers
 sit behind a delay chain at the ``axi_aclk`` port that meets the core tree, and
 the block is timed with both clocks in phase at its pins, so the difference
 between the two ports' figures is the block's own and the chip still delivers
@@ -324,7 +357,8 @@ Each written file is then read alone, in a session of its own on the same
 netlist and SPEF, and must give the same worst setup and hold slack at both
 corners as the source. A warning while either file is read fails the check,
 except the expected one for ``axi_aclk`` (its generated clock has no path from
-``clk`` inside the block). Every level and mode gave identical slacks:
+``clk`` inside the block). On the layouts of ``0eb1292`` every level and mode
+gave identical slacks:
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +379,15 @@ except the expected one for ``axi_aclk`` (its generated clock has no path from
      - 5869.180
      - 50.396
    * - Top, func
-     - 16.609
-     - 31.890
-     - 231.006
-     - 9.666
+     - 34.660
+     - 33.348
+     - 225.126
+     - 11.432
    * - Top, shift
-     - 5341.307
-     - 32.231
-     - 5646.606
-     - 9.666
+     - 5345.752
+     - 36.050
+     - 5650.866
+     - 11.644
    * - Changed slice, func
      - 32.131
      - 27.620
@@ -365,15 +399,15 @@ except the expected one for ``axi_aclk`` (its generated clock has no path from
      - 5863.424
      - 50.370
    * - Top on the changed slice, func
-     - 16.609
-     - 31.890
-     - 230.702
-     - 9.666
+     - 34.660
+     - 33.348
+     - 224.822
+     - 11.432
    * - Top on the changed slice, shift
-     - 5341.307
-     - 32.231
-     - 5646.606
-     - 9.666
+     - 5345.752
+     - 36.050
+     - 5650.866
+     - 11.644
 
 Slacks are in ps, from openroad on the routed netlists, and differ from the
 sign-off figures, which come from fresh extraction. In a session with one
@@ -395,4 +429,70 @@ section Parse errors). The slice keeps its outline, pins, pin order and
 macro placement, and its ``cfg_restart`` pin has no load and no timing arc.
 Two of its chains are one flop shorter (230 flops), so the top's chains of
 slice ``k`` hold 230 to 232 flops. Everything else at the ports is as
-before. The record Late change gives the figures before and after.
+before.
+
+The table gives both designs side by side from one ``make signoff`` run on
+``0eb1292``. It is made by ``runs/late_change_table.py`` from that run's
+sign-off reports, chain lists and flat timing summaries. Slacks are the
+functional mode's at sign-off, and the flat row is ``make check-flat`` and
+``make eco-check-flat``. The record Late change tells how the change was made.
+
+.. list-table:: The late change before and after
+   :header-rows: 1
+
+   * - Figure
+     - Slice before
+     - Slice after
+     - Top before
+     - Top after
+   * - Cells added, removed, moved
+     -
+     - 17, 8, 0
+     -
+     - none (layout kept)
+   * - Setup SS (ps)
+     - +37.8
+     - +37.8
+     - +48.7
+     - +48.7
+   * - Hold SS (ps)
+     - +27.6
+     - +27.7
+     - +33.2
+     - +33.2
+   * - Setup FF (ps)
+     - +319.5
+     - +314.2
+     - +217.1
+     - +216.8
+   * - Hold FF (ps)
+     - +6.9
+     - +6.9
+     - +9.5
+     - +9.5
+   * - Power at TT (mW)
+     - 40.82
+     - 40.83
+     - 362.47
+     - 362.48
+   * - Static IR drop, worst rail (%)
+     - 0.47
+     - 0.47
+     - 1.31
+     - 1.31
+   * - Slice chain lengths (flops)
+     - 231 to 232
+     - 230 to 232
+     - 185 to 251 (top's own)
+     - the same
+   * - Sign-off verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Flat setup SS, hold FF (ps)
+     -
+     -
+     - +2.8, +3.2 (PASS)
+     - +2.5, +3.3 (PASS)
+

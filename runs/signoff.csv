@@ -50,18 +50,18 @@ demap_top,bench_lost_words,0
 demap_top,bench_symbols_per_cycle,128
 demap_top,bench_workload_from_ns,776.568
 demap_top,bench_workload_to_ns,1476.07
-demap_top,cell_area_um2,5371.94
+demap_top,cell_area_um2,5080.42
 demap_top,core_area_um2,135483
 demap_top,die_area_um2,136301
 demap_top,excepted_endpoints,0
 demap_top,exceptions,2
-demap_top,hold_slack_ns,0.007058
+demap_top,hold_slack_ns,0.009484
 demap_top,period_ns,0.912
-demap_top,power_mw,363.196
-demap_top,setup_slack_ns,0.020472
+demap_top,power_mw,362.474
+demap_top,setup_slack_ns,0.0487
 demap_top,synth_cells,17978
 demap_top,timed_endpoints,37222
-demap_top,wire_length_um,1.06337e+06
+demap_top,wire_length_um,1.05666e+06
 demap_top_eco,bench_cycles,1679
 demap_top_eco,bench_idle_after_loss_from_ns,2187.43
 demap_top_eco,bench_idle_after_loss_to_ns,2654.38
@@ -71,15 +71,15 @@ demap_top_eco,bench_lost_words,0
 demap_top_eco,bench_symbols_per_cycle,128
 demap_top_eco,bench_workload_from_ns,776.568
 demap_top_eco,bench_workload_to_ns,1476.07
-demap_top_eco,cell_area_um2,5371.94
+demap_top_eco,cell_area_um2,5080.42
 demap_top_eco,core_area_um2,135483
 demap_top_eco,die_area_um2,136301
 demap_top_eco,excepted_endpoints,0
 demap_top_eco,exceptions,2
-demap_top_eco,hold_slack_ns,0.007058
+demap_top_eco,hold_slack_ns,0.009484
 demap_top_eco,period_ns,0.912
-demap_top_eco,power_mw,363.206
-demap_top_eco,setup_slack_ns,0.020472
+demap_top_eco,power_mw,362.484
+demap_top_eco,setup_slack_ns,0.0487
 demap_top_eco,synth_cells,17978
 demap_top_eco,timed_endpoints,37206
-demap_top_eco,wire_length_um,1.06337e+06
+demap_top_eco,wire_length_um,1.05666e+06

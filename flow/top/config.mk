@@ -74,10 +74,10 @@ export TOP_SETUP_MARGIN = 10
 # Sign-off read the fast corner's hold 2 ps worse than the routed layout did, and at a
 # margin of 5 one scan input missed by 1 ps.
 export TOP_HOLD_MARGIN = 10
-# The ECO after routing repairs hold on the extracted wires to this margin. Flat timing
-# counts the symbol ports from the mean arrival of every register, slices included, and
-# read their hold 5 ps under the top's own figure: 8 left 3.0 ps there. 12 costs 100 cells,
-# 14 would cost 832.
+# The ECO after routing repairs hold on the extracted wires to this margin. At 12 the top's
+# own hold is 1.4 ps better than at 8, for 100 cells. Flat timing still reads 3.2 ps on a
+# scan input: its reference lies 6 ps before the top's own, and sign-off's extraction puts
+# that register's clock 6 ps later than the flow's. 16 would cost 1,600 cells.
 export TOP_ECO_HOLD_MARGIN = 12
 export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

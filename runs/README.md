@@ -20,3 +20,9 @@ tree. Records are the `.rst` files named in the last column.
 | late change, top on the changed slice, whole sign-off | 7d710b8 | top | GDS merged again, whole sign-off: all but record pass (no row yet) | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | cell area 5,372, die 136,301 (layout unchanged) | late_change.rst |
 | late change, top on the changed slice, run with --record | 379d825 | top | whole sign-off: PASS | +20.5 (sign-off, SS) | 0 | +7.1 (sign-off, FF) | 0 | 0 router markers | as above | late_change.rst |
 | make signoff from a clean checkout, both designs | stages c8f6d57, run df1c3cf | slice and top, frozen and changed | layouts rebuilt to GDS, four whole sign-offs: PASS, own checks: PASS | +37.8 slice, +20.5 top (sign-off, SS) | 0 | +6.9 slice, +7.1 top (sign-off, FF) | 0 | 0 | as recorded | make_signoff.rst |
+| shared flow procedures, both levels rebuilt | a2b2e8f and cc5ba6a | slice and top, frozen and changed | rebuilt to views and ECO: equal by checksum | as signed off | 0 | as signed off | 0 | 0 | as signed off | shared_procs.rst |
+| top hold repair, census and five variants | a2b2e8f scripts, kept in ff4030d | top | clock tree, route, ECO (flow) | +18.9 (flow, SS) | 0 | +8.2 (flow, FF) | 0 | 0 router markers | 36,425 cells, area 5,074.8 | top_hold.rst |
+| top after the hold changes, whole sign-off | ff4030d | top | whole sign-off: all but levels and record pass (slice GDS rebuilt, no record yet) | +49.9 (sign-off, SS) | 0 | +8.1 (sign-off, FF) | 0 | 0 | cell area 5,074.8 | top_hold.rst |
+| gearbox held to the east strip | 9155ffa (TOP_STRIP_UNITS = u_gearbox) | top | global route: FAIL, overflow 67,067 | -61.9 (ideal, placed) | | | 67,067 | not routed | 39,381 cells | top_hold.rst |
+| survivor proofs and idle power of clock-gate mutants | a2b2e8f work tree, committed in aca536f | slice, top | equivalence from reset, port traces, idle power | | | | | | | survivors.rst |
+| make signoff with --record, both designs | 0eb1292 | slice and top, frozen and changed | four whole sign-offs: PASS, own checks: PASS, figures recorded | +37.8 slice, +48.7 top (sign-off, SS) | 0 | +6.9 slice, +9.5 top (sign-off, FF); flat +3.2 | 0 | 0 | top cell area 5,080.4 | top_hold.rst |
