@@ -218,7 +218,10 @@ Hand-off
 
 ``make handoff`` lays out both levels if they are not built yet, writes the
 views below and collects them into ``build/handoff`` with a ``SHA256SUMS``
-list. It stops with ``handoff: FILE is missing or empty`` when a view is
+list. The views come from the same layout stages that ``make signoff``
+judges, so for release 1.0 they are those of the record Release 1.0: the GDS,
+netlists and SPEF are the signed-off layouts, and the LEF, Liberty and
+written SDC are made from them. It stops with ``handoff: FILE is missing or empty`` when a view is
 missing or empty. Each view is made again only when the content of its inputs
 changes, so on built layouts the whole target takes a few seconds.
 
@@ -244,6 +247,28 @@ changes, so on built layouts the whole target takes a few seconds.
        LEF, Liberty at SS, TT and FF, and SDC, written on the changed slice's
        views. Its netlist and SPEF are the frozen ones, since the top's layout
        did not change, and are copied so that the folder stands alone.
+
+.. list-table:: What each view is for
+   :header-rows: 1
+
+   * - View
+     - Used for
+   * - GDS
+     - The chip's assembly and its DRC and LVS.
+   * - Abstract LEF
+     - Placing the block and routing the chip around it.
+   * - Liberty at SS, TT and FF
+     - Chip timing with the block as a cell: setup at SS, hold at FF, power
+       and typical estimates at TT.
+   * - Netlist and SPEF
+     - Flat timing across the block, gate-level simulation and equivalence.
+   * - SDC for ``func`` and ``shift``
+     - The block's own budgets and modes, for flat timing and for checking the
+       chip's side of each port path.
+   * - ECO database and list of edits
+     - A further ECO on the changed slice, starting from its routed state.
+   * - ``SHA256SUMS``
+     - Checking that the hand-off arrived whole.
 
 Block views
 ~~~~~~~~~~~

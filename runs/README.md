@@ -26,3 +26,4 @@ tree. Records are the `.rst` files named in the last column.
 | gearbox held to the east strip | 9155ffa (TOP_STRIP_UNITS = u_gearbox) | top | global route: FAIL, overflow 67,067 | -61.9 (ideal, placed) | | | 67,067 | not routed | 39,381 cells | top_hold.rst |
 | survivor proofs and idle power of clock-gate mutants | a2b2e8f work tree, committed in aca536f | slice, top | equivalence from reset, port traces, idle power | | | | | | | survivors.rst |
 | make signoff with --record, both designs | 0eb1292 | slice and top, frozen and changed | four whole sign-offs: PASS, own checks: PASS, figures recorded | +37.8 slice, +48.7 top (sign-off, SS) | 0 | +6.9 slice, +9.5 top (sign-off, FF); flat +3.2 | 0 | 0 | top cell area 5,080.4 | top_hold.rst |
+| release 1.0: make signoff with --release from a clean clone, empty build | 08ca823 | slice and top, frozen and changed | rebuilt to GDS, four whole sign-offs: PASS, own checks: PASS, 77 min 3 s | +37.8 slice, +48.7 top (sign-off, SS) | 0 | +6.9 slice, +9.5 top (sign-off, FF); flat +3.2 | 0 | 0 | top cell area 5,080.4 | release.rst |
