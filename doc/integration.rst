@@ -375,7 +375,7 @@ procedure of the sign-off command's SDC library. For the hand-off each level's
 SDC is read as sign-off reads it, on the routed netlist with its SPEF at the
 slow and the fast corner and with clocks propagated, and written out again by
 the timer (``flow/common/constraints_out.tcl``). The written files hold every
-budget as a number against one reference register and need no helper library.
+budget as a number against one reference register and need no procedure library.
 The reference register is the one nearest the mean arrival at both corners.
 
 Each written file is then read alone, in a session of its own on the same
