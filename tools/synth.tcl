@@ -61,6 +61,14 @@ foreach box $::env(SYNTHESIS_BLACKBOXES) {
     }
 }
 
+# The revision wrapper's tie pairs stay whole, the unloaded tie of each pair too, so that a
+# revision can be changed in metal.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+puts "revision ties kept: [llength $revision_ties]"
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # Build
 synthesize -stages $out/stages
 
