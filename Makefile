@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/eco.mk
+-include flow/metal.mk
 -include flow/handoff.mk
 include checks/checks.mk
 include checks/survivors/survivors.mk
@@ -174,6 +175,7 @@ own-checks-fail:
 	$(MAKE) --no-print-directory check-flat-fail
 	$(MAKE) --no-print-directory slice-check-floorplan-fail
 	$(MAKE) --no-print-directory count-cells-fail
+	$(MAKE) --no-print-directory check-revision-fail
 
 # Equivalence of the slice's latest layout netlist with the RTL
 equiv-slice: $(SLICE_EQUIV_DIR).passed

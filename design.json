@@ -5,6 +5,7 @@
     "rtl/demap_pkg.sv",
     "rtl/lib/buffer_ram.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/revision_ties.sv",
     "rtl/slice/codeword_decoder.sv",
     "rtl/slice/demap_slice.sv",
     "rtl/slice/merge_level.sv",
@@ -59,6 +60,8 @@
     "files": [
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/tb_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/demap_tb.sv"

@@ -339,6 +339,41 @@ def hide_nets(args):
         (out / f"{run}.log").write_text((runs / f"{run}.log").read_text())
 
 
+def revision_pair(text, source, bit):
+    # The output nets of a revision bit's two ties, as written in the netlist
+    nets = {}
+    for kind, pin in (("high", "H"), ("low", "L")):
+        match = re.search(rf"^\s*TIE\w+\s+\\u_registers\.u_revision\.g_bit\[{bit}\]\.u_{kind}\s*\(\s*\.{pin}\(\s*(\\\S+ |[^()\s]+)\s*\)",
+                          text, re.M)
+        if not match:
+            sys.exit(f"break copy: no {kind} tie of revision bit {bit} in {source}")
+        nets[kind] = match.group(1).strip()
+    return nets
+
+
+def swap_revision_tie(args):
+    # The loads of bit 0 go from its driving tie to the opposite one
+    text = Path(args.source).read_text()
+    nets = revision_pair(text, args.source, 0)
+    loads = list(re.finditer(rf"\.(?!H\(|L\()\w+\(\s*{re.escape(nets['high'])}\s*\)", text))
+    if not loads:
+        sys.exit(f"break copy: the high tie of revision bit 0 has no load in {args.source}")
+    for match in reversed(loads):
+        pin = match.group(0).split("(")[0]
+        text = text[:match.start()] + f"{pin}({nets['low']})" + text[match.end():]
+    Path(args.out).write_text(text)
+
+
+def drop_revision_tie(args):
+    # The unloaded tie of bit 1 is removed
+    text = Path(args.source).read_text()
+    broken, count = re.subn(r"^\s*TIE\w+\s+\\u_registers\.u_revision\.g_bit\[1\]\.u_high\s*\([^;]*;\n", "",
+                            text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"break copy: no high tie of revision bit 1 in {args.source}")
+    Path(args.out).write_text(broken)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -356,7 +391,8 @@ def main():
                            ("edit-chain", edit_chain), ("empty-chain-list", empty_chain_list),
                            ("lengthen-chain", lengthen_chain), ("shorten-chain", shorten_chain),
                            ("move-flop", move_flop), ("drop-line", drop_line),
-                           ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets)):
+                           ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets),
+                           ("swap-revision-tie", swap_revision_tie), ("drop-revision-tie", drop_revision_tie)):
         command = commands.add_parser(name)
         command.add_argument("source")
         command.add_argument("out")

@@ -30,10 +30,12 @@ CHECK_IDLE_LIMIT_PCT = 15
 CHECK_ANNOTATION_PCT = 95
 
 # Simulation models
-# The kit has models for its RVT cells only, and the clock gate and the SRAM have models of our own.
+# The kit has models for its RVT cells only, and the clock gate, the tie cells and the SRAM have
+# models of our own.
 CHECK_KIT_MODELS ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
     SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
-CHECK_OWN_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+CHECK_OWN_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv \
+    tb/models/TIELOx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 
 # $(call check_cell_models,netlists,output)
 define check_cell_models
@@ -448,3 +450,43 @@ check-flat-fail:
 	if [ $$status -eq 0 ] || ! grep -q 'worst setup slack .* is negative' $(flat_bad)/tight.log; then \
 	    echo "check-flat-fail: flat timing did not fail on the clock period cut by a fifth"; exit 1; fi
 	@echo "check-flat-fail: flat timing failed on both bad inputs, as it must"
+
+# Revision ties
+# ID[7:0] of a top netlist must come from the tie pairs of the revision wrapper. The
+# synthesized netlist is read by default, and a metal-only change passes its own netlist
+# and value.
+REVISION_NETLIST ?= build/demap_top/synth/demap_top.v
+REVISION_EXPECT ?= 0x01
+REVISION_DIR ?= build/checks/revision
+REVISION_LIBERTY ?= $(call kit_liberty,SS)
+
+.PHONY: check-revision check-revision-fail
+
+check-revision:
+	$(call check_inputs,$@,$(REVISION_NETLIST) $(REVISION_LIBERTY))
+	@mkdir -p $(REVISION_DIR)
+	@$(PYTHON) checks/revision_ties.py --netlist $(REVISION_NETLIST) --expect $(REVISION_EXPECT) \
+	    $(foreach file,$(REVISION_LIBERTY),--liberty $(file)) > $(REVISION_DIR)/result.txt; \
+	status=$$?; cat $(REVISION_DIR)/result.txt; exit $$status
+
+# Bit 0 moved to its opposite tie, and bit 1's unloaded tie removed
+revision_bad = $(REVISION_DIR)/bad
+
+# $(call revision_expect_fail,name,message)
+define revision_expect_fail
+	@$(check_make) check-revision REVISION_NETLIST=$(revision_bad)/$(1).v REVISION_DIR=$(revision_bad)/$(1) \
+	    > $(revision_bad)/$(1).log 2>&1; \
+	status=$$?; grep -m 2 'revision ties:' $(revision_bad)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q '$(2)' $(revision_bad)/$(1).log; then \
+	    echo "check-revision-fail: the check did not fail on $(1) with '$(2)'"; exit 1; fi
+endef
+
+check-revision-fail:
+	$(call check_inputs,$@,$(REVISION_NETLIST))
+	@rm -rf $(revision_bad)
+	@mkdir -p $(revision_bad)
+	@$(PYTHON) checks/break_copy.py swap-revision-tie $(REVISION_NETLIST) $(revision_bad)/swapped.v
+	$(call revision_expect_fail,swapped,the ties give 0x00)
+	@$(PYTHON) checks/break_copy.py drop-revision-tie $(REVISION_NETLIST) $(revision_bad)/dropped.v
+	$(call revision_expect_fail,dropped,bit 1: tie .* is missing)
+	@echo "check-revision-fail: the check failed on both broken netlists, as it must"

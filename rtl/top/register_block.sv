@@ -186,12 +186,22 @@ module register_block
     axi_reset <= !axi_aresetn;
   end
 
+  // The low byte of ID comes from tie cells, so that a revision can be
+  // changed in metal.
+  logic [7:0] revision;
+
+  revision_ties #(
+    .VALUE(ID_VALUE[7:0])
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read multiplexer. Status and counters come from the core clock, which
   // is synchronous to axi_aclk, so they are read directly.
   always_comb begin
     read_data = '0;
     case (register_index)
-      ID: read_data = ID_VALUE;
+      ID: read_data = {ID_VALUE[31:8], revision};
       CTRL: read_data = 32'(ctrl_enable);
       CODEBOOK: read_data = 32'(codebook);
       WORDS: read_data = 32'(words);
