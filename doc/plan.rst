@@ -574,3 +574,151 @@ not change. Its GDS is merged again with the changed slice, and
 ``signoff/demap_top_eco.toml`` times and checks it on the changed slice's
 views. The flat check and the project's own checks run on both as well
 (record Late change).
+
+Metal-only change
+-----------------
+
+Release 1.1 adds ``ALARM_MASK`` bit 3, which lets ``STATUS.SHORT`` raise
+``alarm_lost_word``, and moves ``ID`` to ``0x50534D02``. Both are made on the
+late-changed top's routed database by wiring up spare cells of the ``regs``
+island and the revision ties, so only wires and vias change. The RTL and the
+interface specification change by the patches in ``eco/metal/``, which apply
+after those of the late change (``make metal-synth-top`` synthesizes the
+patched top).
+
+Revision ties
+~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from ``revision_ties``, which holds a tie-high and a
+tie-low cell for each bit (``u_registers.u_revision.g_bit[i].u_high`` and
+``u_low``). The ``VALUE`` parameter picks which of the two drives the bit into
+the read multiplexer. The other one is kept with no load, so both cells exist
+in every revision. Synthesis keeps all 16 because they are marked
+``dont_touch``, and it does not fold the constant into the read multiplexer,
+because the bit is a cell output. A revision in metal moves every load of a
+bit's net to the opposite tie. For ``0x02`` these are bit 0 (high to low) and
+bit 1 (low to high).
+
+``make check-revision`` reads a top netlist and fails unless every bit has
+both ties, the driving tie reaches ``s_axi_rdata[i]`` through logic, the
+opposite tie has no load, and the driving ties give the expected low byte
+(``REVISION_EXPECT``, 0x01 by default). ``make metal-check-revision`` runs it
+on the patched top with 0x02, and ``make check-revision-fail`` shows it
+failing on a netlist with bit 0 moved to its opposite tie and on one with an
+unloaded tie removed.
+
+Taps
+~~~~
+
+The new logic reads these existing nets. The names are those of the 1.0
+late-changed top (``build/demap_top/eco/demap_top.v``). They will differ in
+the 1.1 database, so the stage finds each one from named registers and the
+form of the logic around them, and stops if that form is not found.
+
+==========================  ===========  =====================================================
+Tap                         1.0 net      Where it is found
+==========================  ===========  =====================================================
+``ALARM_MASK`` load         ``_18308_``  B2 of the AO221 that loads ``alarm_mask[2]``
+Load, inverted              ``_18309_``  A2 of that AO221, an inverter of the load
+AXI reset (high)            ``net2392``  C of that AO221
+Write data bit 3, low       ``_03638_``  QN of ``u_registers.u_slave.write_data[3]``
+``STATUS.SHORT``, low       ``_06559_``  QN of ``u_status.sticky[4]`` (on ``clk``)
+``ALARM_MASK`` read decode  ``_18024_``  the input of the load's AND2 that the read
+                                         multiplexer also ANDs with ``alarm_mask[2]``
+Read data bit 3             ``_18070_``  the input of the AO32 that loads ``s_axi_rdata[3]``
+                                         that bits 2 and 4 do not share and that is not
+                                         the register's own output
+``alarm_lost_word`` next    ``_19395_``  AND3 of reset, ``alarm_mask[2]`` and ``STATUS.LOST``,
+                                         ahead of ``rebuffer10274``, which drives D
+==========================  ===========  =====================================================
+
+New logic
+~~~~~~~~~
+
+The kit has no flop with an enable, and ``SDFHx1`` has only ``QN``. The new
+mask bit is stored true, so the flop gives its complement (``mask3_n``), and
+the next state is built on complements. The AO22 gives the complement of
+``load ? wd[3] : mask[3]`` from ``_03638_`` and ``mask3_n``, and a NOR2 with
+the reset turns that into ``next & ~reset``. The loop needs no inverter.
+
+==========  ======================  ===============================  =============================
+Spare       Function                Inputs                           Output drives
+==========  ======================  ===============================  =============================
+``flop_0``  ``ALARM_MASK[3]``       D from ``nor2_0``                ``mask3_n`` to ``ao22_0`` B1,
+            (``axi_aclk``)                                           ``inv_0``, ``or2_1`` B and
+                                                                     its scan link
+``ao22_0``  next state, inverted    A1 ``_03638_``, A2 ``_18308_``,  ``nor2_0`` A
+                                    B1 ``mask3_n``, B2 ``_18309_``
+``nor2_0``  synchronous reset to 0  A ``ao22_0``, B ``net2392``      ``flop_0`` D
+``inv_0``   ``mask[3]``             A ``mask3_n``                    ``and2_0`` B
+``and2_0``  read term               A ``_18024_``, B ``inv_0``       ``or2_0`` B
+``or2_0``   read data bit 3         A ``_18070_``, B ``and2_0``      AO32 ``_29310_`` B2
+``or2_1``   ``~(SHORT & mask[3])``  A ``_06559_``, B ``mask3_n``     ``nor2_1`` A
+``nor2_1``  ``SHORT & mask[3]``     A ``or2_1``, B ``net2392``       ``or2_2`` B
+            ``& ~reset``
+``or2_2``   ``alarm_lost_word``     A ``_19395_``, B ``nor2_1``      ``rebuffer10274`` A
+            next state
+==========  ======================  ===============================  =============================
+
+The spares are ``spare_regs_<kind>_<n>``, and the stage takes the
+lowest-numbered free one of each kind. The read term is ORed in after the
+existing multiplexer. It is 0 at every other index, and at the
+``ALARM_MASK`` index the multiplexer's bit 3 was 0, so every other register
+reads as before. With bit 3 at 0, ``nor2_1``
+gives 0 and ``alarm_lost_word`` takes ``_19395_`` one ``axi_aclk`` cycle
+after the status bit, as before. The reset also holds the new term low,
+because ``mask[3]`` itself clears only at the same edge as the alarm.
+
+The change needs exactly these spares of the ``regs`` island:
+
+=====  =====
+Kind   Count
+=====  =====
+flop   1
+ao22   1
+nor2   2
+or2    3
+and2   1
+inv    1
+hold2  0
+hold3  0
+tielo  0
+tiehi  0
+=====  =====
+
+The ``ID`` change uses no spare. It moves the loads of two tie nets.
+
+Crossing hold
+~~~~~~~~~~~~~
+
+The ``STATUS.SHORT`` term runs from a ``clk`` flop to ``axi_aclk``, the class
+that needed most of the top's hold cells. It joins the ``STATUS.LOST`` path
+after that path's last gate, so it takes the same buffer and the long wire to
+the alarm flop at the south edge. In 1.0 that path has no hold cell and holds
+with 63.0 ps to spare at FF (a timing session on the 1.0 late-changed top
+with its extracted parasitics, in which ``sticky[3]`` arrives at 328.5 ps
+against a required 265.5 ps). The new term passes three gates where
+``STATUS.LOST`` passes two, from a flop 3 um away from ``sticky[3]``, so it
+arrives later and needs no hold cell. A trial of the stage on the 1.1 top,
+with spares placed by hand in the register area, measured +81.7 ps of hold at
+FF and +422.5 ps of setup at SS on that path. If a layout with the real
+spares reads less than the hold margin, ``METAL_SHORT_HOLD`` chains spare
+hold cells (``hold2``, ``hold3``) into the ``clk`` side of the term.
+
+Stage
+~~~~~
+
+``flow/metal/metal_eco.tcl`` (``make metal-eco``) reads the late-changed
+top's routed database, which is the result of the top's own hold ECO, finds
+the taps, takes the spares, makes the new nets and moves the pins. It then
+destroys the wires of every net that gained or lost a pin (the island's tie
+nets among them), routes them with an incremental global route and a
+detailed route, and writes database, DEF and netlist. Fill stays in place.
+The stage records every instance with its master, place, orientation and
+status before and after, and stops if any differs. ``make metal-finish``
+merges the GDS with the late-changed slice.
+
+``signoff/demap_top_metal.toml`` checks the result with the top's limits,
+equivalence with the patched RTL and its synthesized netlist, and a
+``[frozen]`` table that keeps base layers, pins, pin order and outline to the
+late-changed top's routed DEF, with no cell added, removed or moved.

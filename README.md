@@ -101,7 +101,8 @@ minutes on 15 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,
 `make eco-checks`, `make own-checks-fail`, `make handoff-fail`, `make
-survivors`. A stage reruns only when the content of its inputs changes.
+survivors`, `make check-revision`, and for release 1.1's metal-only change
+`make metal-synth-top`, `make metal-check-revision` and `make metal-eco`. A stage reruns only when the content of its inputs changes.
 `build/` holds every result and is never committed.
 
 The project needs the machine's `signoff` command, which is its sign-off,
@@ -116,8 +117,8 @@ is in `tools/` (`tools/README.rst`).
 | `tb/` | testbench and simulation models of the two kit cells it instantiates |
 | `model/`, `tests/` | reference model, its tests and generated replay cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by stage and their make rules; `flow/eco/` the late change's |
-| `eco/` | the late change's RTL and bench patches |
+| `flow/` | layout scripts by stage and their make rules; `flow/eco/` the late change's, `flow/metal/` the metal-only change's |
+| `eco/` | the late change's RTL and bench patches; `eco/metal/` the metal-only change's RTL and specification patches |
 | `checks/` | the project's own checks and their broken inputs |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | everything that names a particular tool |
