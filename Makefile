@@ -176,6 +176,7 @@ own-checks-fail:
 	$(MAKE) --no-print-directory slice-check-floorplan-fail
 	$(MAKE) --no-print-directory count-cells-fail
 	$(MAKE) --no-print-directory check-revision-fail
+	$(MAKE) --no-print-directory eco-check-spares-fail
 
 # Equivalence of the slice's latest layout netlist with the RTL
 equiv-slice: $(SLICE_EQUIV_DIR).passed

@@ -374,6 +374,112 @@ def drop_revision_tie(args):
     Path(args.out).write_text(broken)
 
 
+# DEF copies for the spare census
+# A copy of a layout without spares gets a small island of them (the name shape of the
+# spare cells, a flop on the clock net of the layout's first scan flop), so that the census
+# has a good input to break.
+SPARE_ISLAND = "trial"
+SPARE_CELLS = (("tielo_0", "TIELOx1_ASAP7_75t_R"), ("tiehi_0", "TIEHIx1_ASAP7_75t_R"),
+               ("inv_0", "INVx1_ASAP7_75t_R"), ("nand2_0", "NAND2x1_ASAP7_75t_R"),
+               ("nand2_1", "NAND2x1_ASAP7_75t_R"), ("ao22_0", "AO22x1_ASAP7_75t_R"),
+               ("flop_0", "SDFHx1_ASAP7_75t_L"), ("flop_1", "SDFHx1_ASAP7_75t_L"))
+
+
+def def_sections(text, source):
+    sections = {}
+    for name in ("COMPONENTS", "NETS"):
+        match = re.search(rf"^{name}\s+(\d+)\s*;\n(.*?)^END {name}\b", text, re.M | re.S)
+        if not match:
+            sys.exit(f"break copy: no {name} section in {source}")
+        sections[name] = match
+    return sections
+
+
+def add_spares(args):
+    text = Path(args.source).read_text()
+    if re.search(r"^\s*-\s+spare_", text, re.M):
+        sys.exit(f"break copy: {args.source} already holds spare cells")
+    flop = re.search(r"^\s*-\s+(\S+)\s+SDF\S+\s+\+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not flop:
+        sys.exit(f"break copy: no placed scan flop in {args.source}")
+    nets_start = def_sections(text, args.source)["NETS"].start(2)
+    clock = re.compile(rf"\(\s*{re.escape(flop.group(1))}\s+CLK\s*\)").search(text, nets_start)
+    if not clock:
+        sys.exit(f"break copy: no clock net of {flop.group(1)} in {args.source}")
+    x, y = flop.group(2), flop.group(3)
+    name = f"spare_{SPARE_ISLAND}_{{}}"
+    components = "".join(f"    - {name.format(cell)} {master} + PLACED ( {x} {y} ) N ;\n"
+                         for cell, master in SPARE_CELLS)
+    low = (f"( {name.format('tielo_0')} L ) ( {name.format('inv_0')} A ) ( {name.format('nand2_0')} A ) "
+           f"( {name.format('nand2_0')} B ) ( {name.format('nand2_1')} A ) ( {name.format('nand2_1')} B ) "
+           f"( {name.format('ao22_0')} A1 ) ( {name.format('ao22_0')} A2 ) ( {name.format('ao22_0')} B1 ) "
+           f"( {name.format('ao22_0')} B2 ) ( {name.format('flop_0')} D ) ( {name.format('flop_0')} SE ) "
+           f"( {name.format('flop_0')} SI ) ( {name.format('flop_1')} D ) ( {name.format('flop_1')} SE ) "
+           f"( {name.format('flop_1')} SI )")
+    nets = (f"    - spare_{SPARE_ISLAND}_tie_lo {low} + USE SIGNAL ;\n"
+            f"    - spare_{SPARE_ISLAND}_tie_hi ( {name.format('tiehi_0')} H ) + USE SIGNAL ;\n")
+    clock_pins = f" ( {name.format('flop_0')} CLK ) ( {name.format('flop_1')} CLK )"
+    text = text[:clock.end()] + clock_pins + text[clock.end():]
+    for section, added, count in (("NETS", nets, 2), ("COMPONENTS", components, len(SPARE_CELLS))):
+        match = def_sections(text, args.source)[section]
+        text = (text[:match.start(1)] + str(int(match.group(1)) + count) + text[match.end(1):match.end(2)]
+                + added + text[match.end(2):])
+    Path(args.out).write_text(text)
+
+
+def spare_components(text, source, kind=None):
+    found = re.findall(r"^\s*-\s+(spare_\w+?_([a-z0-9]+)_\d+)\s", text, re.M)
+    found = [name for name, found_kind in found if kind is None or found_kind == kind]
+    if not found:
+        sys.exit(f"break copy: no spare cell{' of kind ' + kind if kind else ''} in {source}")
+    return found
+
+
+def drop_components(text, names):
+    # Each cell goes from COMPONENTS and from the connection lists of NETS.
+    for name in names:
+        text = re.sub(rf"^\s*-\s+{re.escape(name)}\s[^;]*;\n", "", text, count=1, flags=re.M)
+        text = re.sub(rf" ?\(\s*{re.escape(name)}\s+\S+\s*\)", "", text)
+    return text
+
+
+def drop_spare_flop(args):
+    text = Path(args.source).read_text()
+    Path(args.out).write_text(drop_components(text, spare_components(text, args.source, "flop")[:1]))
+
+
+def drop_spare_tie(args):
+    text = Path(args.source).read_text()
+    Path(args.out).write_text(drop_components(text, spare_components(text, args.source, "tielo")[:1]))
+
+
+def drop_spares(args):
+    text = Path(args.source).read_text()
+    Path(args.out).write_text(drop_components(text, spare_components(text, args.source)))
+
+
+def change_spare_kind(args):
+    # The first NAND2 spare is renamed as a NOR2 spare, as if it had been swapped.
+    text = Path(args.source).read_text()
+    old = spare_components(text, args.source, "nand2")[0]
+    new = re.sub(r"_nand2_(\d+)$", r"_nor2_9\1", old)
+    Path(args.out).write_text(re.sub(rf"(?<![\w$]){re.escape(old)}(?![\w$])", new, text))
+
+
+def move_spare_clock(args):
+    # The first spare flop's clock pin moves to a net of its own.
+    text = Path(args.source).read_text()
+    flop = spare_components(text, args.source, "flop")[0]
+    pin = f"( {flop} CLK )"
+    if pin not in text:
+        sys.exit(f"break copy: {flop} has no clock connection in {args.source}")
+    text = text.replace(" " + pin, "", 1)
+    match = def_sections(text, args.source)["NETS"]
+    text = (text[:match.start(1)] + str(int(match.group(1)) + 1) + text[match.end(1):match.end(2)]
+            + f"    - {flop}_moved_clock {pin} + USE CLOCK ;\n" + text[match.end(2):])
+    Path(args.out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -392,7 +498,11 @@ def main():
                            ("lengthen-chain", lengthen_chain), ("shorten-chain", shorten_chain),
                            ("move-flop", move_flop), ("drop-line", drop_line),
                            ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets),
-                           ("swap-revision-tie", swap_revision_tie), ("drop-revision-tie", drop_revision_tie)):
+                           ("swap-revision-tie", swap_revision_tie), ("drop-revision-tie", drop_revision_tie),
+                           ("add-spares", add_spares), ("drop-spare-flop", drop_spare_flop),
+                           ("drop-spare-tie", drop_spare_tie),
+                           ("drop-spares", drop_spares), ("change-spare-kind", change_spare_kind),
+                           ("move-spare-clock", move_spare_clock)):
         command = commands.add_parser(name)
         command.add_argument("source")
         command.add_argument("out")

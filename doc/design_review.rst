@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers given only the
 requirements and the plan. Rows R1 to R4 came from a second review of the
 plan, done by reading it with nothing run. Row R5 was found while deriving
-the read-port contract. Whether the covering test or run
-has passed is tracked in the README.
+the read-port contract. Row S1 came from the review of release 1.1's spare
+cells and metal-only change, given the requirements and the plan. Whether the
+covering test or run has passed is tracked in the README.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,19 @@ has passed is tracked in the README.
        word count) and begins it once the current superframe's ``W`` words
        have been fetched. Only a resync empties the read port.
      - Bench run workload (unbroken output over consecutive superframes).
+   * - S1
+     - Making the late change again on a slice with spares deletes every
+       spare flop. Its script removed each register that the changed
+       netlist lacks and spliced its scan load onto its scan input, and
+       spare flops are in no synthesized netlist. On a copy of the routed
+       slice with two spare flops, the script picked both and stopped on
+       the one whose output has no net.
+     - Serious
+     - Only registers that the frozen netlist has and the changed one lacks
+       are removed, and never a cell named ``spare_*``. The stage lists its
+       edits with their reasons, stops if a spare is gone, and the
+       ``[frozen]`` exceptions are generated from that list.
+     - The spare census of the changed slice against the frozen one
+       (``make eco-check-spares``), seen to fail on five broken copies, and
+       the change on a copy of the routed slice with hand-made spares
+       (record Late change, section Release 1.1).

@@ -434,7 +434,7 @@ gave identical slacks:
      - 5650.866
      - 11.644
 
-Slacks are in ps, from openroad on the routed netlists, and differ from the
+Slacks are in ps, from the timer on the routed netlists, and differ from the
 sign-off figures, which come from fresh extraction. In a session with one
 corner loaded, as at sign-off, the project's SDC can pick another reference
 register than the written file, and the two then differ by that register's

@@ -556,10 +556,11 @@ sources in ``build/eco/src``, which is synthesized again. The ECO stage
    back to registers and input ports, and built from new cells whose inputs
    join the existing registers by name. The register's D pin moves to the
    new cone.
-2. Registers that the new netlist no longer has leave their scan chain (the
-   load on the scan path moves to the net on their scan input) and are
-   removed. Logic whose outputs then drive nothing is swept, back to
-   registers and ports.
+2. Registers that the frozen netlist has and the new netlist lacks leave
+   their scan chain (the load on the scan path moves to the net on their
+   scan input) and are removed. Logic whose outputs then drive nothing is
+   swept, back to registers and ports. Spare cells (``spare_*``), which no
+   synthesized netlist holds, always stay.
 3. Every cell of the signed-off layout is locked while the new cells are
    legalised next to their inputs. Repair may then size cells and add
    buffers, and hold is repaired only where the change breaks it.
@@ -569,8 +570,10 @@ sources in ``build/eco/src``, which is synthesized again. The ECO stage
 The changed slice has its own sign-off configuration,
 ``signoff/demap_slice_eco.toml``, with the same limits and a ``[frozen]``
 table that holds pins, outline, placement and clock tree to the signed-off
-layout, apart from the removed cells that it lists. The top's own layout does
-not change. Its GDS is merged again with the changed slice, and
+layout, apart from the cells that the ECO stage removed. The stage lists its
+edits with their reasons, and the exceptions are generated from that list
+into a file beside its database, which the configuration includes. The top's
+own layout does not change. Its GDS is merged again with the changed slice, and
 ``signoff/demap_top_eco.toml`` times and checks it on the changed slice's
 views. The flat check and the project's own checks run on both as well
 (record Late change).

@@ -42,40 +42,53 @@ eco-synth-slice: $(ECO_SRC)/applied.sha256
 
 # fan-in cones of the changed registers
 # The change rewrites the next state of the error state alone. The arming register and the
-# restart request's port register have no load in the changed RTL and are removed.
+# restart request's port register have no load in the changed RTL and are removed, as is
+# every register of the frozen netlist that the changed one lacks. Spare cells stay.
 ECO_REGISTERS = u_datapath.u_carry.error_state$$_SDFF_PP0_
-ECO_SLICE_STAGE = $(ECO_SLICE_BUILD)/eco
+ECO_FROZEN_NETLIST = $(ECO_FROZEN_SLICE)/synth/demap_slice.v
+ECO_SLICE_STAGE ?= $(ECO_SLICE_BUILD)/eco
+
+# The routed database that the change starts from. A trial may point these at a copy, with
+# ECO_SLICE_STAGE at a folder of its own.
+ECO_START_DB ?= $(ECO_FROZEN_SLICE)/route/demap_slice.odb
+ECO_START_SPEF ?= $(ECO_FROZEN_SLICE)/route/demap_slice.spef
+ECO_START_CHAINS ?= $(ECO_FROZEN_SLICE)/place/scan_chains.tsv
 
 .PHONY: eco-slice eco-slice-finish
 eco-slice: $(ECO_SLICE_STAGE)/demap_slice.odb
 
-$(ECO_SLICE_STAGE)/cones.tcl: eco-synth-slice flow/eco/extract_cones.py
+$(ECO_SLICE_STAGE)/cones.tcl: eco-synth-slice flow/eco/extract_cones.py $(ECO_FROZEN_NETLIST)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco/extract_cones.py --netlist $(ECO_SLICE_BUILD)/synth/demap_slice.v \
+	    --frozen-netlist $(ECO_FROZEN_NETLIST) \
 	    $(foreach lef,$(SLICE_LEFS),--lef $(lef)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
 	    --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the change on the routed slice
+# Besides its database, the stage writes its edits (edits.tsv), and from them the [frozen]
+# exceptions that the change's sign-off configuration includes (frozen_except.toml).
 eco_slice_files = $(ECO_FROZEN_SLICE)/route/inputs.sha256 $(ECO_SLICE_STAGE)/cones.tcl $(SLICE_SDC) \
-                  flow/eco/slice_eco.tcl flow/common/corners.tcl flow/common/clock_tree.tcl \
-                  flow/common/route.tcl flow/common/corner_report.tcl
-eco_slice_settings = CTS_WIRE_LAYER SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS FILL_CELLS
+                  flow/eco/slice_eco.tcl flow/eco/frozen_except.py flow/common/corners.tcl \
+                  flow/common/clock_tree.tcl flow/common/route.tcl flow/common/corner_report.tcl
+eco_slice_settings = CTS_WIRE_LAYER SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS FILL_CELLS \
+                     ECO_START_DB ECO_START_SPEF ECO_START_CHAINS
 # in ps, just under zero so that hold repair fixes what the change breaks and pads nothing else
 export ECO_HOLD_MARGIN = -0.01
 
 $(ECO_SLICE_STAGE)/inputs.sha256: $(ECO_SLICE_STAGE)/cones.tcl FORCE
 	$(call content_stamp,$(eco_slice_files),$(eco_slice_settings))
 
-$(ECO_SLICE_STAGE)/demap_slice.odb: $(ECO_SLICE_STAGE)/inputs.sha256 $(ECO_FROZEN_SLICE)/route/demap_slice.odb
-	@rm -f $@ $(@D)/demap_slice.def
+$(ECO_SLICE_STAGE)/demap_slice.odb: $(ECO_SLICE_STAGE)/inputs.sha256 $(ECO_START_DB)
+	@rm -f $@ $(@D)/demap_slice.def $(@D)/edits.tsv $(@D)/frozen_except.toml
 	@echo "slice eco: log in $(@D)/eco.log"
 	@start=$$(date +%s); \
-	STAGE_DIR=$(@D) DESIGN=demap_slice SDC=$(SLICE_SDC) INPUT_DB=$(ECO_FROZEN_SLICE)/route/demap_slice.odb \
-	INPUT_SPEF=$(ECO_FROZEN_SLICE)/route/demap_slice.spef INPUT_CHAINS=$(ECO_FROZEN_SLICE)/place/scan_chains.tsv \
+	STAGE_DIR=$(@D) DESIGN=demap_slice SDC=$(SLICE_SDC) INPUT_DB=$(ECO_START_DB) \
+	INPUT_SPEF=$(ECO_START_SPEF) INPUT_CHAINS=$(ECO_START_CHAINS) \
 	ECO_CONES=$(@D)/cones.tcl \
-	  $(PNR) flow/eco/slice_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }; \
+	  $(PNR) flow/eco/slice_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; rm -f $@; exit 1; }; \
 	echo "eco_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
+	$(PYTHON) flow/eco/frozen_except.py --edits $(@D)/edits.tsv --out $(@D)/frozen_except.toml || { rm -f $@; exit 1; }
 	@cat $(@D)/reports/summary.txt
 
 # GDS, picture and views of the changed slice, by the frozen flow's own rules
@@ -159,3 +172,54 @@ define newline
 
 
 endef
+
+# Spare census
+# The changed slice must hold the frozen slice's spares, island by island and kind by kind,
+# and each spare flop on its clock net. A layout without spares fails.
+ECO_SPARES_DIR ?= $(ECO_BUILD)/spares
+ECO_SPARES_FROZEN ?= $(ECO_FROZEN_SLICE)/route/demap_slice
+ECO_SPARES_CHANGED ?= $(ECO_SLICE_STAGE)/demap_slice
+
+.PHONY: eco-check-spares eco-check-spares-fail
+eco-check-spares:
+	$(call check_inputs,$@,$(ECO_SPARES_FROZEN).def $(ECO_SPARES_FROZEN).v $(ECO_SPARES_CHANGED).def $(ECO_SPARES_CHANGED).v)
+	@mkdir -p $(ECO_SPARES_DIR)
+	$(PYTHON) checks/spare_census.py compare $(ECO_SPARES_FROZEN).def $(ECO_SPARES_CHANGED).def \
+	    --frozen-netlist $(ECO_SPARES_FROZEN).v --changed-netlist $(ECO_SPARES_CHANGED).v --out $(ECO_SPARES_DIR)/census.tsv
+
+# Broken copies of the changed DEF, each of which must fail with its own message: one spare
+# flop taken out, one NAND2 spare renamed as a NOR2, a spare flop's clock pin on a net of its
+# own, an island's tie-low cell taken out, and every spare taken out. Where the layouts hold no spares yet, both DEFs first get
+# the same small island of them, and the census must pass on that pair.
+eco_spares_bad = $(ECO_SPARES_DIR)/bad
+
+# $(call eco_spares_expect,copy,message pattern,fault)
+define eco_spares_expect
+	@$(PYTHON) checks/spare_census.py compare $(eco_spares_bad)/frozen.def $(eco_spares_bad)/$(1).def \
+	    > $(eco_spares_bad)/$(1).log 2>&1; status=$$?; \
+	grep -m 1 -e '$(2)' $(eco_spares_bad)/$(1).log || tail -n 3 $(eco_spares_bad)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "eco-check-spares-fail: the census passed $(3)"; exit 1; fi; \
+	if ! grep -q -e '$(2)' $(eco_spares_bad)/$(1).log; then \
+	    echo "eco-check-spares-fail: the census failed on $(3), but for another reason"; exit 1; fi
+endef
+
+eco-check-spares-fail:
+	$(call check_inputs,$@,$(ECO_SPARES_FROZEN).def $(ECO_SPARES_CHANGED).def)
+	@rm -rf $(eco_spares_bad)
+	@mkdir -p $(eco_spares_bad)
+	@for side in frozen changed; do \
+	    source=$$([ $$side = frozen ] && echo $(ECO_SPARES_FROZEN).def || echo $(ECO_SPARES_CHANGED).def); \
+	    if grep -q -E '^\s*-\s+spare_' $$source; then cp $$source $(eco_spares_bad)/$$side.def; \
+	    else echo "eco-check-spares-fail: $$source holds no spares, so a trial island is added"; \
+	        $(PYTHON) checks/break_copy.py add-spares $$source $(eco_spares_bad)/$$side.def || exit 1; fi; done
+	@$(PYTHON) checks/spare_census.py compare $(eco_spares_bad)/frozen.def $(eco_spares_bad)/changed.def \
+	    > $(eco_spares_bad)/control.log 2>&1 || { cat $(eco_spares_bad)/control.log; \
+	    echo "eco-check-spares-fail: the census fails on the unbroken pair, so the broken copies prove nothing"; exit 1; }
+	@for mode in drop-spare-flop change-spare-kind move-spare-clock drop-spare-tie drop-spares; do \
+	    $(PYTHON) checks/break_copy.py $$mode $(eco_spares_bad)/changed.def $(eco_spares_bad)/$$mode.def || exit 1; done
+	$(call eco_spares_expect,drop-spare-flop,kind flop: [0-9]* in the frozen layout,a changed DEF with one spare flop taken out)
+	$(call eco_spares_expect,change-spare-kind,kind nand2: [0-9]* in the frozen layout$(comma) [0-9]* in the changed one,a changed DEF with a NAND2 spare renamed as a NOR2)
+	$(call eco_spares_expect,move-spare-clock,spare flop .* was clocked by .* and is by,a changed DEF with a spare flop on another clock net)
+	$(call eco_spares_expect,drop-spare-tie,changed: island .* has no spare_.*_tielo_0,a changed DEF without an island's tie-low cell)
+	$(call eco_spares_expect,drop-spares,changed: .* holds no spare cells,a changed DEF with no spares)
+	@echo "eco-check-spares-fail: the census failed on all five broken copies, as it must"

@@ -1,7 +1,6 @@
 # Hand-off views of both levels for chip integration, collected from the layout stages
 
 HANDOFF_DIR ?= build/handoff
-TIMER ?= openroad -no_init -no_splash -exit
 HANDOFF_MODES = func shift
 
 # Constraints for integration

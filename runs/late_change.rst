@@ -153,3 +153,114 @@ keep the arm or clear at once), since no mutant reaches a pin without load.
 The interface rule that a resync also ends the error state cannot be told
 apart at the ports, because every return to traffic passes a start. The new
 mutant survivors are listed in the README.
+
+Release 1.1: the late change keeps the spares
+---------------------------------------------
+
+From release 1.1 both levels carry spare cells, named
+``spare_<island>_<kind>_<n>``, and the spare flops are stitched into the
+chains. The 1.0 script removed every register of the layout that the changed
+netlist lacks. Spare flops are in no synthesized netlist, so making the change
+again on a slice with spares would have removed all of them (review row S1).
+We saw this on a scratch copy of the routed slice with a hand-made island
+``parse`` of ten spares beside the error state register: two tie cells, six
+gates and two flops on the error state's gated clock leaf, one stitched into
+chain 14 and one with its scan input tied low. The 1.0 script, run from a
+scratch copy with one line added to print its removal list, picked both spare
+flops for removal and then stopped on the unstitched one, whose output has no
+net:
+
+.. code-block:: text
+
+   eco (1.0 rule): registers to remove: {cfg_restart_q$_SDFF_PP0_}
+     {u_datapath.u_carry.armed$_SDFF_PP0_} spare_parse_flop_0 spare_parse_flop_1
+   Error: slice_eco.tcl, 294 invalid command name "NULL"
+
+The script now removes only registers that are in the frozen synthesized
+netlist and missing from the changed one (the cone extractor reads both), and
+never a cell named ``spare_*``, which the dead-logic sweep also passes over. It
+writes its edits into ``edits.tsv`` in its stage folder, one row per cell added
+or removed with its master and reason, and stops if a cell changed without a
+reason or if the spares differ from those it started with. The make rule turns
+that list into ``frozen_except.toml`` (the removed cells and any clocked cell
+added), which ``signoff/demap_slice_eco.toml`` includes, so the ``[frozen]``
+exceptions are the run's own edits instead of 1.0's names. CI builds no
+layout, so its function checks of the changed slice include an empty stand-in
+(``-D eco_edits=signoff/demap_slice_eco.function.toml``).
+
+A spare census (``checks/spare_census.py``) lists a layout's spares by island,
+kind and master, with the flops' clock nets. ``make eco-check-spares``
+compares the changed slice with the frozen one and fails if an island's count
+of a kind differs, a spare is missing, new or of another master, a spare
+flop's clock net changed, or either layout has no spares. It also fails a
+layout whose island lacks its two tie cells on their nets, a spare flop with
+no clock, or a DEF and netlist that disagree on the spares.
+
+The runs below were made on the work tree based on ``73d6ba9`` with the 1.0
+design rebuilt (``make THREADS=4 synth-slice slice-route eco-slice
+eco-designs``), and the scratch copy started from that routed slice, made by
+a script kept out of the repository.
+
+.. list-table:: The late change under both rules (flow figures)
+   :header-rows: 1
+
+   * - Run
+     - Registers removed
+     - Cells added, removed
+     - Spares before, after
+   * - 1.0 rule, 1.0 slice
+     - 2
+     - 17, 8
+     - none
+   * - 1.1 rule, 1.0 slice
+     - 2
+     - 17, 8, DEF equal byte for byte to the 1.0 rule's
+     - none
+   * - 1.0 rule, copy with spares
+     - picked 4, two of them spare flops, and stopped on the first spare
+     - no result
+     - 10, no result
+   * - 1.1 rule, copy with spares
+     - 2
+     - 17, 8, the same cells as on the 1.0 slice
+     - 10, 10
+
+On the 1.0 slice the generated exceptions hold exactly the eight names that
+1.0's configuration listed. ``signoff run signoff/demap_slice_eco.toml --only
+frozen`` reads them and passes with the figures of the 1.0 record:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 48 s
+           note: placement: frozen.except allows 8 changes
+           note: clock_tree: frozen.except allows 2 changes
+   cells_added 17, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 50
+
+On the copy with spares the change kept all ten (``eco_spare_cells 10``),
+chain 14 kept the stitched spare (232 flops, against 231 in the frozen chain
+list), and the census of the changed copy against its start passed. With one spare flop deleted
+from the changed DEF it failed:
+
+.. code-block:: text
+
+   spare census: island parse, kind flop: 2 in the frozen layout, 1 in the changed one
+   spare census: spare_parse_flop_0 is missing from the changed layout
+   spare census: FAIL
+
+``make eco-check-spares-fail`` (also part of ``make own-checks-fail``) adds
+the same small island to both DEFs where they hold no spares, checks that the
+census passes on that pair, and sees it fail with its own message on five
+broken copies: a spare flop taken out, a NAND2 spare renamed as a NOR2, a
+spare flop's clock pin on a net of its own, an island without its tie-low
+cell, and no spares at all. A DEF read with a netlist that lacks its spares
+was seen to fail once by hand (the copy with spares against the frozen
+slice's netlist), and a spare flop with no clock net on a first try of the
+copy, whose clock pins the script had left open.
+
+Not run: a whole sign-off of the changed slice with the generated exceptions
+(only the frozen item), CI, and the census on a layout whose spares come from
+the flow's own spare placement, which was not in this tree yet.
+``make eco-check-spares`` fails on the 1.0 layouts, which hold no spares, and
+is not an item of ``make signoff`` until the layouts carry them. The scratch
+copy's timing was not judged, since the change read the frozen slice's
+parasitics, which lack the spare nets.

@@ -16,7 +16,7 @@ design by the equivalence checker, sequentially, with ``rst_n`` low for the firs
 clocks, registers free and not paired one to one, those that no reset sets under the
 checker's default, ``scan_en`` held low, and the four SRAMs as boxes compared at their
 pins. The checker takes only a netlist as candidate,
-so the mutant comes as Yosys's gate translation of its RTL. The design's own
+so the mutant comes as an open synthesis tool's gate translation of its RTL (``tools/`` names the tool). The design's own
 translation is proved equal to its RTL first, in 6 s, which shows that the translation
 and the job are sound. Top 97 sits in ``u_slice_6`` of the top, and it is checked here
 on the slice alone.
@@ -44,7 +44,7 @@ The runs and their wall times, at four threads or fewer:
 
    make -j2 survivors-proofs                       # 14 min 41 s (slice 7, 28, 98 and the judge)
    make survivors-power THREADS=2                  # 11 min 20 s
-   make survivors-power-layout THREADS=2 SURVIVOR_LAYOUT_BUILD=/work/main/build
+   make survivors-power-layout THREADS=2 SURVIVOR_LAYOUT_BUILD=SIGNED_OFF/build
                                                    # 17 min 59 s (top), 40 s more for the slice
    make survivors-fail                             # 7 s
 
@@ -55,6 +55,10 @@ at an SRAM's write enable there. The one-line reasons of the counted runs were t
 from their reports by hand, with the same command that the recipe now runs, after the
 recipe gained that step. ``SURVIVOR_LAYOUT_BUILD`` pointed the
 layout runs at the signed-off build, since this work tree has no layouts of its own.
+``SIGNED_OFF`` stands for the checkout that holds that build. This record first gave
+that checkout's absolute path on the build machine, which holds on no other machine, so
+the line now names the folder relative to the checkout. In a checkout with layouts of
+its own the default, ``build``, is the one to use.
 ``make survivors`` as one command was not run.
 
 Proofs
@@ -208,6 +212,47 @@ and the run fails, as it must:
 
    | slice_90 | demap_slice_eco 90 | equivalent | not equivalent | 5 | seed 1 at cycle 1 (sts_lost_word); ... | claim not met |
    survivors-fail: the check failed on a caught mutant claimed equivalent, as it must
+
+Candidate from the project's synthesis
+--------------------------------------
+
+The candidate of each equivalence run was first the open synthesis tool's plain gate
+translation, called straight from the check's make include. The project's tool rules
+have the team's synthesis run every step it can serve, so we tried it here: each copy
+is now synthesized by the levels' own recipe (``make synth-slice`` on the copy's RTL,
+which keeps every register under its name and polarity), and that netlist is the
+candidate. The runs below, ``make -j4 THREADS=2 survivors-proofs`` and ``make
+THREADS=2 survivors-fail`` on the work tree based on ``73d6ba9``, give the same verdicts
+as the translation did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Gate translation (above)
+     - Synthesized netlist
+   * - design (control)
+     - equivalent, 6 s
+     - equivalent, 6 s
+   * - slice 7
+     - not equivalent, SRAM clock pin in frame 12 (6 s)
+     - not equivalent, SRAM clock pin in frame 12 (5 s)
+   * - slice 28, slice 98, top 97
+     - no answer (833, 832 and 683 s)
+     - no answer (842, 845 and 695 s)
+   * - slice 90 (failure run)
+     - not equivalent at ``sts_lost_word`` in frame 6, claim not met
+     - the same
+
+.. code-block:: text
+
+   survivors: control, the design against its own translation: equivalent (6 s)
+   survivors: 2 passed, 3 failed
+   survivors-fail: the check failed on a caught mutant claimed equivalent, as it must
+
+Note that the synthesized candidate is an optimized netlist, so a proof of a mutant now
+also rests on the synthesis being correct for that copy. The control proves it for the
+design's own RTL only.
 
 What stays open
 ---------------

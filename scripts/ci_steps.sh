@@ -47,7 +47,8 @@ step eco_sources make eco-designs
 
 background top_function signoff run signoff/demap_top.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_top
-background eco_function signoff run signoff/demap_slice_eco.toml --only lock,design,bench,mutants,coverage -j 4 \
+background eco_function signoff run signoff/demap_slice_eco.toml -D eco_edits=signoff/demap_slice_eco.function.toml \
+    --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_slice_eco
 
 step model_tests python3 -m pytest -q tests/model

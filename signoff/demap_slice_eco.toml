@@ -1,8 +1,14 @@
 # The late change of the slice, made on the signed-off layout (flow/eco.mk). Same limits as
 # the frozen slice, the frozen layout as the start, and the change's own targets.
-include = "signoff/demap_slice.limits.toml"
+# The [frozen] exceptions are the change's own edits, which its stage writes into
+# frozen_except.toml beside its database. CI, which builds no layout, runs the function
+# checks with eco_edits set to demap_slice_eco.function.toml.
+include = ["signoff/demap_slice.limits.toml", "$eco_edits"]
 name = "demap_slice_eco"
 design = "build/eco/designs/demap_slice.json"
+
+[vars]
+eco_edits = "build/eco/demap_slice/eco/frozen_except.toml"
 
 [files]
 synth = "build/eco/demap_slice/synth/demap_slice.v"
@@ -12,7 +18,6 @@ gds = "build/eco/demap_slice/finish/demap_slice.gds"
 [frozen]
 start = "build/demap_slice/route/demap_slice.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["cfg_restart_q$_SDFF_PP0_", "u_datapath.u_carry.armed$_SDFF_PP0_", "input1033", "_42630_", "_42631_", "_42637_", "_42638_", "_42640_"]
 reason = "the change removes the restart arming register and the restart request's port register, which have no load in the changed RTL, with the input buffer and gates that fed only them or the old next state of the error state"
 
 # targets of the change

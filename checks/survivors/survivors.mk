@@ -19,7 +19,7 @@ survivor_models = $(SURVIVOR_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv $(SURVIVOR_SRC)
 .PHONY: survivors survivors-proofs survivors-power
 
 # Steps of a mutant that later runs reuse
-.PRECIOUS: $(SURVIVOR_DIR)/%/src/applied $(SURVIVOR_DIR)/%/gates.v $(SURVIVOR_DIR)/%/files.f $(SURVIVOR_DIR)/%/trace.f \
+.PRECIOUS: $(SURVIVOR_DIR)/%/src/applied $(SURVIVOR_DIR)/%/files.f $(SURVIVOR_DIR)/%/trace.f \
     $(SURVIVOR_DIR)/%/synth/demap_slice.v $(SURVIVOR_DIR)/%/synth_top/demap_top.v \
     $(SURVIVOR_DIR)/%/database/demap_slice.odb $(SURVIVOR_DIR)/%/database/demap_top.odb
 
@@ -42,16 +42,6 @@ $(SURVIVOR_DIR)/design/src/applied: $(SURVIVOR_SRC)/applied.sha256
 	@cp -r $(SURVIVOR_SRC)/rtl $(@D)/
 	@touch $@
 
-# Gate translation of a copy
-# Gate cells and flip-flops only, with nothing optimised, and x taken as 0.
-survivor_gates = read_liberty -lib $(SURVIVOR_LIBS); \
-    read_slang --top demap_slice --ignore-assertions --compat vcs $(call survivor_slice_rtl,$(1)/src); \
-    hierarchy -top demap_slice; proc; flatten; memory; opt_clean; techmap; opt_clean; setundef -zero; \
-    write_verilog -noexpr -noattr $(2)
-
-$(SURVIVOR_DIR)/%/gates.v: $(SURVIVOR_DIR)/%/src/applied
-	@yosys -q -l $(@D)/gates.log -p '$(call survivor_gates,$(@D),$@)' > /dev/null || { tail -20 $(@D)/gates.log; exit 1; }
-
 $(SURVIVOR_DIR)/%/files.f: $(SURVIVOR_DIR)/%/src/applied
 	@printf '%s\n' $(call survivor_slice_rtl,$(@D)/src) > $@
 
@@ -59,8 +49,10 @@ $(SURVIVOR_DIR)/%/trace.f: $(SURVIVOR_DIR)/%/src/applied checks/survivors/port_t
 	@printf '%s\n' $(call survivor_slice_rtl,$(@D)/src) $(survivor_models) checks/survivors/port_trace_tb.sv > $@
 
 # Equivalence of each copy with the design
-# The design's own translation is the control, which the judge needs proved.
-$(SURVIVOR_DIR)/%/equivalence/status.txt: $(SURVIVOR_DIR)/%/gates.v $(SURVIVOR_DIR)/design/files.f \
+# The candidate is the copy's netlist from the project's synthesis (below), which keeps
+# every register under its own name and polarity. The design's own netlist is the
+# control, which the judge needs proved.
+$(SURVIVOR_DIR)/%/equivalence/status.txt: $(SURVIVOR_DIR)/%/synth/demap_slice.v $(SURVIVOR_DIR)/design/files.f \
     tools/survivors_tools.mk
 	$(call survivor_equivalence,$(SURVIVOR_DIR)/design/files.f,$<,$(@D),$(SURVIVOR_WALL_S))
 

@@ -1,5 +1,6 @@
 # Late change on the routed slice: the changed registers' new fan-in cones, the dead
-# registers out of their scan chains, dead logic swept, then repair and an incremental route
+# registers out of their scan chains, dead logic swept, then repair and an incremental route.
+# Spare cells (spare_*) are never removed.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set design $::env(DESIGN)
@@ -27,6 +28,25 @@ source $::env(ECO_CONES)
 # timing of the signed-off layout
 read_corner_spef $::env(INPUT_SPEF)
 print_corner_slacks {before the change}
+
+proc is_physical {inst} {
+  return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
+}
+
+proc is_spare {name} {
+  return [string match spare_* $name]
+}
+
+# cells of the layout, fill and taps aside
+proc cell_masters {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_physical $inst]} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
 
 proc is_register {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
@@ -118,7 +138,7 @@ proc scan_only {iterm} {
 # at in turn. Registers, clock gates, memories and nets on ports stay.
 set swept 0
 proc sweep {nets} {
-  global block log swept
+  global block log swept reasons
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     if {[catch {$net getName}]} {
@@ -130,7 +150,7 @@ proc sweep {nets} {
     set driver [net_driver $net]
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
-      if {[regexp {^(DFF|SDF|ICG|fakeram|TAPCELL)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(DFF|SDF|ICG|fakeram|TAPCELL)} [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -139,6 +159,7 @@ proc sweep {nets} {
         }
       }
       puts $log "swept [$inst getName] [[$inst getMaster] getName]"
+      dict set reasons [$inst getName] "dead logic: drove only removed cells or a replaced next state"
       odb::dbInst_destroy $inst
       incr swept
     }
@@ -147,6 +168,11 @@ proc sweep {nets} {
     }
   }
 }
+
+# cells at the start, and the reason for each edit
+set cells_before [cell_masters]
+set spares_before [lsort [lsearch -all -inline [dict keys $cells_before] spare_*]]
+set reasons [dict create]
 
 # placement stays
 remove_fillers
@@ -207,6 +233,7 @@ foreach cell $eco_cells {
   $inst setLocation $root_x $root_y
   $inst setPlacementStatus PLACED
   puts $log "added [$inst getName] $master_name (synthesis $synth_name)"
+  dict set reasons [$inst getName] "fan-in cone of the changed registers in the changed netlist (synthesis $synth_name)"
   foreach connection $connections {
     lassign $connection pin synth_net
     if {![dict exists $eco_nets $synth_net]} {
@@ -239,25 +266,29 @@ foreach root $eco_roots {
 sweep $old_nets
 
 # dead registers
-# A register that the changed RTL no longer has leaves its chain: the loads of its
-# output on the scan path move to the net on its scan input.
-set kept [dict create]
+# A register of the frozen netlist that the changed netlist lacks leaves its chain: the
+# loads of its output on the scan path move to the net on its scan input. Registers in
+# neither netlist, the spare flops, stay.
+set missing 0
 foreach name $eco_registers {
-  dict set kept $name 1
-}
-set found 0
-set removed {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
-    if {[dict exists $kept [$inst getName]]} {
-      incr found
-    } else {
-      lappend removed $inst
-    }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_register $inst]} {
+    incr missing
   }
 }
-if {$found != [llength $eco_registers]} {
-  error "eco: [expr {[llength $eco_registers] - $found}] registers of the changed RTL are not in the layout"
+if {$missing > 0} {
+  error "eco: $missing registers of the changed RTL are not in the layout"
+}
+set removed {}
+foreach name $eco_dead_registers {
+  if {[is_spare $name]} {
+    error "eco: $name is named as a spare but is a register of the frozen netlist"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_register $inst]} {
+    error "eco: register $name of the frozen netlist is not in the layout"
+  }
+  lappend removed $inst
 }
 set removed_names {}
 set removed_outputs {}
@@ -287,6 +318,7 @@ foreach inst $removed {
     }
   }
   puts $log "removed $name"
+  dict set reasons $name "register of the frozen netlist that the changed netlist lacks, its scan load spliced onto its scan input"
   lappend removed_names $name
   lappend removed_outputs [$out getName]
   odb::dbInst_destroy $inst
@@ -354,16 +386,24 @@ detailed_placement
 estimate_parasitics -placement
 read_corner_spef $::env(INPUT_SPEF)
 print_corner_slacks {after the change}
+set cells_before_repair [cell_masters]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_CELLS) -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 
 set placed_since [unlock_placement $placed_before]
+set cells_after_repair [cell_masters]
+foreach name [dict keys $cells_before_repair] {
+  if {![dict exists $cells_after_repair $name]} {
+    dict set reasons $name "timing repair after the change"
+  }
+}
 set repair_cells 0
 foreach inst $placed_since {
   if {![string match eco_late_* [$inst getName]]} {
     incr repair_cells
+    dict set reasons [$inst getName] "timing repair after the change"
   }
 }
 set changed_nets [dict merge $changed_nets [signal_nets $placed_since]]
@@ -378,6 +418,34 @@ global_connect
 
 # final checks
 set drc_count [check_routed_layout $reports/final_drc.rpt]
+
+# edits of this run
+# Every cell added or removed must have its reason, and every spare must still be there.
+# The list is the source of the [frozen] exceptions of the change's sign-off.
+set cells_after [cell_masters]
+set edits [open $results/edits.tsv w]
+puts $edits "edit\tcell\tmaster\treason"
+set unexplained {}
+foreach {edit from to} [list added $cells_after $cells_before removed $cells_before $cells_after] {
+  foreach name [lsort [dict keys $from]] {
+    if {[dict exists $to $name]} {
+      continue
+    }
+    if {![dict exists $reasons $name]} {
+      lappend unexplained "$edit $name"
+      continue
+    }
+    puts $edits [join [list $edit $name [dict get $from $name] [dict get $reasons $name]] \t]
+  }
+}
+close $edits
+if {[llength $unexplained] > 0} {
+  error "eco: cells changed with no recorded reason: [lrange $unexplained 0 9]"
+}
+set spares_after [lsort [lsearch -all -inline [dict keys $cells_after] spare_*]]
+if {$spares_after ne $spares_before} {
+  error "eco: spare cells changed: [llength $spares_before] before, [llength $spares_after] after"
+}
 
 write_db $results/$design.odb
 write_def $results/$design.def
@@ -453,6 +521,7 @@ set summary [open $reports/summary.txt a]
 puts $summary "eco_cells_added [llength $new_cells]"
 puts $summary "eco_registers_removed [llength $removed_names]"
 puts $summary "eco_cells_swept $swept"
+puts $summary "eco_spare_cells [llength $spares_after]"
 puts $summary "eco_repair_cells $repair_cells"
 puts $summary "drc_markers $drc_count"
 close $summary

@@ -100,15 +100,16 @@ sign-off command on all four configurations and the own checks (about 77
 minutes on 15 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,
-`make eco-checks`, `make own-checks-fail`, `make handoff-fail`, `make
-survivors`, `make check-revision`, and for release 1.1's metal-only change
-`make metal-synth-top`, `make metal-check-revision` and `make metal-eco`. A stage reruns only when the content of its inputs changes.
+`make eco-checks`, `make eco-check-spares`, `make own-checks-fail`, `make
+handoff-fail`, `make survivors`, `make check-revision`, and for the metal-only
+change `make metal-synth-top`, `make metal-check-revision` and `make
+metal-eco`. A stage reruns only when the content of its inputs changes.
 `build/` holds every result and is never committed.
 
 The project needs the machine's `signoff` command, which is its sign-off,
-and its synthesis, place-and-route, simulation and equivalence tools,
-OpenROAD, Verilator, Python 3 with pytest, GNU patch and the ASAP7 platform
-under `$FLOW_HOME`. Everything that names a particular tool, with versions,
+the synthesis, place-and-route, simulation, equivalence and timing tools that
+`tools/` lists, Python 3 with pytest, GNU patch and the ASAP7 platform under
+`$FLOW_HOME`. Everything that names a particular tool, with versions,
 is in `tools/` (`tools/README.rst`).
 
 | Folder | Contents |
