@@ -1,10 +1,12 @@
 # Equivalence and trace recipes of the survivor checks, included by checks/survivors/survivors.mk
 
-SURVIVOR_LIBS ?= $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(KIT_SRAM_LIB)
+# the libraries that synthesis maps the copies to
+SURVIVOR_LIBS ?= $(KIT_SLOW_LIBS) $(KIT_SRAM_LIB)
 
 # Mutant against design, sequential from reset
-# The reference is written from the design's RTL, and the mutant comes as Yosys's gate
-# translation, since the checker takes only a netlist as candidate. Registers are free, the
+# The reference is written from the design's RTL by gatesyn ref, and the mutant comes as
+# its netlist from gatesyn (tools/synth.tcl), since eqcheck takes only a netlist as
+# candidate and refuses the reference's word cells there. Registers are free, the
 # run starts with rst_n low for two clocks, scan_en is held low, and the SRAMs are boxes
 # compared at their pins, both sides from the reset. The exit status, its time and the
 # report's one-line reason are kept for the judge, because 1 and 2 are results.

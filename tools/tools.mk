@@ -8,6 +8,8 @@ POPPY ?= poppy
 # Commands that run one Tcl script and exit, for the physical flow
 PNR ?= $(LAYPNR) -no_init -no_splash -exit
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
+# timer of the hand-off's written constraints
+TIMER ?= openroad -no_init -no_splash -exit
 
 synthesis_version = $(shell $(GATESYN) --version)
 equivalence_versions = $(shell $(GATESYN) --version; $(EQCHECK) --version)
