@@ -322,9 +322,10 @@ edge is its north edge in R0, with the 484 inputs on the west half, the 276
 outputs on the east half and ``clk`` between them. The four macros (16.72 by
 42 um, pins on their west edge on M4) sit along the south edge as MY, R0, MY,
 R0, so that each facing pair shares one 12 um pin channel, and they fill the
-90.882 um core width. The logic is placed freely above them. No spare cells
-are placed yet, and the late change counts on the free area of the 54%
-start.
+90.882 um core width. The logic is placed freely above them. Release 1.0
+placed no spare cells, and the late change counts on the free area of the 54%
+start. From release 1.1 two spare islands sit in the logic area (see Spare
+cells).
 
 Slices route M2 to M6 and have their supply pins on M6. The top routes
 signals up to M7, its only layer over the slices, and runs power as a mesh on
@@ -577,6 +578,232 @@ own layout does not change. Its GDS is merged again with the changed slice, and
 ``signoff/demap_top_eco.toml`` times and checks it on the changed slice's
 views. The flat check and the project's own checks run on both as well
 (record Late change).
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells, so that a fix found after the
+base layers are made costs only metal. The spares stand in small islands
+beside the logic where fixes are most likely: in the slice beside the parse
+carry and beside the status unit, and in the top beside the register block,
+beside the configuration copies and status counters, and beside the aligner
+and the gearbox's control. Each island is one compact cluster with its own
+tie cells, and its flops are ordinary scan flops on the clock branch of the
+logic it serves.
+
+Cells
+~~~~~
+
+The kit has no 2:1 multiplexer and no flop with an enable, so the islands
+carry the gates that build them. A register with a load enable ``e``, data
+``d`` and a synchronous clear is one spare flop and four gates. The kit's
+scan flop has only an inverted output, so an inverter gives the true one::
+
+    q      = INV(QN)
+    e_n    = INV(e)
+    next   = AO22(e, d, e_n, q)      e ? d : q
+    D      = AND2(next, rst_n)
+
+AOI22 with an inverter behind it serves as well. The first metal-only change
+needs two such ``axi_aclk`` registers and about ten gates in all, with hold
+cells on its new ``clk`` to ``axi_aclk`` term into the alarm register, and
+the ``regs`` island holds at least twice that, with 12 flops, 8 hold cells
+of each delay and 116 other gates.
+
+=====  ========================  ============================================
+Kind   Kit cell                  Used for
+=====  ========================  ============================================
+inv    ``INVx1`` (RVT)           true outputs of flops, inverted enables
+buf    ``BUFx2``                 repeating a long run, splitting a load
+nand2  ``NAND2x1``               simple logic
+nor2   ``NOR2x1``                simple logic
+and2   ``AND2x2``                synchronous clear, qualifying terms
+or2    ``OR2x2``                 merging alarm or status terms
+ao22   ``AO22x1``                2:1 multiplexer, load enable
+aoi22  ``AOI22x1``               inverting 2:1 multiplexer
+oai21  ``OAI21x1``               compound terms
+xor2   ``XOR2x2``                parity and compare terms
+xnor2  ``XNOR2x2``               parity and compare terms
+hold2  ``HB2xp67``               hold delay on a new crossing
+hold3  ``HB3xp67``               longer hold delay
+tielo  ``TIELOx1``               the island's constant 0
+tiehi  ``TIEHIx1``               the island's constant 1
+flop   ``SDFHx1`` (LVT)          new registers, same flavour as the chains
+=====  ========================  ============================================
+
+Every spare is named ``spare_<island>_<kind>_<n>``, with ``n`` counted from
+0. Each island has one tie-low cell ``spare_<island>_tielo_0`` on the net
+``spare_<island>_tie_lo`` and one tie-high cell ``spare_<island>_tiehi_0`` on
+``spare_<island>_tie_hi``. Every input of a spare gate and every spare flop's
+``D`` is on the tie-low net, and the gates' outputs are left open. The
+tie-high net has no load until a fix needs a 1. A spare flop's ``CLK`` is on
+the clock branch of its island, and the scan stitcher takes its ``SI``,
+``SE`` and ``QN`` like every other flop's, so the flop is a tree sink and a
+chain member from the base layers on. A fix then wires only its ``D`` and its
+loads.
+
+Islands
+~~~~~~~
+
+The counts are settings of the placement stage (``SPARE_CELLS_<island>`` in
+``flow/slice/config.mk`` and ``TOP_SPARE_CELLS_<island>`` in
+``flow/top/config.mk``), and a change in them runs the stage again.
+
+======  ==========  =============================================  ==============================  =====  ========
+Level   Island      Beside                                         Flop clock                      Cells  Area um²
+======  ==========  =============================================  ==============================  =====  ========
+Slice   ``parse``   parse carry and error state (``u_datapath``)   gated, behind ``u_root_gate``   166    21.0
+Slice   ``status``  counters and status (``u_status``)             gated, behind ``u_root_gate``   166    21.0
+Top     ``regs``    register block and alarms                      ``axi_aclk``                    146    16.7
+Top     ``cfg``     configuration copies and status counters       ``clk``                         166    21.0
+Top     ``core``    aligner and gearbox control                    ``core_clk``                    166    21.0
+======  ==========  =============================================  ==============================  =====  ========
+
+=====  ==========  ==========  ======  =====  =====
+Kind   ``parse``   ``status``  regs    cfg    core
+=====  ==========  ==========  ======  =====  =====
+flop   20          20          12      20     20
+inv    24          24          24      24     24
+buf    12          12          8       12     12
+nand2  16          16          12      16     16
+nor2   16          16          12      16     16
+and2   12          12          10      12     12
+or2    12          12          10      12     12
+ao22   12          12          12      12     12
+aoi22  12          12          12      12     12
+oai21  8           8           8       8      8
+xor2   6           6           4       6      6
+xnor2  6           6           4       6      6
+hold2  4           4           8       4      4
+hold3  4           4           8       4      4
+tielo  1           1           1       1      1
+tiehi  1           1           1       1      1
+=====  ==========  ==========  ======  =====  =====
+
+The slice's 332 spares take 42.0 um² and the top's 478 take 58.8 um², 1.2% of
+each level's cell area in release 1.0 (3,539.1 and 5,080.4 um²). The slice's
+starting utilization is still measured at the floorplan, before the spares
+exist, and stays at 54.07% (3,275.5 um² of cells over 6,058.3 um² free).
+Counted in, the spares would make it 54.8%. Figures from the run record
+Spare cells.
+
+Placement
+~~~~~~~~~
+
+The spares are made after global placement and before scan stitching, by
+``flow/common/spares.tcl`` at both levels. An island's centre is the mean
+place of the cells whose names match its units. Synthesis keeps names only
+on registers, so this is the centre of the units' registers. The cluster is
+laid out about square at that centre, ties in its middle, and detailed
+placement legalizes it there. A centre that falls on a macro or a hardened
+block, or so near one that the cluster would not fit beside it, moves to the
+nearest place clear of it by the cluster's own size.
+
+Two islands do not stand at their units' centre:
+
+- The top's ``regs`` centre falls on slice 4, halfway between the register
+  block in the corridor and the alarm outputs in the south strip. It moves
+  45 um north to the corridor's south edge, beside the register block and at
+  the mouth of the channel that leads down to the alarms.
+- The slice's ``parse`` centre lies among the carry-to-compactor paths, which
+  set the slice's clock. There the island cost these paths 4 to 10 ps after
+  repair, and it is placed 22 um east (``SPARE_SHIFT_parse``), where the
+  logic has slack and the farthest carry register is 63 um away instead of
+  76.
+
+Spare flops join the chains after the chains are cut. Each goes between the
+two neighbours in a chain of its clock where it adds the least wire, never at
+a chain's end, so every chain keeps its first and last flop and stays within
+300 flops. The top's own scan pins are kept at their release 1.0 places
+from a table (``flow/top/scan_pins.tsv``), because a new stitch would
+otherwise move them under the new chain ends.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+Spare gates, ties and both tie nets are marked dont_touch in the database,
+which every later stage reads, so ``repair_design``, ``repair_timing`` (with
+its rebuilt cones), ``repair_hold`` and the top's hold ECO neither size,
+remove nor buffer them. The flow calls no ``remove_buffers``, and every
+netlist writer leaves out only taps and fill. Spare flops are not marked,
+since a dont_touch flop stops the tree builder (ODB-0370). Nothing removes
+them, because each drives its chain. The repair warns that the tie nets
+(about 300 pins each) hold too many pins and leaves them so. A
+constant has no timing, and the kit's tie cells have no load limit. Each
+stage's summary counts the spares (``spare_cells``), and the run record
+counts them in every stage's DEF and netlist.
+
+Reach of a fix
+~~~~~~~~~~~~~~
+
+A fix is a few connections on M2 to M4 from existing logic to a spare and
+back. Its reach follows from the wire values the flow uses at SS and the
+drive of a spare gate.
+
+=====  ==============  ============
+Layer  ohm per um      fF per um
+=====  ==============  ============
+M2     46.2            0.185
+M3     36.3            0.154
+M4     20.3            0.189
+=====  ==============  ============
+
+The x1 spares (``INVx1``, ``NAND2x1``, ``AO22x1``) have an output resistance
+of about 6.5 kohm rising and 4.4 to 5.1 kohm falling at SS, from the slope of
+their Liberty delay tables at 20 ps input slew. ``BUFx2`` has 3.2 kohm. With
+a driver ``R``, a wire of length ``L`` with ``r`` and ``c`` per um, and a
+0.6 fF load ``C``, the far end's slew is about
+``2.2 R (cL + C) + 0.9 rcL² + 2.2 rLC`` and the delay about
+``0.69 R (cL + C) + 0.38 rcL² + 0.69 rLC``. The kit's slew limit of 320 ps
+then sets the longest unrepeated run:
+
+==============  ==============  ==============  ==============
+Driver          M2              M3              M4
+==============  ==============  ==============  ==============
+x1 spare gate   91 um, 107 ps   110 um, 106 ps  100 um, 103 ps
+``BUFx2``       132 um, 114 ps  162 um, 115 ps  163 um, 110 ps
+==============  ==============  ==============  ==============
+
+A stage has 912 ps less 30 ps of uncertainty, 77 ps clock to output and
+25 ps setup, less 5% derate, about 740 ps. A fix with one x1 spare and a
+91 um run on each side takes about 77 + 107 + 60 + 107 + 25 = 376 ps, so the
+cycle is not the bound, the slew is. We therefore take 90 um of wire
+(Manhattan, on any of M2 to M4) as the reach of one spare gate, about 130 um
+behind a spare buffer, and about 220 um with one spare buffer as a repeater.
+A fix that adds a gate into an existing path of little slack reaches less,
+by about 1 ps per um of new wire.
+
+Manhattan distance from each island's centre to the registers it serves,
+from the routed layouts of the run record Spare cells:
+
+===========  ==============================================  =======  ======  =======
+Island       Registers                                       Median   90%     Largest
+===========  ==============================================  =======  ======  =======
+``parse``    ``u_datapath.u_carry`` (61)                     40 um    59 um   63 um
+``parse``    ``u_datapath.u_resolver.exit_error`` (5)        36 um    36 um   37 um
+``status``   ``u_status`` (4)                                7 um     7 um    13 um
+``regs``     ``u_registers.alarm_mask`` (3)                  27 um    27 um   28 um
+``regs``     ``u_registers.u_slave`` (82)                    21 um    126 um  130 um
+``regs``     ``u_alarms`` (3)                                114 um   114 um  115 um
+``cfg``      ``u_status`` (106)                              17 um    23 um   27 um
+``cfg``      configuration copies (282)                      17 um    34 um   188 um
+``core``     ``u_aligner`` (58)                              34 um    269 um  278 um
+``core``     gearbox control (116)                           64 um    138 um  190 um
+===========  ==============================================  =======  ======  =======
+
+Both slice islands, and most of what the top's islands serve, lie within
+90 um. The exceptions are these:
+
+- The alarm registers and the AXI slave's port registers in the south strip
+  are 114 to 130 um from ``regs``, reached along the channel below it with
+  one of the island's ``BUFx2``, or on M3 (110 um for an x1 gate).
+- A few configuration copies stand beside far slice columns, up to 188 um
+  from ``cfg``, and need a spare buffer as a repeater.
+- The aligner's front (its chunk counters at the west end, about a tenth of
+  its registers) is 270 um from ``core``, beyond two segments. A fix there
+  would need an island of its own at the west end, which release 1.1 does
+  not have. The gearbox control spreads to 190 um and is reached with one
+  repeater.
 
 Metal-only change
 -----------------

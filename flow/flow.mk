@@ -86,9 +86,10 @@ $(SLICE_BUILD)/pdn/demap_slice.odb: $(SLICE_BUILD)/pdn/inputs.sha256 $(SLICE_BUI
 
 # placement
 slice_place_files = $(SLICE_BUILD)/pdn/inputs.sha256 $(SLICE_SDC) flow/slice/place.tcl \
-                    flow/common/platform.tcl flow/common/scan_stitch.tcl flow/common/report.tcl \
-                    flow/common/path_summary.py
-slice_place_settings = PLACE_DENSITY SCAN_MAX_LENGTH
+                    flow/common/platform.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+                    flow/common/report.tcl flow/common/path_summary.py
+slice_place_settings = PLACE_DENSITY SCAN_MAX_LENGTH SPARE_ISLANDS \
+                       $(foreach island,$(SPARE_ISLANDS),SPARE_CELLS_$(island) SPARE_CLOCK_$(island) SPARE_UNITS_$(island) SPARE_SHIFT_$(island))
 
 $(SLICE_BUILD)/place/inputs.sha256: $(SLICE_BUILD)/pdn/inputs.sha256 FORCE
 	$(call content_stamp,$(slice_place_files),$(slice_place_settings))

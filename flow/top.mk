@@ -98,8 +98,10 @@ $(TOP_BUILD)/pdn/demap_top.odb: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_BUILD)/floo
 # placement
 top_place_files = $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SDC) $(TOP_SLICE_LIB) flow/top/place.tcl \
                   flow/top/scan_chains.tcl flow/common/platform.tcl flow/common/scan_stitch.tcl \
-                  flow/common/report.tcl flow/common/path_summary.py
-top_place_settings = TOP_PLACE_DENSITY TOP_SCAN_MAX_LENGTH TOP_STRIP_UNITS
+                  flow/common/spares.tcl flow/common/report.tcl flow/common/path_summary.py $(TOP_SCAN_PINS)
+top_place_settings = TOP_PLACE_DENSITY TOP_SCAN_MAX_LENGTH TOP_SCAN_PINS TOP_STRIP_UNITS TOP_SPARE_ISLANDS \
+                     $(foreach island,$(TOP_SPARE_ISLANDS),TOP_SPARE_CELLS_$(island) TOP_SPARE_CLOCK_$(island) \
+                       TOP_SPARE_UNITS_$(island) TOP_SPARE_SHIFT_$(island))
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/pdn/inputs.sha256 $(TOP_SLICE_LIB) FORCE
 	$(call top_stamp,$(top_place_files),$(top_place_settings))

@@ -104,6 +104,18 @@ puts $summary "buffers $buffer_count"
 puts $summary "clock_buffers $clock_buffer_count"
 puts $summary "taps $tap_count"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+# spare islands, by their names
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+  }
+}
+puts $summary "spare_cells $spare_count"
+puts $summary [format "spare_area_um2 %.1f" $spare_area]
 # cells, taps and macros over the core
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary

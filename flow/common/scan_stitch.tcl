@@ -61,10 +61,14 @@ proc scan_place_at {inst x y} {
 }
 
 # scan flops of each clock domain, by clock name
+# Spare flops (spare_*) are left out of the domains and collected by clock in
+# ::scan_spare_flops, so that the chains and the ports at their ends stay as they were
+# without spares. scan_insert_spares takes them in afterwards.
 proc scan_domains {} {
   set block [ord::get_db_block]
   set domains [dict create]
   set seen [dict create]
+  set ::scan_spare_flops [dict create]
   foreach clock [all_clocks] {
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered] {
@@ -72,7 +76,11 @@ proc scan_domains {} {
       set name [$inst getName]
       if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $name]} {
         dict set seen $name 1
-        lappend flops $inst
+        if {[string match spare_* $name]} {
+          dict lappend ::scan_spare_flops [get_name $clock] $inst
+        } else {
+          lappend flops $inst
+        }
       }
     }
     if {[llength $flops] > 0} {
@@ -149,6 +157,49 @@ proc scan_strips {domains shares direction} {
   return $chains
 }
 
+# Each spare flop goes into a chain of its own clock, between the two neighbours where it
+# adds the least wire, never at a chain's end. Chains are given and returned as
+# {clock flops} pairs.
+proc scan_insert_spares {chains max_length} {
+  set inserted 0
+  dict for {clock spares} $::scan_spare_flops {
+    foreach spare $spares {
+      lassign [$spare getLocation] sx sy
+      set best ""
+      set index 0
+      foreach chain $chains {
+        lassign $chain chain_clock flops
+        if {$chain_clock ne $clock || [llength $flops] >= $max_length || [llength $flops] < 2} {
+          incr index
+          continue
+        }
+        set previous [lindex $flops 0]
+        lassign [$previous getLocation] px py
+        for {set position 1} {$position < [llength $flops]} {incr position} {
+          lassign [[lindex $flops $position] getLocation] nx ny
+          set cost [expr {abs($px - $sx) + abs($py - $sy) + abs($nx - $sx) + abs($ny - $sy) \
+                          - abs($px - $nx) - abs($py - $ny)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $position]
+          }
+          set px $nx
+          set py $ny
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        error "scan: no chain of $clock has room for [$spare getName]"
+      }
+      lassign $best cost index position
+      lassign [lindex $chains $index] chain_clock flops
+      lset chains $index [list $chain_clock [linsert $flops $position $spare]]
+      incr inserted
+    }
+  }
+  puts "scan: $inserted spare flops taken into the chains"
+  return $chains
+}
+
 # scan ports in the order they stand along the edge, from west to east
 proc scan_ports_by_x {ports} {
   return [lmap item [lsort -integer -index 1 [lmap bterm $ports {
@@ -215,7 +266,7 @@ proc scan_stitch {max_length report_file} {
 
   set domains [scan_domains]
   set shares [scan_shares $domains $max_length [llength $scan_in_ports]]
-  set chains [scan_strips $domains $shares south]
+  set chains [scan_insert_spares [scan_strips $domains $shares south] $max_length]
   set ports_by_x [scan_ports_by_x $scan_in_ports]
 
   set out [open $report_file w]
@@ -236,6 +287,6 @@ proc scan_stitch {max_length report_file} {
     incr index
   }
   close $out
-  set flop_count [llength [concat {*}[dict values $domains]]]
+  set flop_count [llength [concat {*}[lmap chain $chains {lindex $chain 1}]]]
   puts "scan: $flop_count flops in $index chains, the longest [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]"
 }

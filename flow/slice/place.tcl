@@ -8,6 +8,7 @@ read_db $::env(INPUT_DB)
 source $flow_dir/common/platform.tcl
 read_sdc $::env(SDC)
 source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/spares.tcl
 
 # The functional constraints hold scan_en low. The layout leaves it free, so that its buffer
 # tree is repaired and the enable paths are timed.
@@ -15,6 +16,9 @@ unset_case_analysis [get_ports scan_en]
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# spare islands, stitched with the other flops
+spare_islands "" $results/spares.tsv
 
 # scan chains by location
 scan_stitch $::env(SCAN_MAX_LENGTH) $results/scan_chains.tsv

@@ -43,9 +43,32 @@ export TOP_BUMP_SIZE = 10.0
 
 # scan
 export TOP_SCAN_MAX_LENGTH = 300
+# The own chains' pins stay where release 1.0 placed them. Empty, they move under the chain
+# ends as the stitch finds them.
+export TOP_SCAN_PINS = flow/top/scan_pins.tsv
 
 # placement
 export TOP_PLACE_DENSITY = 0.6
+
+# spare cells, placed with the global placement
+# Each island lists its cells as kind and count, the clock its flops take (a port or a
+# clock gate) and the units whose placed cells it sits among (! drops a pattern's cells).
+# regs holds at least twice what the first metal-only change takes: two axi_aclk flops,
+# about ten gates and two hold cells of each delay for the clk to axi_aclk path into the
+# alarms.
+export TOP_SPARE_ISLANDS = regs cfg core
+export TOP_SPARE_CELLS_regs = tielo 1 tiehi 1 flop 12 inv 24 buf 8 nand2 12 nor2 12 and2 10 or2 10 \
+                              ao22 12 aoi22 12 oai21 8 xor2 4 xnor2 4 hold2 8 hold3 8
+export TOP_SPARE_CLOCK_regs = axi_aclk
+export TOP_SPARE_UNITS_regs = u_registers.u_slave.* u_alarms.*
+export TOP_SPARE_CELLS_cfg = tielo 1 tiehi 1 flop 20 inv 24 buf 12 nand2 16 nor2 16 and2 12 or2 12 \
+                             ao22 12 aoi22 12 oai21 8 xor2 6 xnor2 6 hold2 4 hold3 4
+export TOP_SPARE_CLOCK_cfg = clk
+export TOP_SPARE_UNITS_cfg = u_registers.cfg_* u_registers.restart_seen* u_status.*
+export TOP_SPARE_CELLS_core = tielo 1 tiehi 1 flop 20 inv 24 buf 12 nand2 16 nor2 16 and2 12 or2 12 \
+                              ao22 12 aoi22 12 oai21 8 xor2 6 xnor2 6 hold2 4 hold3 4
+export TOP_SPARE_CLOCK_core = u_core_gate
+export TOP_SPARE_UNITS_core = u_aligner.* u_gearbox.* !u_gearbox.landing\\[* !u_gearbox.lane_data*
 
 # units whose registers placement holds to the east strip, none: see the gearbox's place
 export TOP_STRIP_UNITS =

@@ -147,6 +147,10 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $hold_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
+  # spare hold cells serve no path yet
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   incr total
   set input [census_signal_iterm $inst INPUT]
   set output [census_signal_iterm $inst OUTPUT]

@@ -10,6 +10,7 @@ read_liberty $::env(SLICE_LIB)
 read_sdc $::env(SDC)
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/top/scan_chains.tcl
+source $flow_dir/common/spares.tcl
 
 # The functional constraints hold scan_en low. The layout leaves it free, so that its buffer
 # tree is repaired and the enable paths are timed.
@@ -43,8 +44,11 @@ if {[llength $::env(TOP_STRIP_UNITS)]} {
 set own_scan_ports [top_scan_own_ports]
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 
+# spare islands, stitched with the other flops
+spare_islands TOP_ $results/spares.tsv
+
 # scan chains by location
-top_scan_stitch $own_scan_ports $::env(TOP_SCAN_MAX_LENGTH) $results/scan_chains.tsv
+top_scan_stitch $own_scan_ports $::env(TOP_SCAN_MAX_LENGTH) $results/scan_chains.tsv $::env(TOP_SCAN_PINS)
 
 # port buffers and electrical repair
 estimate_parasitics -placement

@@ -106,9 +106,43 @@ proc top_scan_move_port {bterm inst} {
   error "scan: no free track on [$layer getName] for [$bterm getName]"
 }
 
-proc top_scan_stitch {port_names max_length report_file} {
+# Pins kept where a table (pin, layer, x in DBU) puts them, so that a new stitch leaves the
+# block's pins as released. Pins not in the table move under their chain ends.
+proc top_scan_read_pins {pin_file} {
+  set places [dict create]
+  if {$pin_file eq ""} {
+    return $places
+  }
+  set stream [open $pin_file]
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match pin\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer x
+    if {![string is integer -strict $x]} {
+      error "scan: $pin_file has a line that cannot be read: $line"
+    }
+    dict set places $name [list $layer $x]
+  }
+  close $stream
+  return $places
+}
+
+proc top_scan_place_port {bterm inst places} {
+  set name [$bterm getName]
+  if {![dict exists $places $name]} {
+    top_scan_move_port $bterm $inst
+    return
+  }
+  lassign [dict get $places $name] layer x
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] 0] -force_to_die_boundary
+}
+
+proc top_scan_stitch {port_names max_length report_file {pin_file ""}} {
   set block [ord::get_db_block]
   set scan_in_ports [lmap name $port_names {$block findBTerm $name}]
+  set places [top_scan_read_pins $pin_file]
 
   set domains [scan_domains]
   set shares [scan_shares $domains $max_length [llength $scan_in_ports]]
@@ -128,6 +162,12 @@ proc top_scan_stitch {port_names max_length report_file} {
   }]]
   set ports_by_x [scan_ports_by_x $scan_in_ports]
 
+  # spare flops join after the chains have their ports
+  set chains [lmap chain [scan_insert_spares [lmap chain $chains {lreplace $chain 1 1}] $max_length] {
+    lassign $chain clock flops
+    list $clock 0 $flops
+  }]
+
   set out [open $report_file w]
   puts $out "chain\tclock\tflops\tscan_in\tscan_out\tfirst\tlast"
   set index 0
@@ -145,16 +185,16 @@ proc top_scan_stitch {port_names max_length report_file} {
     }
     $out_port connect $last_net
 
-    # the pair moves under the ends of its chain
-    top_scan_move_port $in_port [lindex $flops 0]
-    top_scan_move_port $out_port [lindex $flops end]
+    # the pair moves under the ends of its chain, or to its released place
+    top_scan_place_port $in_port [lindex $flops 0] $places
+    top_scan_place_port $out_port [lindex $flops end] $places
 
     puts $out [join [list $index $clock [llength $flops] [$in_port getName] [$out_port getName] \
                        [[lindex $flops 0] getName] [[lindex $flops end] getName]] "\t"]
     incr index
   }
   close $out
-  set flop_count [llength [concat {*}[dict values $domains]]]
+  set flop_count [llength [concat {*}[lmap chain $chains {lindex $chain 2}]]]
   puts "scan: $flop_count flops in $index chains of the top, the longest\
         [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 2]}]]"
 }
