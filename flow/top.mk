@@ -67,8 +67,8 @@ endef
 
 # floorplan
 top_floorplan_files = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl \
-                      flow/common/platform.tcl flow/common/scan_insert.tcl
-top_floorplan_settings = PLATFORM_DIR TOP_ASPECT TOP_CORE_MARGIN TOP_SLICE_CHANNEL TOP_CHANNEL_LIMIT \
+                      flow/common/platform.tcl flow/common/scan_insert.tcl $(TOP_PIN_TABLE)
+top_floorplan_settings = TOP_PIN_TABLE PLATFORM_DIR TOP_ASPECT TOP_CORE_MARGIN TOP_SLICE_CHANNEL TOP_CHANNEL_LIMIT \
                          TOP_SLICE_HALO_Y TOP_SOUTH_STRIP TOP_TAP_DISTANCE TOP_CORRIDOR_TRACKS_PER_UM \
                          TOP_WEST_UNITS TOP_EAST_UNITS TOP_IO_H TOP_IO_V TOP_PIN_SPARE_PCT \
                          TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER

@@ -26,6 +26,9 @@ export TOP_EAST_UNITS = u_gearbox
 export TOP_IO_H = M4 M6
 export TOP_IO_V = M5 M7
 export TOP_PIN_SPARE_PCT = 10
+# Every signal pin stays where release 1.0 placed it (a table written by flow/top/pin_table.py
+# from that release's placed DEF). Empty, the pin placer decides.
+export TOP_PIN_TABLE = flow/top/pins.tsv
 
 # routing layers
 export TOP_MIN_ROUTING_LAYER = M2

@@ -363,6 +363,44 @@ lappend pin_bands [list south_top_chains [llength $top_scan] $margin [expr {$mar
 
 place_pins -hor_layers $::env(TOP_IO_H) -ver_layers $::env(TOP_IO_V)
 
+# pins held at the released places
+# A netlist change moves the pin placer's answer even where no port changed, so every
+# signal pin is put back where the table has it, and a pin missing from it stops the run.
+if {$::env(TOP_PIN_TABLE) ne ""} {
+  set held [dict create]
+  set stream [open $::env(TOP_PIN_TABLE)]
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match pin\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer x_low y_low x_high y_high
+    if {![string is integer -strict $y_high]} {
+      error "pins: $::env(TOP_PIN_TABLE) has a line that cannot be read: $line"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name of the table is no port of the netlist"
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x_low $y_low $x_high $y_high
+    $bpin setPlacementStatus FIRM
+    dict set held $name 1
+  }
+  close $stream
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $held [$bterm getName]]} {
+      error "pins: [$bterm getName] is not in $::env(TOP_PIN_TABLE)"
+    }
+  }
+  puts "pins: [dict size $held] held at the places of $::env(TOP_PIN_TABLE)"
+}
+
 # scan flops
 scan_swap
 
