@@ -239,14 +239,28 @@ proc touch {net} {
   }
 }
 
+# Spares and ties are dont_touch so that repair leaves them alone, which also bars a
+# reconnection: it is lifted for the edit and set again after it.
 proc attach {inst pin net} {
   set iterm [pin_of $inst $pin]
-  touch [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  set objects [list $inst $net]
+  if {$old ne "NULL"} {
+    lappend objects $old
+  }
+  set held [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  touch $old
+  if {$old ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
   touch $net
+  foreach object $objects state $held {
+    $object setDoNotTouch $state
+  }
 }
 
 proc new_net {name} {
@@ -335,7 +349,7 @@ proc move_to_opposite {bit from from_pin to to_pin} {
   set to_net [[pin_of $target $to_pin] getNet]
   if {$to_net eq "NULL"} {
     set to_net [new_net metal_revision_$bit]
-    [pin_of $target $to_pin] connect $to_net
+    attach $target $to_pin $to_net
   }
   if {[llength [$to_net getITerms]] > 1 || [llength [$to_net getBTerms]] > 0} {
     error "metal: [$target getName] has loads already, so bit $bit is not at its 1.1 value"
