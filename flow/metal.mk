@@ -95,3 +95,36 @@ metal-finish: metal-eco
 	    SLICE_GDS=build/eco/demap_slice/finish/demap_slice.gds TOP_SLICE_VIEWS=$(METAL_SLICE_VIEWS)
 
 metal: metal-synth-top metal-designs metal-finish
+
+# the project's own checks on the changed top
+# The same checks as on the late-changed top, given the changed top's netlists and sources.
+# Its chains are the frozen top's, since the change moves no scan connection.
+metal_check_demap_top = CHECK_LEVEL=demap_top CHECK_DIR=$(METAL_BUILD)/checks/demap_top \
+    CHECK_DESIGN=$(METAL_DESIGN) CHECK_BENCH_DESIGN=$(METAL_DESIGN) \
+    CHECK_NETLIST=$(METAL_STAGE)/demap_top.v CHECK_SYNTH_NETLIST=$(METAL_TOP_BUILD)/synth/demap_top.v \
+    CHECK_BLOCK_NETLISTS=$(ECO_SLICE_STAGE)/demap_slice.v CHECK_SYNTH_BLOCK_NETLISTS=$(ECO_SLICE_BUILD)/synth/demap_slice.v \
+    CHECK_BLOCK_CHAINS=demap_slice=$(ECO_SLICE_STAGE)/scan_chains.tsv CHECK_LAYOUT_DIR_demap_slice=$(ECO_SLICE_STAGE) \
+    CHECK_LAYOUT_DIR_demap_top=$(METAL_STAGE)
+metal_check_flat = FLAT_DIR=$(METAL_BUILD)/flat FLAT_TOP_RUN=build/signoff/demap_top_metal \
+    FLAT_BLOCK_RUN=build/signoff/demap_slice_eco
+
+.PHONY: metal-check-scan metal-check-reset metal-check-power metal-check-flat metal-check-layout-revision \
+        metal-check-spares metal-checks
+metal-check-scan metal-check-reset metal-check-power: metal-%:
+	+$(MAKE) --no-print-directory $* $(metal_check_demap_top)
+
+metal-check-flat:
+	+$(MAKE) --no-print-directory check-flat $(metal_check_flat)
+
+# ID of the changed layout netlist
+metal-check-layout-revision:
+	+@$(MAKE) --no-print-directory check-revision REVISION_NETLIST=$(METAL_STAGE)/demap_top.v \
+	    REVISION_EXPECT=0x02 REVISION_DIR=$(METAL_BUILD)/checks/layout_revision
+
+# The change keeps every spare by kind, island and clock: a used spare keeps its name, and
+# no flop is clocked anew in metal.
+metal-check-spares:
+	+$(MAKE) --no-print-directory eco-check-spares ECO_SPARES_FROZEN=$(METAL_START)/demap_top \
+	    ECO_SPARES_CHANGED=$(METAL_STAGE)/demap_top ECO_SPARES_DIR=$(METAL_BUILD)/checks/spares
+
+metal-checks: metal-check-scan metal-check-reset metal-check-power metal-check-layout-revision metal-check-spares

@@ -42,14 +42,19 @@ background() {
     background_pids+=($!)
 }
 
-# patched copy of the sources for the late change, made before anything reads it
+# patched copies of the sources for the late change and the metal-only change, made before
+# anything reads them
 step eco_sources make eco-designs
+step metal_sources make metal-designs
 
 background top_function signoff run signoff/demap_top.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_top
 background eco_function signoff run signoff/demap_slice_eco.toml -D eco_edits=signoff/demap_slice_eco.function.toml \
     --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/signoff_slice_eco
+
+background metal_function signoff run signoff/demap_top_metal.toml --only lock,design,bench -j 2 \
+    --out build/ci/signoff_top_metal
 
 step model_tests python3 -m pytest -q tests/model
 step model_cases python3 model/gen_cases.py --check

@@ -8,15 +8,22 @@ SIGNOFF_SLICE_STAGES ?= synth-slice slice-floorplan slice-pdn slice-place slice-
 SIGNOFF_TOP_STAGES ?= synth-top top-floorplan top-pdn top-place top-cts top-route top-eco top-finish
 # The late change is an ECO on the slice's routed layout, rebuilt after the frozen design.
 SIGNOFF_ECO_STAGES ?= eco
+# The metal-only change is made on the top's routed layout, on the late-changed slice.
+SIGNOFF_METAL_STAGES ?= metal
 SIGNOFF_GDS ?= build/demap_slice/finish/demap_slice.gds build/demap_top/finish/demap_top.gds \
-    build/eco/demap_slice/finish/demap_slice.gds build/eco/demap_top/finish/demap_top.gds
+    build/eco/demap_slice/finish/demap_slice.gds build/eco/demap_top/finish/demap_top.gds \
+    build/metal/demap_top/finish/demap_top.gds
 SIGNOFF_LEVELS = demap_slice demap_top
 SIGNOFF_ECO_LEVELS = demap_slice demap_top
+SIGNOFF_METAL_LEVELS = demap_top_metal
 SIGNOFF_LEVEL_CHECKS = check-scan check-reset check-power
 SIGNOFF_OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-$(level))) \
     check-flat slice-check-floorplan count-cells \
-    $(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-$(level)_eco)) check-flat-eco
-signoff_items = $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),signoff-$(level)) $(SIGNOFF_OWN_CHECKS)
+    $(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-$(level)_eco)) check-flat-eco \
+    check-revision-demap_top check-spares-demap_slice_eco \
+    $(foreach check,$(SIGNOFF_LEVEL_CHECKS) check-revision check-spares,$(check)-demap_top_metal) check-flat-metal
+signoff_items = $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco) $(SIGNOFF_METAL_LEVELS),signoff-$(level)) \
+    $(SIGNOFF_OWN_CHECKS)
 
 # Under make -n the stages and the own checks show their commands through make -n, and
 # nothing is recorded.
@@ -54,27 +61,33 @@ define signoff_check
 endef
 
 # Items after the layout stages
-# They run in three lanes: the frozen design's sign-off runs, the changed design's, and the
-# own checks one after another. A top's run waits for its slice's, whose report its levels
+# They run in four lanes: the frozen design's sign-off runs, the late change's, the metal-only
+# change's, and the own checks one after another. A top's run waits for its slice's, whose report its levels
 # check reads. Every item runs whatever the earlier ones gave.
-SIGNOFF_LANES ?= 3
+SIGNOFF_LANES ?= 4
 signoff_own_targets = \
     $(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
         $(check)-$(level)^$(check)@CHECK_LEVEL=$(level))) \
     $(foreach level,$(SIGNOFF_ECO_LEVELS),$(foreach check,$(SIGNOFF_LEVEL_CHECKS),\
         $(check)-$(level)_eco^eco-$(check)@ECO_CHECK_LEVEL=$(level))) \
     slice-check-floorplan^slice-check-floorplan count-cells^count-cells \
-    check-flat^check-flat check-flat-eco^eco-check-flat
+    check-flat^check-flat check-flat-eco^eco-check-flat \
+    check-revision-demap_top^check-revision@REVISION_NETLIST=build/demap_top/eco/demap_top.v@REVISION_DIR=build/checks/layout_revision \
+    check-spares-demap_slice_eco^eco-check-spares \
+    $(foreach check,$(SIGNOFF_LEVEL_CHECKS),$(check)-demap_top_metal^metal-$(check)) \
+    check-revision-demap_top_metal^metal-check-layout-revision check-spares-demap_top_metal^metal-check-spares \
+    check-flat-metal^metal-check-flat
 signoff_own_items = $(foreach spec,$(signoff_own_targets),$(firstword $(subst ^, ,$(spec))))
 signoff_own_command = $(subst @, ,$(lastword $(subst ^, ,$(filter $(1)^%,$(signoff_own_targets)))))
 
 .PHONY: signoff-items $(signoff_items:%=signoff-item-%)
 signoff-items: $(signoff_items:%=signoff-item-%)
 
-$(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco),signoff-item-signoff-$(level)): signoff-item-signoff-%:
+$(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco) $(SIGNOFF_METAL_LEVELS),signoff-item-signoff-$(level)): signoff-item-signoff-%:
 	$(call signoff_run,$*)
 signoff-item-signoff-demap_top: signoff-item-signoff-demap_slice
 signoff-item-signoff-demap_top_eco: signoff-item-signoff-demap_slice_eco
+signoff-item-signoff-demap_top_metal: signoff-item-signoff-demap_slice_eco
 
 $(signoff_own_items:%=signoff-item-%): signoff-item-%:
 	$(call signoff_check,$*,$(call signoff_own_command,$*))
@@ -85,6 +98,7 @@ $(foreach pair,$(join $(wordlist 2,99,$(signoff_own_items)),\
     $(eval signoff-item-$(firstword $(subst ^, ,$(pair))): signoff-item-$(lastword $(subst ^, ,$(pair)))))
 signoff-item-check-flat: signoff-item-signoff-demap_top
 signoff-item-check-flat-eco: signoff-item-signoff-demap_top_eco
+signoff-item-check-flat-metal: signoff-item-signoff-demap_top_metal
 
 # Each level is rebuilt to GDS first, the late change included, and a stage that fails or
 # has no target yet stops the run there. The slice is signed off before the top, and the
@@ -93,7 +107,7 @@ signoff-item-check-flat-eco: signoff-item-signoff-demap_top_eco
 signoff:
 	@rm -rf $(SIGNOFF_LOG_DIR)
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	$(foreach stage,$(SIGNOFF_SLICE_STAGES) $(SIGNOFF_TOP_STAGES) $(SIGNOFF_ECO_STAGES),$(call signoff_stage,$(stage)))
+	$(foreach stage,$(SIGNOFF_SLICE_STAGES) $(SIGNOFF_TOP_STAGES) $(SIGNOFF_ECO_STAGES) $(SIGNOFF_METAL_STAGES),$(call signoff_stage,$(stage)))
 	@for file in $(SIGNOFF_GDS); do \
 	    test -s $$file || { echo "signoff: $$file is missing after the layout stages"; exit 1; }; done
 	+@$(signoff_make) -j $(SIGNOFF_LANES) signoff-items
