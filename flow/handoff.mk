@@ -58,6 +58,9 @@ $(eval $(call constraints_rules,$(TOP_BUILD),demap_top,$(TOP_FINAL_DIR)/demap_to
 $(if $(filter-out $(SLICE_BUILD),$(ECO_SLICE_BUILD)),\
     $(eval $(call constraints_rules,$(ECO_SLICE_BUILD),demap_slice,$(ECO_SLICE_STAGE)/demap_slice.v,\
     $(ECO_SLICE_STAGE)/demap_slice.spef,,)))
+$(if $(filter-out $(TOP_BUILD),$(METAL_TOP_BUILD)),\
+    $(eval $(call constraints_rules,$(METAL_TOP_BUILD),demap_top,$(METAL_STAGE)/demap_top.v,\
+    $(METAL_STAGE)/demap_top.spef,$(ECO_SLICE_BUILD)/views/demap_slice.lef,$(eco_top_block_libs))))
 $(if $(filter-out $(TOP_BUILD),$(ECO_TOP_BUILD)),\
     $(eval $(call constraints_rules,$(ECO_TOP_BUILD),demap_top,$(ECO_FROZEN_TOP)/eco/demap_top.v,\
     $(ECO_FROZEN_TOP)/eco/demap_top.spef,$(ECO_SLICE_BUILD)/views/demap_slice.lef,$(eco_top_block_libs))))
@@ -70,7 +73,7 @@ level_sdc_checks = $(foreach mode,$(HANDOFF_MODES),$(1)/sdc/$(2).$(mode).check)
 # The changed slice's files come from the late change's own make calls, so the targets
 # that read them are made in a second call once those have run.
 .PHONY: handoff-views handoff-views-frozen handoff-views-eco
-handoff-views: handoff-views-frozen handoff-views-eco
+handoff-views: handoff-views-frozen handoff-views-eco handoff-views-metal
 
 # The written SDC files are named as goals too, or make would take them for intermediate
 # files and delete them.
@@ -83,6 +86,11 @@ handoff-views-frozen: slice-finish top-finish slice-views-check top-views
 handoff-views-eco: eco-top-finish eco-slice-views-check eco-top-views
 	+@$(MAKE) --no-print-directory $(call level_goals,$(ECO_SLICE_BUILD),demap_slice) \
 	    $(call level_goals,$(ECO_TOP_BUILD),demap_top)
+
+handoff-views-metal: metal-finish
+	+@$(MAKE) --no-print-directory top-views TOP_BUILD=$(METAL_TOP_BUILD) TOP_FINAL_DIR=$(METAL_STAGE) \
+	    TOP_SLICE_VIEWS=$(ECO_SLICE_BUILD)/views
+	+@$(MAKE) --no-print-directory $(call level_goals,$(METAL_TOP_BUILD),demap_top)
 
 # Files by hand-off folder
 # The top's LEFs have variables of their own, so that the failure run can point one elsewhere.
@@ -109,6 +117,14 @@ handoff_eco_top = $(ECO_TOP_BUILD)/finish/demap_top.gds $(HANDOFF_ECO_TOP_LEF) \
     $(ECO_FROZEN_TOP)/eco/demap_top.v $(ECO_FROZEN_TOP)/eco/demap_top.spef \
     $(call level_sdc,$(ECO_TOP_BUILD),demap_top)
 
+# the metal-only change: the top's changed database with its edits, on the late-changed slice
+HANDOFF_METAL_TOP_LEF ?= $(METAL_TOP_BUILD)/views/demap_top.lef
+handoff_metal_top = $(METAL_STAGE)/demap_top.odb $(METAL_STAGE)/edits.tsv $(METAL_STAGE)/reports/summary.txt \
+    $(METAL_TOP_BUILD)/finish/demap_top.gds $(HANDOFF_METAL_TOP_LEF) \
+    $(foreach corner,$(TOP_VIEW_CORNERS),$(METAL_TOP_BUILD)/views/demap_top_$(corner).lib) \
+    $(METAL_STAGE)/demap_top.v $(METAL_STAGE)/demap_top.spef \
+    $(call level_sdc,$(METAL_TOP_BUILD),demap_top)
+
 # $(call handoff_copy,files,folder)
 define handoff_copy
 	@for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
@@ -121,12 +137,14 @@ endef
 # The top's GDS holds the slices' layout, and its netlist instantiates demap_slice.
 handoff: handoff-views
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/demap_slice $(HANDOFF_DIR)/demap_top $(HANDOFF_DIR)/eco/demap_slice $(HANDOFF_DIR)/eco/demap_top
+	@mkdir -p $(HANDOFF_DIR)/demap_slice $(HANDOFF_DIR)/demap_top $(HANDOFF_DIR)/eco/demap_slice $(HANDOFF_DIR)/eco/demap_top \
+	    $(HANDOFF_DIR)/metal/demap_top
 	$(call handoff_copy,$(handoff_slice),demap_slice)
 	$(call handoff_copy,$(handoff_top),demap_top)
 	$(call handoff_copy,$(handoff_eco_slice),eco/demap_slice)
 	$(call handoff_copy,$(handoff_eco_top),eco/demap_top)
-	@cd $(HANDOFF_DIR) && sha256sum demap_slice/* demap_top/* eco/demap_slice/* eco/demap_top/* > SHA256SUMS
+	$(call handoff_copy,$(handoff_metal_top),metal/demap_top)
+	@cd $(HANDOFF_DIR) && sha256sum demap_slice/* demap_top/* eco/demap_slice/* eco/demap_top/* metal/demap_top/* > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR), from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')"
 
 # The hand-off and its checks on broken inputs: the top's LEF missing, then empty, a slice

@@ -229,8 +229,9 @@ proc take_spare {kind} {
 }
 
 # Edits
-# Every net that gains or loses a pin is rerouted.
+# Every net that gains or loses a pin is rerouted, and every pin moved is listed.
 set touched [dict create]
+set edits {}
 
 proc touch {net} {
   global touched
@@ -242,8 +243,11 @@ proc touch {net} {
 # Spares and ties are dont_touch so that repair leaves them alone, which also bars a
 # reconnection: it is lifted for the edit and set again after it.
 proc attach {inst pin net} {
+  global edits
   set iterm [pin_of $inst $pin]
   set old [$iterm getNet]
+  lappend edits [list [$inst getName] [[$inst getMaster] getName] $pin \
+    [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
   set objects [list $inst $net]
   if {$old ne "NULL"} {
     lappend objects $old
@@ -406,6 +410,12 @@ set drc_count [check_routed_layout $reports/final_drc.rpt]
 
 write_db $results/$design.odb
 write_def $results/$design.def
+set stream [open $results/edits.tsv w]
+puts $stream "instance\tcell\tpin\tnet_before\tnet_after"
+foreach edit $edits {
+  puts $stream [join $edit \t]
+}
+close $stream
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(TOP_FILL_CELLS)] $results/$design.v
 
 # extracted timing at both corners
