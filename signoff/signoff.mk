@@ -62,7 +62,7 @@ endef
 
 # Items after the layout stages
 # They run in four lanes: the frozen design's sign-off runs, the late change's, the metal-only
-# change's, and the own checks one after another. A top's run waits for its slice's, whose report its levels
+# change's, and the own checks one after another. At most two tops run at a time. A top's run waits for its slice's, whose report its levels
 # check reads. Every item runs whatever the earlier ones gave.
 SIGNOFF_LANES ?= 4
 signoff_own_targets = \
@@ -87,7 +87,9 @@ $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS:%=%_eco) $(SIGNOFF_METAL_
 	$(call signoff_run,$*)
 signoff-item-signoff-demap_top: signoff-item-signoff-demap_slice
 signoff-item-signoff-demap_top_eco: signoff-item-signoff-demap_slice_eco
-signoff-item-signoff-demap_top_metal: signoff-item-signoff-demap_slice_eco
+# A top's run takes up to 15 GB, and three side by side ran out of memory on a 47 GB
+# machine, so the metal-only change's run waits for the late change's top.
+signoff-item-signoff-demap_top_metal: signoff-item-signoff-demap_top_eco
 
 $(signoff_own_items:%=signoff-item-%): signoff-item-%:
 	$(call signoff_check,$*,$(call signoff_own_command,$*))
