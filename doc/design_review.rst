@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers given only the
 requirements and the plan. Rows R1 to R4 came from a second review of the
 plan, done by reading it with nothing run. Row R5 was found while deriving
-the read-port contract. Row S1 came from the review of release 1.1's spare
+the read-port contract. Rows S1 to S5 came from the review of release 1.1's spare
 cells and metal-only change, given the requirements and the plan. Whether the
 covering test or run has passed is tracked in the README.
 
@@ -228,3 +228,51 @@ covering test or run has passed is tracked in the README.
        (``make eco-check-spares``), seen to fail on five broken copies, and
        the change on a copy of the routed slice with hand-made spares
        (record Late change, section Release 1.1).
+   * - S2
+     - A spare flop's clock cannot be chosen in metal. The stitcher needs
+       every scan flop clocked, a spare on the core clock used as an
+       ``axi_aclk`` register fails equivalence on its clock, and moving its
+       clock pin mixes clocks on a chain and undoes its padded shift paths.
+     - Serious
+     - Each island holds spare flops on every clock branch it serves
+       (``regs`` on ``axi_aclk``, ``cfg`` on ``clk``, ``core`` on the gated
+       core clock, the slice's on its gated clock), placed before the clock
+       tree so that they are its sinks, and stitched inside the chains of
+       their clock. The metal-only change wires only the flop's D and the
+       loads of its output.
+     - The spare census of the changed top against the routed top (every
+       spare flop on the same clock net), and the scan flush, clocks and
+       crossings checks of ``demap_top_metal``.
+   * - S3
+     - Synthesis folds the constant ``ID`` into the read multiplexer, so no
+       tie cell exists to move and ``0x02`` would need new gates.
+     - Serious
+     - ``ID[7:0]`` comes from eight kept tie pairs behind
+       ``revision_ties``, each bit's opposite tie beside it with no load,
+       and enters the read path as data under the index decode.
+     - ``make check-revision`` on the top's synthesized and layout
+       netlists (``0x01``, and ``0x02`` on the changed top), seen to fail on
+       a swapped and a removed tie; equivalence of both tops; the bench
+       reads ``ID`` (``0x50534D01``, and ``0x50534D02`` on the changed copy).
+   * - S4
+     - The kit has no 2:1 mux and no flop with an enable, and ``SDFHx1``
+       has only ``QN``, so a spare list asking for a mux stops and the new
+       mask bit needs a load enable, a synchronous reset and a true output.
+     - Minor
+     - The next state is built on complements with one AO22 and a NOR2 for
+       the reset, and an inverter gives the true bit for the read-back. The
+       ``regs`` island was sized with about twice the worked netlist's
+       count of each kind.
+     - The worked netlist in the plan (section Metal-only change): one
+       flop and eight gates.
+   * - S5
+     - The new ``STATUS.SHORT`` term crosses from ``clk`` to ``axi_aclk``,
+       the class that held most of the top's hold cells, and one gate gives
+       little delay at FF.
+     - Minor
+     - The term joins the ``STATUS.LOST`` path after its last gate, ahead
+       of its buffer and long wire to the alarm register. Spare hold cells
+       of the ``regs`` island stand by (``METAL_SHORT_HOLD``) and were not
+       needed.
+     - FF hold of ``demap_top_metal`` on extracted wires, and the stage's
+       report of the paths through the new term.

@@ -219,7 +219,7 @@ Hand-off
 ``make handoff`` lays out both levels if they are not built yet, writes the
 views below and collects them into ``build/handoff`` with a ``SHA256SUMS``
 list. The views come from the same layout stages that ``make signoff``
-judges, so for release 1.0 they are those of the record Release 1.0: the GDS,
+judges, so for a release they are those of its record (Release 1.1): the GDS,
 netlists and SPEF are the signed-off layouts, and the LEF, Liberty and
 written SDC are made from them. It stops with ``handoff: FILE is missing or empty`` when a view is
 missing or empty. Each view is made again only when the content of its inputs
@@ -247,6 +247,11 @@ changes, so on built layouts the whole target takes a few seconds.
        LEF, Liberty at SS, TT and FF, and SDC, written on the changed slice's
        views. Its netlist and SPEF are the frozen ones, since the top's layout
        did not change, and are copied so that the folder stands alone.
+   * - ``metal/demap_top``
+     - The top after the metal-only change, on the changed slice: its
+       database, the list of edits (one row a pin moved) and the flow's
+       figures, then GDS with the changed slice merged in, LEF, Liberty at SS,
+       TT and FF, netlist, SPEF and SDC as above
 
 .. list-table:: What each view is for
    :header-rows: 1
@@ -521,3 +526,102 @@ functional mode's at sign-off, and the flat row is ``make check-flat`` and
      - +2.8, +3.2 (PASS)
      - +2.5, +3.3 (PASS)
 
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells for later changes in metal.
+They stand in islands beside the logic where fixes are most likely, each a
+compact cluster with its own tie cells. Every spare is named
+``spare_<island>_<kind>_<n>``. The gates' inputs are on the island's tie-low
+net ``spare_<island>_tie_lo`` and their outputs are open. The flops are scan
+flops (``SDFHx1``) on the clock branch of their island, sinks of the clock
+tree and stitched inside the chains of that clock, with D on the tie-low net.
+A change therefore wires a flop's D and the loads of its ``QN`` only, never
+its clock. Gates and ties are ``dont_touch`` in the databases, so an ECO
+script must lift that on the cells and tie nets it rewires.
+
+.. list-table:: Spares by island and kind (census of the routed layouts)
+   :header-rows: 1
+
+   * - Kind (cell)
+     - Slice ``parse``
+     - Slice ``status``
+     - Top ``regs``
+     - Top ``cfg``
+     - Top ``core``
+   * - flop (``SDFHx1_ASAP7_75t_L``)
+     - 20
+     - 20
+     - 12 (``axi_aclk``)
+     - 20 (``clk``)
+     - 20 (core clock)
+   * - inv (``INVx1``)
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+   * - buf (``BUFx2``)
+     - 12
+     - 12
+     - 8
+     - 12
+     - 12
+   * - nand2, nor2 (``NAND2x1``, ``NOR2x1``)
+     - 16, 16
+     - 16, 16
+     - 12, 12
+     - 16, 16
+     - 16, 16
+   * - and2, or2 (``AND2x2``, ``OR2x2``)
+     - 12, 12
+     - 12, 12
+     - 10, 10
+     - 12, 12
+     - 12, 12
+   * - ao22, aoi22 (``AO22x1``, ``AOI22x1``)
+     - 12, 12
+     - 12, 12
+     - 12, 12
+     - 12, 12
+     - 12, 12
+   * - oai21 (``OAI21x1``)
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+   * - xor2, xnor2 (``XOR2x2``, ``XNOR2x2``)
+     - 6, 6
+     - 6, 6
+     - 4, 4
+     - 6, 6
+     - 6, 6
+   * - hold2, hold3 (``HB2xp67``, ``HB3xp67``)
+     - 4, 4
+     - 4, 4
+     - 8, 8
+     - 4, 4
+     - 4, 4
+   * - tielo, tiehi
+     - 1, 1
+     - 1, 1
+     - 1, 1
+     - 1, 1
+     - 1, 1
+   * - Total
+     - 166
+     - 166
+     - 146
+     - 166
+     - 166
+
+Gates other than flops and ties are of the RVT flavour. The slice holds 332
+spares (every placement of it the same) and the top 478 of its own. The
+metal-only change of release 1.1 used nine of ``regs`` (``flop_0``,
+``ao22_0``, ``nor2_0`` and ``nor2_1``, ``inv_0``, ``and2_0``, ``or2_0`` to
+``or2_2``), which stay named as spares, and moved two loads between the tie
+pairs of ``ID``. The plan (section Spare cells) gives how far a spare can
+reach at SS, and ``make eco-check-spares`` and ``make metal-check-spares``
+compare the spares of a changed layout with those of its start.
