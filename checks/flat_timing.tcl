@@ -171,8 +171,14 @@ if {[catch {
             problem "unannotated driver $name not found"
             continue
         }
+        # A spare cell's open output has no net at all.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            incr unloaded
+            continue
+        }
         set loads 0
-        set connected [[get_nets -of_objects $pin] connected_pin_iterator]
+        set connected [$net connected_pin_iterator]
         while {[$connected has_next]} {
             set other [$connected next]
             if {$other eq $pin || [get_property $other is_hierarchical]} {
