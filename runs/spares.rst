@@ -127,11 +127,37 @@ views, whose tree the top's builder balances anew. Its repair aims at a
 The top's hold census (``flow/top/hold_census.tcl``) stopped on a spare hold
 cell, whose output has no net. It now passes spares over.
 
+After integration
+-----------------
+
+Integrated with the revision ties, the late change's rule and the metal-only
+change, both levels were built again from an empty ``build/`` by ``make
+signoff SIGNOFF_RUN_ARGS=--release`` on ``e83e3f4``. The top's pins then had
+to be held at their 1.0 places by a table (``flow/top/pins.tsv``), since the
+tie cells changed the netlist and the pin placer's answer with it, and two
+pins met at one place in global routing. The slice's layout is as in the work
+tree above. The top's figures moved with its new netlist:
+
+=======================  ============  ============  ============
+Figure                   Top 1.0       Top, work     Top 1.1
+                                       tree          (release run)
+=======================  ============  ============  ============
+Setup, SS (sign-off)     +48.7 ps      +54.5 ps      +57.6 ps
+Hold, FF (sign-off)      +9.5 ps       +8.7 ps       +8.3 ps
+Cell area, um²           5,080.4       5,178.7       5,034.7
+Spares (share)           0             478 (1.1%)    478, 58.8 um² (1.2%)
+Chains at the ports      185 to 251    186 to 271    191 to 271
+=======================  ============  ============  ============
+
+The slice signed off at +40.6 ps setup and +6.2 ps hold, 40.89 mW. Flat
+timing of the two levels gave +23.0 ps setup and +2.6 ps hold, against
++2.8 and +3.2 ps in 1.0. The record Release 1.1 has the verdicts.
+
 Open
 ----
 
-- No whole sign-off was run at either level, and neither was the flat
-  timing check. The GDS was not searched for the spares.
+- The GDS was not searched for the spares (the sign-off command's LVS
+  traces its wires to the cells' pins).
 - The repair warns on each tie net that it holds too many pins,
   and leaves it.
 - The ``core`` island serves the aligner's front at the west end from 270 um,
