@@ -262,3 +262,27 @@ stays unproved. Slice 7 passes only as a shown difference. The top was not run t
 the checker for any mutant, and the arguments above for 98 and 97 rest on the reading
 of the aligner and the register block, not on a run. The idle figures come from one
 seed of the idle and workload runs.
+
+Release 1.1 draws
+-----------------
+
+The revision ties changed the top's RTL, so the top's mutant draw of
+``demap_top`` changed with it. In the release run of 1.1 it leaves one new
+survivor among the control mutants, top 95: the condition of
+``if (pack_keep)`` held at 1 in the logic of ``word_index`` of
+``u_slice_6``'s packer, so that ``word_index`` and ``word_half`` take
+``pack_index`` and ``pack_half`` in every active clock. The late change's top
+sets the same mutant aside. The slices' draws and the other survivors are as
+listed above (and, for the frozen slice, as in the record Make signoff:
+8, 28, 98, 103 and 109).
+
+What follows is an argument from the RTL, not a proof, and no test was
+written for it. ``word_valid`` is ``pack_keep`` of the clock before, so in
+every clock in which ``word_valid`` is high the mutant's ``word_index`` equals
+the design's. The reassembly buffer reads ``word_index`` into ``hold_index``
+only on ``word_taken``, and into ``ram_address`` on each write turn, also
+when no write is issued. The mutant can therefore change an SRAM's address
+while its enable is low, which no port shows, so we expect top 95 to be
+unobservable at the ports. The equivalence checker compares macro inputs, so
+a proof at the slice would have to allow the address of a disabled SRAM to
+differ. It stays a listed survivor.
