@@ -98,3 +98,25 @@ Not checked
 Only the paths through the ``STATUS.SHORT`` term are reported by the stage.
 The mask register's own paths and the read-back are timed by the sign-off
 command's slack check with every other path, and not reported apart.
+
+Sign-off of the release candidate
+---------------------------------
+
+In the release candidate's run on ``2096dfb`` (record Release 1.1 candidate)
+``demap_top_metal`` failed its electrical check at SS on nine pins:
+
+.. code-block:: text
+
+   spare_regs_and2_0/A     0.320000    0.451236   -0.131236 (VIOLATED)
+   _29371_/B2              0.320000    0.446225   -0.126225 (VIOLATED)
+   ...
+   spare_regs_ao22_0/B2    0.320000    0.366891   -0.046891 (VIOLATED)
+   _29626_/Y               0.320000    0.360828   -0.040828 (VIOLATED)
+
+The read decode ``_18101_`` and the mask's hold term ``_18396_`` are driven
+by small cells of the register block, and the change added the wire to the
+island 45 um north to each of them. The stage timed setup and hold through the
+new term but did not check slew, and it may add or size no cell. So the
+change does not meet from these spares as tapped, and it stays out of the
+release. The other items of that configuration that had ended passed,
+frozen with 0 cells added, removed, resized or moved among them.

@@ -1,0 +1,177 @@
+Release 1.1 candidate
+=====================
+
+The release candidate for 1.1 is commit ``2096dfb``. We cloned it into a fresh folder beside
+the working checkout, so that the sign-off command finds the lock as it does
+there, with ``build/`` linked to an empty folder, and ran, with CI and the own
+checks' failure runs beside it only during its layout stages and slice runs,
+
+.. code-block:: text
+
+   make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_JOBS=4
+
+which synthesized both levels, laid them out to GDS with their spares at 4
+threads, made the late change on the routed slice and the metal-only change
+on the routed top, and ran the sign-off command with the release bars on all
+five configurations beside the own checks. It started at 20:12:39. The
+layout stages, the late change and the metal-only change included, ended at
+about 20:20, the slice runs at about 20:31 and the two top runs at about
+21:49, when the metal-only change's run started alone.
+
+The metal-only change's run fails its electrical check, so release 1.1 as
+planned, with five SIGNOFF PASS verdicts, is not reached, the metal-only
+change stays out of it, and no tag ``v1.1`` was made. The session ended
+before that run had written its verdict line. Its items up to the end were
+all PASS but ``electrical``.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS demap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS demap_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS demap_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS demap_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   demap_top_metal: FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 9 pins over; worst spare_regs_and2_0/A 0.4512 ns (at most 0.32), _29371_/B2 0.4462 ns (at most 0.32)
+           fail slew/shift/SS: 9 pins over (the same pins)
+   check-scan, check-reset, check-power     PASS on all five designs' levels
+   check-flat, check-flat-eco               PASS (24 s, 26 s)
+   check-revision (0x01 and 0x02), spare census of both changes, slice-check-floorplan, count-cells   PASS
+
+The sign-off runs took 1,088 s (slice), 1,084 s (changed slice), 4,001 s
+(top) and 4,073 s (top on the changed slice), the two tops side by side. In
+``demap_top_metal`` every other item seen passed: lock, size, structure,
+design, frozen (cells added, removed, resized and moved all 0), crossings,
+equiv, rtl, bench, coverage, mutants (survivors 95, 97, 101 and 106 of the
+control draw), slack, corners, placement, macros, sdc and ir among them.
+
+The slew misses lie on two nets that the change taps: the ``ALARM_MASK``
+read decode ``_18101_`` (five pins at 0.446 to 0.451 ns, the new load being
+``spare_regs_and2_0/A``) and the mask's hold term ``_18396_`` (four pins at
+0.361 to 0.367 ns, the new load ``spare_regs_ao22_0/B2``). Both are driven by
+small cells of the register block, which now also drive the wire to the
+``regs`` island 45 um away. The stage cannot repair this, since it may add
+or size no cell, and it checked setup and hold but not slew. A next try must
+take those taps from stronger drivers, buffer them with an island's spare
+buffer placed near the driver, or hold the island nearer the register block.
+
+The lock item was judged in every configuration (it passed), since the lock
+lies beside the checkout.
+
+A first attempt
+---------------
+
+The same command on ``e83e3f4`` ran the three tops side by side. The
+metal-only change's run was killed by the machine's out-of-memory killer
+(its process at 15 GB, 46 GB of 47 in use) after its frozen, structure,
+crossings, equivalence, bench, coverage and placement items had passed, and
+the flat timing check stopped on the spare cells' open outputs, which have no
+net (``invalid command name ""``), at both levels. The other four
+configurations gave SIGNOFF PASS (``demap_top`` 30 passed, in 4,036 s), and
+every other own check passed: 29 items, 4 failed. Two commits followed: the
+metal run now waits for the late change's top (``f3a0bb8``), and the flat
+check counts a driver with no net as one with no load (``2096dfb``). With
+that fix, flat timing on the attempt's sign-off outputs gave the figures
+below. That attempt is not counted.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``demap_slice``
+     - ``demap_slice_eco``
+     - ``demap_top``
+     - ``demap_top_eco``
+     - ``demap_top_metal``
+   * - Setup, SS (ps)
+     - +40.6
+     - +40.6
+     - +57.6
+     - +57.6
+     - passed (slack item)
+   * - Hold, FF (ps)
+     - +6.2
+     - +6.2
+     - +8.3
+     - +8.3
+     - passed (slack item)
+   * - Power, TT (mW)
+     - 40.894
+     - 40.895
+     - 362.22
+     - 362.23
+     - not read
+   * - Static IR drop
+     - 0.59%
+     - 0.59%
+     - 1.36%
+     - 1.36%
+     - passed
+   * - Cell area (um2)
+     - 3,589.0
+     - 3,589.2
+     - 5,034.7
+     - 5,034.7
+     - 5,034.7 (flow)
+   * - Cells at synthesis
+     - 23,135
+     - 23,320
+     - 17,993
+     - 17,993
+     - not read
+   * - Cells added, removed, moved
+     -
+     - 17, 8, 0
+     -
+     -
+     - 0, 0, 0
+   * - Mutants caught
+     - 93.3%
+     - 93.3%
+     - 100%
+     - 100%
+     - passed
+   * - Idle against full load (own check)
+     - 0.16%
+     - 0.16%
+     - 3.53%
+     - 3.53%
+     - 3.53%
+
+Flat timing of the frozen design: setup +23.0 ps (SS) and hold +2.6 ps (FF)
+in ``func``, setup +5,405.5 ps and hold +2.6 ps in ``shift``; the late
+change's +23.3 and +2.9 ps; the metal-only change was not judged by flat timing in this run, since its sign-off had not ended. The scan flush passed 156 chains of 191
+to 271 flops at the top of each design, and the slice's floorplan check read
+54.07% starting utilization. ``ID`` traced to the revision ties gives
+``0x01`` in the top's layout netlist and ``0x02`` in the changed top's, and
+the spare census passed for the late change (332 spares in 2 islands) and the
+metal-only change (478 in 3). Neither level has an SLVT cell at synthesis.
+
+These figures equal those of the first attempt on ``e83e3f4`` and those in
+the README.
+
+Own checks on broken inputs, hand-off and CI
+--------------------------------------------
+
+``make own-checks-fail`` on the first attempt's layouts, with the working
+tree's files equal to ``2096dfb`` in content (the flat check and
+``signoff/signoff.mk`` copied in), failed every broken input as it must
+(scan flush 14 and 31 copies and four runs without a copy, reset 2, idle
+power 4, flat timing 2, floorplan 2, cell count 2, ID ties 2, spare census 5)
+and exited 0 in 18 min 58 s.
+
+``make handoff`` in the release clone after the sign-off runs collected 52
+files in ``build/handoff`` from ``2096dfb``, the metal-only change's folder
+among them. The written SDC of each design and mode (ten in all) gave the same
+worst slacks as the project's own, read alone, and the command exited 0 in
+13 min 12 s, beside the metal-only change's sign-off run. The metal folder
+holds the change that failed its sign-off and is not part of a release.
+
+CI (``.ci/run`` with ``HOME`` unset, on a fresh clone of ``2096dfb``) passed
+15 steps, 0 failed, in 19 min 40 s, beside the layout stages and the slice
+runs above.

@@ -8,82 +8,106 @@ slices, and sends the payload to the framer as up to 768 bits per clock
 (OTUC8 columns). The block is `demap_top`, a hard block for the chip, with
 eight placements of one hardened SRAM-based slice, `demap_slice`, in ASAP7.
 
-<img src="doc/images/demap_top_route.png" width="450" alt="demap_top after routing and the hold ECO">
+<img src="doc/images/demap_top_route.png" width="450" alt="demap_top after the metal-only change">
 
-*`demap_top` after routing and the hold ECO: eight slices in two rows facing
-the corridor, symbols in on the west edge, columns out on the east,
-registers, alarms and scan on the south. Drawn by `flow/top/picture.tcl` from
-the ECO stage's DEF.*
+*`demap_top` with its spares after the metal-only change: eight slices in two
+rows facing the corridor, symbols in on the west edge, columns out on the
+east, registers, alarms and scan on the south. Drawn by `flow/top/picture.tcl`
+from the metal-only stage's DEF of a first run on `e83e3f4`, whose layouts
+equal the release candidate's.*
 
-## Release 1.0
+## Release 1.1 (candidate)
 
-Version 1.0 is commit `08ca823`, tagged `v1.0`. On that commit,
-`make signoff SIGNOFF_RUN_ARGS=--release` in a clean clone with no `build/`
-rebuilt both levels to GDS, the late change included, and gave SIGNOFF PASS
-in all four configurations (`demap_slice`, `demap_top`, `demap_slice_eco`,
-`demap_top_eco`) with every own check passing: 20 items, 0 failed, in 77 min 3 s. Record:
-`runs/release.rst`. CI (`make ci`) passed on `08ca823` in 20 min 9 s (13 steps).
+Release 1.1 adds designed spare cells to both levels, takes `ID[7:0]` from
+kept tie pairs, makes the late change again on the slice with its spares, and
+makes a first metal-only change of the top (`ALARM_MASK` bit 3 lets
+`STATUS.SHORT` raise `alarm_lost_word`, and `ID` reads `0x50534D02`), signed
+off in a fifth configuration, `demap_top_metal`, with no cell added, removed
+or moved and its base layers kept.
+
+The release candidate is commit `2096dfb`. On it, `make signoff
+SIGNOFF_RUN_ARGS=--release` in a clean clone with an empty `build/` and the
+lock beside it rebuilt both levels to GDS with their spares, the late change
+and the metal-only change included, and gave SIGNOFF PASS with the release
+bars in four configurations (`demap_slice`, `demap_top`, `demap_slice_eco`,
+`demap_top_eco`, the lock item passing in each) with every own check passing.
+The fifth, `demap_top_metal`, fails its electrical check: nine pins of two
+tapped nets exceed the 0.32 ns slew limit at SS (worst `spare_regs_and2_0/A`,
+0.451 ns), because the change hangs the wire to the `regs` island, 45 um
+away, on two small existing drivers. So the metal-only change stays out of
+the release, and release 1.1 as planned (five SIGNOFF PASS verdicts) is not
+reached and not tagged. Record: `runs/release_1_1.rst`. CI (`make ci`) passed
+on `2096dfb` in 19 min 40 s (15 steps).
+
+Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
+tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
+same command from a clean checkout of `73d6ba9` with the lock beside it took
+93 min 6 s, so that run time lies between about 77 and 93 minutes.
 
 ## Targets and results
 
-Figures from `make signoff SIGNOFF_RUN_ARGS=--record` on `0eb1292` (written
-to `runs/signoff.csv`) unless a row names another run; the release run on `08ca823` gave the same
-figures (`runs/release.rst`). The late change's figures differ from these by
-at most 0.3 ps and 0.01 mW; they are in the same file and in the late
-change's table in `doc/integration.rst`.
+Figures from that run on `2096dfb` (`build/signoff/*/report.json` and the own checks'
+logs) unless a row names another run. The late change's figures differ from the
+frozen design's by at most 0.1 ps and 0.01 mW.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | sign-off bench, RTL and gate level, both levels |
-| Setup and hold, slice | met in every mode, extracted | setup +37.8 ps (SS), hold +6.9 ps (FF) | slice sign-off |
-| Setup and hold, top | met in every mode, extracted | setup +48.7 ps (SS, `scan_in[143]` to an AXI register), hold +9.5 ps (FF) | top sign-off, `runs/top_hold.rst` |
-| Setup and hold, flat | met across both levels, extracted | setup +2.8 ps (SS), hold +3.2 ps (FF, `scan_in[134]` to a distribution register); shift passes | `make check-flat`, `make eco-check-flat` (+2.5 / +3.3 ps) |
-| Late change keeps the slice's outline, pins and macros | unchanged | 17 cells added, 8 removed, none moved; pins, outline, placement and clock tree kept | `[frozen]` of `demap_slice_eco`, `runs/late_change.rst` |
-| Outlines | frozen | slice 91.962 x 101.520 um (9,336 um²), top 466.992 x 291.870 um (136,301 um²) | `goals` in both sign-offs |
-| SLVT share | at most 35% of cells | 0%: no SLVT cell at synthesis or in the layout netlists | `make count-cells`, own check |
-| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.65% (6.09 of 166.9 mW) | own idle power check |
-| Whole block at full load | about 400 mW (plan) | 362.5 mW at TT, 8 x 40.8 mW in the slices | top sign-off |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.47% VDD, 0.38% VSS; top 1.31% VDD, 1.20% VSS | both sign-offs |
-| Slice starting utilization | 54% | 54.07% | own floorplan check (`make slice-check-floorplan`) |
-| Channels between slices | at most 12 um | 8.262 um | top floorplan on `295b4d8`, `runs/top_place.rst` |
-| Scan chains | at most 300 flops, within a partition | 156 chains of 185 to 251 flops (36,483 flops), each flushed through the top's ports | own scan flush check |
-| Size | slice about 22,000, top about 16,000 cells | slice 23,135, top 17,978 at synthesis | both sign-offs (`synth_cells`) |
+| Setup and hold, slice | met in every mode, extracted | setup +40.6 ps (SS), hold +6.2 ps (FF) | slice sign-off |
+| Setup and hold, top | met in every mode, extracted | setup +57.6 ps (SS), hold +8.3 ps (FF) | top sign-off |
+| Setup and hold, flat | met across both levels, extracted | setup +23.0 ps (SS), hold +2.6 ps (FF, `scan_in[130]` to a distribution register); shift passes | `make check-flat` (late change +23.3 / +2.9 ps, metal-only change +23.2 / +2.8 ps) |
+| Late change keeps the slice's outline, pins and macros | unchanged | 17 cells added, 8 removed, none moved; every spare kept | `[frozen]` of `demap_slice_eco`, spare census, `runs/late_change.rst` |
+| Metal-only change keeps the top's base layers | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 9 spares wired; but max slew missed on 9 pins (0.451 ns against 0.32), so not signed off | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
+| Spare cells | about 1 to 2% of cell area | slice 332 cells, 42.0 um2 (1.2%); top 478 cells, 58.8 um2 (1.2%) | `runs/spares.rst`, `doc/integration.rst` |
+| Outlines and pins | as in 1.0 | slice 91.962 x 101.520 um, top 466.992 x 291.870 um; every pin at its 1.0 place | `goals` in every sign-off, pin tables |
+| SLVT share | at most 35% of cells | 0%: no SLVT cell at synthesis or in the layout netlists | `make count-cells` |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.53% | own idle power check |
+| Whole block at full load | about 400 mW (plan) | 362.2 mW at TT, 8 x 40.9 mW in the slices | top sign-off |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.59%, top 1.36% | both sign-offs |
+| Slice starting utilization | 54% | 54.07% without spares, 54.8% with them | `make slice-check-floorplan`, `runs/spares.rst` |
+| Scan chains | at most 300 flops, within a partition | 156 chains of 191 to 271 flops, each flushed through the top's ports | own scan flush check |
+| Size | slice about 22,000, top about 16,000 cells | slice 23,135, top 17,993 at synthesis | both sign-offs (`synth_cells`) |
 
 SRAM figures rest on the kit's typical-only `fakeram_256x64` model and are
-estimates. The RTL is frozen at `295b4d8`; the late change came after it as
-an ECO on the signed-off slice (`eco/`, `flow/eco/`).
+estimates. The late change and the metal-only change are patches on a copy
+of the sources (`eco/`, `eco/metal/`) made on the signed-off layouts
+(`flow/eco/`, `flow/metal/`).
 
 ## Closed and open
 
-Closed: the specification's design at full size, both levels and the late
-change signed off with SIGNOFF PASS at every target above; the testbench of
-twelve runs from the specification (100% of lines and branches, 93% of
-slice and 100% of top mutants, 85% of the control mutants at both levels);
-the project's own checks (scan flush, four-state reset, idle power, flat
-timing, floorplan and chain lengths, SLVT share), each seen to fail on its
-broken inputs (`make own-checks-fail` on `08ca823`, 61 broken inputs); the hand-off views
-of both designs (`make handoff`, `doc/integration.rst`); the top's hold
-repair at its cause (hold cells 10,084 to 4,113, `runs/top_hold.rst`).
+Closed: the specification's design at full size with its spares, both levels
+and the late change signed off at every target above with the release bars;
+the testbench of twelve runs from the specification (with the metal-only
+change's checks in four of them on its copy); the project's own checks (scan
+flush, four-state reset, idle power, flat timing, floorplan and chain
+lengths, SLVT share, ID ties, spare census), each seen to fail on its broken
+inputs; the hand-off views of all three designs (`make handoff`,
+`doc/integration.rst`); the design review rows S1 to S5 of the spares and the
+metal-only change (`doc/design_review.rst`).
 
 Open, each with its record:
-- Flat timing is thin: setup +2.8 ps and hold +3.2 ps at FF on a scan input.
-  The flat reference lies about 6 ps before the top's own; repairing the
-  ports against it was not tried (`runs/top_hold.rst`).
+- The metal-only change fails sign-off on max slew (nine pins of the read
+  decode net and the mask's hold net, 0.451 and 0.367 ns at SS against
+  0.32 ns), so it is not released and 1.1 is not tagged. Its frozen,
+  equivalence, bench, mutants, crossings and slack checks passed. A fix must
+  take those taps from stronger drivers or bring the island nearer
+  (`runs/metal_change.rst`).
+- Flat timing is thin: hold +2.6 ps at FF on a scan input (1.0: +3.2 ps).
+  Repairing the top's port paths against the flat reference in the hold ECO
+  was not tried in 1.1 either (`runs/top_hold.rst`).
 - Surviving mutants (`runs/survivors.rst`): slice 28, 98 and top 97 have no
-  proof (the equivalence runs gave no answer in 900 s), so `make survivors`
-  fails and stays out of `make signoff` and CI; slice 7 is not equivalent
-  but differs only inside the read port contract, so it has no test; the
-  idle check catches the clock-gate survivors slice 102 and 108 but not top
-  101 and 106.
-- The gearbox sits mid-corridor (x 250 to 400 um): holding it to the east
-  strip overflowed global route (67,067), so it stays where placement puts
-  it (`runs/top_hold.rst`).
-- The late change's cone repeats the exit-error lookup that the layout
-  already has (17 cells where two would do), and its checks that `RESTART`
-  has no effect can fail only on hand-made RTL variants
-  (`runs/late_change.rst`).
-- Two of the scan flush's messages cannot be reached from a broken input,
-  since an earlier step fails first.
+  proof, so `make survivors` fails and stays out of `make signoff` and CI;
+  slice 7 differs only inside the read port contract; the idle check does not
+  catch top 101 and 106. The top's 1.1 draw has a new survivor, top 95
+  (`pack_keep` held at 1 in the packer's `word_index` logic of `u_slice_6`).
+  By an argument from the RTL it changes only a disabled SRAM's address; it
+  has no proof and no test.
+- The `core` island lies 270 um from the aligner's counters at the west end,
+  beyond the reach derived in the plan; a fix there needs repeaters
+  (`runs/spares.rst`).
+- The gearbox sits mid-corridor, the late change's cone repeats the
+  exit-error lookup, and two of the scan flush's messages cannot be reached
+  from a broken input, as in 1.0.
 
 ## Build and test
 
@@ -92,18 +116,20 @@ The test command, which CI runs through `.ci/run` (about 20 minutes):
     make ci
 
 It runs the model's tests, the sign-off command's function checks at both
-levels and on the late change's copy, the slice's flow through placement
-with the floorplan check, equivalence of the placed slice with the RTL, and
-the early constraint checks. `make signoff` rebuilds every level to GDS
-(about four minutes of layout), the late change included, and runs the
-sign-off command on all four configurations and the own checks (about 77
-minutes on 15 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
+levels and on the late change's copy, the design and bench checks on the
+metal-only change's copy, the slice's flow through placement with the
+floorplan check, equivalence of the placed slice with the RTL, and the early
+constraint checks. `make signoff` rebuilds every level to GDS (about seven
+minutes of layout), the late change and the metal-only change included, and
+runs the sign-off command on all five configurations and the own checks, with
+at most two top runs at a time since each takes up to 15 GB (about two and a half hours, since the metal-only change runs after the other tops on 15
+cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,
 `make eco-checks`, `make eco-check-spares`, `make own-checks-fail`, `make
 handoff-fail`, `make survivors`, `make check-revision`, and for the metal-only
-change `make metal-synth-top`, `make metal-check-revision` and `make
-metal-eco`. A stage reruns only when the content of its inputs changes.
+change `make metal`, `make metal-checks`, `make metal-check-flat` and `make
+metal-check-revision`. A stage reruns only when the content of its inputs changes.
 `build/` holds every result and is never committed.
 
 The project needs the machine's `signoff` command, which is its sign-off,
@@ -115,7 +141,7 @@ is in `tools/` (`tools/README.rst`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL: packages, `lib/` wrappers, `slice/`, `top/` |
-| `tb/` | testbench and simulation models of the two kit cells it instantiates |
+| `tb/` | testbench and simulation models of the four kit cells the RTL instantiates (clock gate, SRAM, tie cells) |
 | `model/`, `tests/` | reference model, its tests and generated replay cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by stage and their make rules; `flow/eco/` the late change's, `flow/metal/` the metal-only change's |

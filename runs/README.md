@@ -29,3 +29,5 @@ tree. Records are the `.rst` files named in the last column.
 | release 1.0: make signoff with --release from a clean clone, empty build | 08ca823 | slice and top, frozen and changed | rebuilt to GDS, four whole sign-offs: PASS, own checks: PASS, 77 min 3 s | +37.8 slice, +48.7 top (sign-off, SS) | 0 | +6.9 slice, +9.5 top (sign-off, FF); flat +3.2 | 0 | 0 | top cell area 5,080.4 | release.rst |
 | late change under the 1.1 rule (spares stay), on the 1.0 slice and on a scratch copy with ten spares | work tree on 73d6ba9 | slice (changed) | ECO; sign-off frozen item: PASS; spare census | +30.9 (flow, SS) | 0 | +7.0 (flow, FF) | 0 (incremental) | 0 router markers | 17 cells added, 8 removed, DEF equal to the 1.0 rule's | late_change.rst |
 | spare cells in both levels (release 1.1 base layers) | work tree on 73d6ba9, not committed | slice and top | routed (slice), hold ECO (top); slack and electrical sign-off checks | +32.6 slice, +14.2 top (flow, SS) | 0 | +6.2 slice, +10.6 top (flow, FF) | 0 | 0 router markers | 332 and 478 spares, 42.0 and 58.8 um2; cell area 3,589.0 and 5,178.7 | spares.rst |
+| release 1.1, first attempt: make signoff with --release, empty build | e83e3f4 | slice and top, frozen, late change, metal-only change | four sign-offs PASS; metal-only run killed for memory; flat check stopped on spare outputs | +40.6 slice, +57.6 top (sign-off, SS) | 0 | +6.2 slice, +8.3 top (sign-off, FF) | 0 | 0 | top cell area 5,034.7 | release_1_1.rst |
+| release 1.1 candidate: make signoff with --release from a clean clone, empty build, lock beside it | 2096dfb | slice and top, frozen, late change, metal-only change | four sign-offs PASS with the lock; demap_top_metal FAIL (max slew on 9 pins); own checks PASS | +40.6 slice, +57.6 top (sign-off, SS) | 0 | +6.2 slice, +8.3 top (sign-off, FF); flat +2.6 | 0 | 0 | spares 332 and 478 | release_1_1.rst |
