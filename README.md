@@ -21,16 +21,17 @@ equal the release candidate's.*
 Release 1.1 adds designed spare cells to both levels, takes `ID[7:0]` from
 kept tie pairs, makes the late change again on the slice with its spares, and
 makes a first metal-only change of the top (`ALARM_MASK` bit 3 lets
-`STATUS.SHORT` raise `alarm_lost_word`, and `ID` reads `0x50534D02`), signed
-off in a fifth configuration, `demap_top_metal`, with no cell added, removed
-or moved and its base layers kept.
+`STATUS.SHORT` raise `alarm_lost_word`, and `ID` reads `0x50534D02`), judged
+in a fifth configuration, `demap_top_metal`, which allows no cell added,
+removed or moved and keeps the base layers.
 
 The release candidate is commit `2096dfb`. On it, `make signoff
 SIGNOFF_RUN_ARGS=--release` in a clean clone with an empty `build/` and the
 lock beside it rebuilt both levels to GDS with their spares, the late change
 and the metal-only change included, and gave SIGNOFF PASS with the release
 bars in four configurations (`demap_slice`, `demap_top`, `demap_slice_eco`,
-`demap_top_eco`, the lock item passing in each) with every own check passing.
+`demap_top_eco`, the lock item passing in each), and every own check that
+had ended passed (the metal-only change's flat timing waits for its run).
 The fifth, `demap_top_metal`, fails its electrical check: nine pins of two
 tapped nets exceed the 0.32 ns slew limit at SS (worst `spare_regs_and2_0/A`,
 0.451 ns), because the change hangs the wire to the `regs` island, 45 um
