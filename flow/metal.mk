@@ -85,7 +85,7 @@ $(METAL_STAGE)/demap_top.odb: $(METAL_STAGE)/inputs.sha256
 	STAGE_DIR=$(@D) DESIGN=demap_top SDC=$(TOP_SDC) INPUT_DB=$(METAL_START)/demap_top.odb \
 	SLICE_LIB=$(METAL_SLICE_VIEWS)/demap_slice_SS.lib SLICE_LIB_FAST=$(METAL_SLICE_VIEWS)/demap_slice_FF.lib \
 	PNR_SETTINGS=$(PNR_SETTINGS) \
-	  $(PNR) flow/metal/metal_eco.tcl > $(@D)/metal.log 2>&1 || { tail -30 $(@D)/metal.log; exit 1; }; \
+	  $(PNR) flow/metal/metal_eco.tcl > $(@D)/metal.log 2>&1 || { rm -f $@; tail -30 $(@D)/metal.log; exit 1; }; \
 	echo "metal_seconds $$(( $$(date +%s) - start ))" > $(@D)/runtime.txt
 	@cat $(@D)/reports/summary.txt
 

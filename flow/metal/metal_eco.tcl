@@ -424,6 +424,33 @@ write_spef $results/$design.spef
 read_corner_spef $results/$design.spef
 top_read_sdc
 source $flow_dir/common/corner_report.tcl
+
+# Electrical limits
+# The change hangs new wire and pins on existing drivers, so a slew, load or fanout limit
+# broken at either corner anywhere in the top fails the stage. Release 1.1's first layout
+# broke max slew at SS on nine pins of two tapped nets, which sign-off found after the
+# stage had passed. Every line of the report is read; one of an unknown form stops too.
+proc electrical_violations {file} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set violations {}
+  foreach line $lines {
+    if {[regexp {^\s*$} $line] || [regexp {^max (slew|capacitance|fanout)$} $line]
+        || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin slack state]} {
+      if {$state eq "VIOLATED"} {
+        lappend violations $line
+      }
+      continue
+    }
+    error "metal: unparsed line in $file: $line"
+  }
+  return $violations
+}
+set violations [electrical_violations $reports/electrical.txt]
 report_checks -path_delay min -corner fast -through $short_term -fields {slew cap input_pins} -digits 1 \
   > $reports/short_hold.txt
 report_checks -path_delay max -corner slow -through $short_term -fields {slew cap input_pins} -digits 1 \
@@ -432,4 +459,9 @@ set summary [open $reports/summary.txt a]
 puts $summary "metal_spares_used [llength $taken]"
 puts $summary "metal_nets_rerouted [dict size $touched]"
 puts $summary "drc_markers $drc_count"
+puts $summary "electrical_violations [llength $violations]"
 close $summary
+if {[llength $violations]} {
+  puts [join $violations \n]
+  error "metal: [llength $violations] pins break a slew, load or fanout limit (reports/electrical.txt)"
+}
