@@ -701,10 +701,16 @@ nearest place clear of it by the cluster's own size.
 
 Two islands do not stand at their units' centre:
 
-- The top's ``regs`` centre falls on slice 4, halfway between the register
-  block in the corridor and the alarm outputs in the south strip. It moves
-  45 um north to the corridor's south edge, beside the register block and at
-  the mouth of the channel that leads down to the alarms.
+- The top's ``regs`` centre falls on slice 4, because the AXI slave's port
+  registers (address, write data above bit 7, responses) and the alarm flops
+  stand in the south strip, while its read multiplexer, ``ALARM_MASK``, the
+  read decode and the alarms' next-state logic stand in the corridor. The
+  nearest clear place was the south strip, where the island stood 130 um
+  from the read decode, and the first metal-only change broke the slew limit
+  on the two weak drivers that it tapped there (record Metal-only change).
+  ``TOP_SPARE_SHIFT_regs`` moves the centre 70 um north, and the clearance
+  rule keeps the island just above slice 4's edge, in the corridor beside
+  the read path and below the ``cfg`` island.
 - The slice's ``parse`` centre lies among the carry-to-compactor paths, which
   set the slice's clock. There the island cost these paths 4 to 10 ps after
   repair, and it is placed 22 um east (``SPARE_SHIFT_parse``), where the
@@ -774,35 +780,39 @@ A fix that adds a gate into an existing path of little slack reaches less,
 by about 1 ps per um of new wire.
 
 Manhattan distance from each island's centre to the registers it serves,
-from the routed layouts of the run record Spare cells:
+from the routed layouts of the record Release 1.1 (``runs/spare_reach.py``
+writes the table from the slice's and the top's DEF):
 
-===========  ==============================================  =======  ======  =======
-Island       Registers                                       Median   90%     Largest
-===========  ==============================================  =======  ======  =======
-``parse``    ``u_datapath.u_carry`` (61)                     40 um    59 um   63 um
-``parse``    ``u_datapath.u_resolver.exit_error`` (5)        36 um    36 um   37 um
-``status``   ``u_status`` (4)                                7 um     7 um    13 um
-``regs``     ``u_registers.alarm_mask`` (3)                  27 um    27 um   28 um
-``regs``     ``u_registers.u_slave`` (82)                    21 um    126 um  130 um
-``regs``     ``u_alarms`` (3)                                114 um   114 um  115 um
-``cfg``      ``u_status`` (106)                              17 um    23 um   27 um
-``cfg``      configuration copies (282)                      17 um    34 um   188 um
-``core``     ``u_aligner`` (58)                              34 um    269 um  278 um
-``core``     gearbox control (116)                           64 um    138 um  190 um
-===========  ==============================================  =======  ======  =======
+==========  ========================================  ======  ======  =======
+Island      Registers                                 Median  90%     Largest
+==========  ========================================  ======  ======  =======
+``parse``   ``u_datapath.u_carry`` (61)               39 um   59 um   63 um
+``parse``   ``u_datapath.u_resolver.exit_error`` (5)  36 um   37 um   37 um
+``status``  ``u_status`` (4)                          7 um    13 um   13 um
+``regs``    ``u_registers.alarm_mask`` (3)            13 um   16 um   16 um
+``regs``    ``u_registers.u_slave`` (82)              123 um  135 um  142 um
+``regs``    ``u_alarms`` (3)                          127 um  130 um  130 um
+``cfg``     ``u_status`` (106)                        15 um   21 um   23 um
+``cfg``     configuration copies (282)                16 um   33 um   189 um
+``core``    ``u_aligner`` (58)                        39 um   271 um  277 um
+``core``    gearbox control (116)                     60 um   129 um  170 um
+==========  ========================================  ======  ======  =======
 
 Both slice islands, and most of what the top's islands serve, lie within
 90 um. The exceptions are these:
 
-- The alarm registers and the AXI slave's port registers in the south strip
-  are 114 to 130 um from ``regs``, reached along the channel below it with
-  one of the island's ``BUFx2``, or on M3 (110 um for an x1 gate).
-- A few configuration copies stand beside far slice columns, up to 188 um
+- The AXI slave's port registers and the alarm flops in the south strip are
+  120 to 142 um from ``regs``. A change there is made in the corridor's logic
+  that feeds them, as the metal-only change does for ``alarm_lost_word``,
+  whose existing buffer carries the new term south. Driving one of them
+  from the island takes one of its ``BUFx2``, which reaches 132 um on M2
+  and 162 um on M3 or M4.
+- A few configuration copies stand beside far slice columns, up to 189 um
   from ``cfg``, and need a spare buffer as a repeater.
 - The aligner's front (its chunk counters at the west end, about a tenth of
   its registers) is 270 um from ``core``, beyond two segments. A fix there
   would need an island of its own at the west end, which release 1.1 does
-  not have. The gearbox control spreads to 190 um and is reached with one
+  not have. The gearbox control spreads to 170 um and is reached with one
   repeater.
 
 Metal-only change
@@ -945,7 +955,10 @@ destroys the wires of every net that gained or lost a pin (the island's tie
 nets among them), routes them with an incremental global route and a
 detailed route, and writes database, DEF and netlist. Fill stays in place.
 The stage records every instance with its master, place, orientation and
-status before and after, and stops if any differs. ``make metal-finish``
+status before and after, and stops if any differs. On its own extraction it
+stops too if any pin breaks a slew, load or fanout limit at either corner,
+since the new wire hangs on existing drivers, and it removes its database
+when it stops. ``make metal-finish``
 merges the GDS with the late-changed slice.
 
 ``signoff/demap_top_metal.toml`` checks the result with the top's limits,

@@ -64,6 +64,11 @@ export TOP_SPARE_CELLS_regs = tielo 1 tiehi 1 flop 12 inv 24 buf 8 nand2 12 nor2
                               ao22 12 aoi22 12 oai21 8 xor2 4 xnor2 4 hold2 8 hold3 8
 export TOP_SPARE_CLOCK_regs = axi_aclk
 export TOP_SPARE_UNITS_regs = u_registers.u_slave.* u_alarms.*
+# The centre of those registers falls on slice 4, since the slave's port registers stand in
+# the south strip and its read path and ALARM_MASK in the corridor; the nearest clear place
+# was then the south strip, 130 um from the read decode. The island is moved north into the
+# corridor beside the read path, and the clearance rule sets it just above slice 4's edge.
+export TOP_SPARE_SHIFT_regs = 0 70
 export TOP_SPARE_CELLS_cfg = tielo 1 tiehi 1 flop 20 inv 24 buf 12 nand2 16 nor2 16 and2 12 or2 12 \
                              ao22 12 aoi22 12 oai21 8 xor2 6 xnor2 6 hold2 4 hold3 4
 export TOP_SPARE_CLOCK_cfg = clk
