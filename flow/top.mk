@@ -155,7 +155,7 @@ $(TOP_BUILD)/route/demap_top.odb: $(TOP_BUILD)/route/inputs.sha256 $(TOP_BUILD)/
 top_eco_files = $(TOP_BUILD)/route/inputs.sha256 $(TOP_SDC) $(PNR_SETTINGS) flow/top/eco.tcl \
                 flow/top/slice_clocks.tcl flow/top/constraints.tcl flow/common/corners.tcl \
                 flow/common/clock_tree.tcl flow/common/route.tcl flow/common/corner_report.tcl
-top_eco_settings = $(top_route_settings) TOP_ECO_HOLD_MARGIN
+top_eco_settings = $(top_route_settings) TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_OFFSET
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 FORCE
 	$(call top_stamp,$(top_eco_files),$(top_eco_settings))

@@ -110,6 +110,9 @@ export TOP_HOLD_MARGIN = 10
 # scan input: its reference lies 6 ps before the top's own, and sign-off's extraction puts
 # that register's clock 6 ps later than the flow's. 16 would cost 1,600 cells.
 export TOP_ECO_HOLD_MARGIN = 12
+# The ECO reads the clk inputs' earliest arrival this much earlier (ps), as flat timing
+# does against its own reference (see flow/top/eco.tcl).
+export TOP_ECO_PORT_HOLD_OFFSET = 6
 export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # M5 strap ends kept this far from the slices' pin edges

@@ -42,6 +42,17 @@ set placed_before [lock_placement]
 global_route -start_incremental
 set clock_nets [top_axi_rebalance]
 top_keep_port_nets
+# Port paths against the flat reference
+# Port budgets count from the register whose clock arrives nearest the mean. Flat timing
+# takes that mean over the slices' registers too, whose clocks arrive earlier, so there the
+# reference, and with it each clk input's earliest arrival, lies some ps before the top's
+# own (6 ps at FF in releases 1.0 and 1.1, where a scan input's flat hold was the thinnest
+# of the design). Repair reads those inputs' minimum delay that much earlier; the
+# constraints are read again before the final reports, so only this repair sees it.
+if {$::env(TOP_ECO_PORT_HOLD_OFFSET) != 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_ECO_PORT_HOLD_OFFSET)}] \
+    [get_ports {sym_* rst_n scan_in*}]
+}
 repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
   {*}$::top_hold_repair_options
 detailed_placement
