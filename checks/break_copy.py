@@ -466,6 +466,17 @@ def change_spare_kind(args):
     Path(args.out).write_text(re.sub(rf"(?<![\w$]){re.escape(old)}(?![\w$])", new, text))
 
 
+def swap_spare_master(args):
+    # The first NAND2 spare keeps its name and takes a NOR2 cell, as if the kit cell had been
+    # swapped under it.
+    text = Path(args.source).read_text()
+    name = spare_components(text, args.source, "nand2")[0]
+    pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+)NAND2(\S+)", re.M)
+    if not pattern.search(text):
+        sys.exit(f"break copy: {name} is not a NAND2 cell in {args.source}")
+    Path(args.out).write_text(pattern.sub(r"\1NOR2\2", text, count=1))
+
+
 def move_spare_clock(args):
     # The first spare flop's clock pin moves to a net of its own.
     text = Path(args.source).read_text()
@@ -502,7 +513,7 @@ def main():
                            ("add-spares", add_spares), ("drop-spare-flop", drop_spare_flop),
                            ("drop-spare-tie", drop_spare_tie),
                            ("drop-spares", drop_spares), ("change-spare-kind", change_spare_kind),
-                           ("move-spare-clock", move_spare_clock)):
+                           ("move-spare-clock", move_spare_clock), ("swap-spare-master", swap_spare_master)):
         command = commands.add_parser(name)
         command.add_argument("source")
         command.add_argument("out")

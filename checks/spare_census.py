@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout by island, kind and master, and the spare flops' clock nets."""
+"""Spare cells of a layout by island, kind and master, and the spare flops' clock nets.
+
+Each spare's cell must be of its kind (KIND_MASTER), and a changed layout must keep the
+frozen one's spares by island, kind, cell and clock net."""
 
 import argparse
 import re
@@ -9,6 +12,11 @@ from pathlib import Path
 
 KINDS = ("inv", "buf", "nand2", "nor2", "and2", "or2", "ao22", "aoi22", "oai21", "xor2", "xnor2",
          "hold2", "hold3", "tielo", "tiehi", "flop")
+# kind to the kit cell's name, as the flow's spare list makes them (any drive strength)
+KIND_MASTER = {"inv": "INVx", "buf": "BUFx", "nand2": "NAND2x", "nor2": "NOR2x", "and2": "AND2x",
+               "or2": "OR2x", "ao22": "AO22x", "aoi22": "AOI22x", "oai21": "OAI21x", "xor2": "XOR2x",
+               "xnor2": "XNOR2x", "hold2": "HB2x", "hold3": "HB3x", "tielo": "TIELOx", "tiehi": "TIEHIx",
+               "flop": "SDF"}
 SPARE = re.compile(rf"^spare_(\w+?)_({'|'.join(KINDS)})_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -110,6 +118,8 @@ def judge(census, netlist=None):
             elif census.tie_nets.get(tie) != net:
                 problems.append(f"{tie} drives {census.tie_nets.get(tie, 'no net')}, not {net}")
     for name, (_, kind, master) in sorted(census.spares.items()):
+        if not master.startswith(KIND_MASTER[kind]):
+            problems.append(f"spare {name} is of kind {kind} but is a {master}")
         if kind == "flop" and name not in census.clocks:
             problems.append(f"spare flop {name} ({master}) has no net on {FLOP_CLOCK_PIN}")
     if netlist is not None:

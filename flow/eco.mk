@@ -215,11 +215,12 @@ eco-check-spares-fail:
 	@$(PYTHON) checks/spare_census.py compare $(eco_spares_bad)/frozen.def $(eco_spares_bad)/changed.def \
 	    > $(eco_spares_bad)/control.log 2>&1 || { cat $(eco_spares_bad)/control.log; \
 	    echo "eco-check-spares-fail: the census fails on the unbroken pair, so the broken copies prove nothing"; exit 1; }
-	@for mode in drop-spare-flop change-spare-kind move-spare-clock drop-spare-tie drop-spares; do \
+	@for mode in drop-spare-flop change-spare-kind move-spare-clock drop-spare-tie drop-spares swap-spare-master; do \
 	    $(PYTHON) checks/break_copy.py $$mode $(eco_spares_bad)/changed.def $(eco_spares_bad)/$$mode.def || exit 1; done
 	$(call eco_spares_expect,drop-spare-flop,kind flop: [0-9]* in the frozen layout,a changed DEF with one spare flop taken out)
 	$(call eco_spares_expect,change-spare-kind,kind nand2: [0-9]* in the frozen layout$(comma) [0-9]* in the changed one,a changed DEF with a NAND2 spare renamed as a NOR2)
 	$(call eco_spares_expect,move-spare-clock,spare flop .* was clocked by .* and is by,a changed DEF with a spare flop on another clock net)
 	$(call eco_spares_expect,drop-spare-tie,changed: island .* has no spare_.*_tielo_0,a changed DEF without an island's tie-low cell)
 	$(call eco_spares_expect,drop-spares,changed: .* holds no spare cells,a changed DEF with no spares)
-	@echo "eco-check-spares-fail: the census failed on all five broken copies, as it must"
+	$(call eco_spares_expect,swap-spare-master,spare .*_nand2_[0-9]* is of kind nand2 but is a NOR2,a changed DEF with a NAND2 spare's cell swapped for a NOR2)
+	@echo "eco-check-spares-fail: the census failed on all six broken copies, as it must"
