@@ -225,7 +225,8 @@ covering test or run has passed is tracked in the README.
        edits with their reasons, stops if a spare is gone, and the
        ``[frozen]`` exceptions are generated from that list.
      - The spare census of the changed slice against the frozen one
-       (``make eco-check-spares``), seen to fail on five broken copies, and
+       (``make eco-check-spares``, which also holds each spare's cell to its
+       kind), seen to fail on six broken copies, and
        the change on a copy of the routed slice with hand-made spares
        (record Late change, section Release 1.1).
    * - S2
@@ -276,3 +277,17 @@ covering test or run has passed is tracked in the README.
        needed.
      - FF hold of ``demap_top_metal`` on extracted wires, and the stage's
        report of the paths through the new term.
+   * - S6
+     - The ``regs`` island's centre falls on slice 4, and the clearance
+       rule set the island in the south strip, 130 um from the read decode
+       and ``ALARM_MASK`` in the corridor. The metal-only change then hung
+       that wire on an ``AND3x1`` and an ``INVx1``, and sign-off found max
+       slew broken at SS on nine pins (0.451 ns against 0.32), while the
+       stage, which did not read its own electrical report, had passed.
+     - Serious
+     - The island is moved 70 um north into the corridor beside the read
+       path (``TOP_SPARE_SHIFT_regs``), and the stage stops on any slew,
+       load or fanout limit broken at either corner.
+     - The stage on the candidate's layout fails on the same nine pins;
+       the electrical check of ``demap_top_metal`` in the release run
+       (record Release 1.1).
