@@ -10,6 +10,8 @@ PNR ?= $(LAYPNR) -no_init -no_splash -exit
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
 # timer of the hand-off's written constraints
 TIMER ?= openroad -no_init -no_splash -exit
+# flat timing of the own checks: OpenSTA, the engine that sign-off times with (see README.rst)
+FLAT_TIMER ?= sta -no_splash -exit
 
 synthesis_version = $(shell $(GATESYN) --version)
 equivalence_versions = $(shell $(GATESYN) --version; $(EQCHECK) --version)
