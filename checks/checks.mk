@@ -389,18 +389,23 @@ flat_inputs = $(flat_netlists) $(foreach mode,$(flat_modes),$(FLAT_SDC_$(mode)))
     $(foreach corner,$(flat_corners),$(FLAT_TOP_RUN)/parasitics/$(corner).spef \
         $(call flat_block_spef,$(corner)) $(call flat_liberty,$(corner)))
 
-# $(call flat_session,corner,mode)
+# $(call flat_session,corner,mode): one shell command, run in the background
+# The two modes of a corner run side by side (about 4 GB each in the timer at 250,000 cells).
 define flat_session
-	@rm -rf $(FLAT_DIR)/$(1)/$(2)
-	@mkdir -p $(FLAT_DIR)/$(1)/$(2)
-	@echo "check-flat: $(1) $(2), log in $(FLAT_DIR)/$(1)/$(2)/session.log"
-	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) \
+rm -rf $(FLAT_DIR)/$(1)/$(2) && mkdir -p $(FLAT_DIR)/$(1)/$(2) && \
+	echo "check-flat: $(1) $(2), log in $(FLAT_DIR)/$(1)/$(2)/session.log" && \
+	{ FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) \
 	FLAT_INSTANCES='$(strip $(FLAT_INSTANCES))' FLAT_SPEF_INSTANCES='$(strip $(FLAT_SPEF_INSTANCES))' \
 	FLAT_NETLISTS='$(strip $(flat_netlists))' FLAT_LIBERTY='$(strip $(call flat_liberty,$(1)))' \
 	FLAT_SPEF=$(FLAT_TOP_RUN)/parasitics/$(1).spef FLAT_BLOCK_SPEF=$(call flat_block_spef,$(1)) \
 	FLAT_SDC=$(FLAT_SDC_$(2)) THREADS=$(THREADS) \
-	timeout $(FLAT_SECONDS) $(PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2)/session.log 2>&1; \
-	echo $$? > $(FLAT_DIR)/$(1)/$(2)/status
+	timeout $(FLAT_SECONDS) $(FLAT_TIMER) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2)/session.log 2>&1; \
+	echo $$? > $(FLAT_DIR)/$(1)/$(2)/status; } &
+endef
+
+# $(call flat_corner,corner): the sessions of one corner side by side
+define flat_corner
+	@$(foreach mode,$(flat_modes),$(call flat_session,$(1),$(mode))) wait
 
 endef
 
@@ -412,7 +417,7 @@ check-flat:
 	    test -f $$file || { echo "check-flat: $$file is missing"; missing=1; }; done; \
 	if [ $$missing -ne 0 ]; then echo "check-flat: FAIL, inputs are missing"; exit 1; fi
 	@rm -f $(FLAT_DIR)/summary.txt
-	$(foreach corner,$(flat_corners),$(foreach mode,$(flat_modes),$(call flat_session,$(corner),$(mode))))
+	$(foreach corner,$(flat_corners),$(call flat_corner,$(corner)))
 	@status=0; \
 	for corner in $(flat_corners); do for mode in $(flat_modes); do \
 	    out=$(FLAT_DIR)/$$corner/$$mode; code=$$(cat $$out/status 2>/dev/null); \

@@ -21,8 +21,10 @@ proc problem {text} {
 # Some come only when the constraints first time the design, so those are read the same way.
 # One warning is expected. axi_aclk is an input port that the chip's divider drives in
 # step with clk, so its generated clock has no path from clk inside the block.
+# The two timers word it differently.
 set expected_warnings {
     {[WARNING STA-1062] generated clock axi_aclk has a pin with no way from its master clk}
+    {Warning 1062: generated clock axi_aclk source pin axi_aclk missing paths from master clock clk.}
 }
 
 proc read_cleanly {what args} {
@@ -93,7 +95,10 @@ if {[llength $problems]} {
 }
 
 if {[catch {
-    set_thread_count $::env(THREADS)
+    # The timer reads its threads from the command line where it has no such command.
+    if {[info commands set_thread_count] ne ""} {
+        set_thread_count $::env(THREADS)
+    }
 
     # Kit and SRAM views of this corner alone
     foreach file $liberty {
@@ -173,7 +178,7 @@ if {[catch {
         }
         # A spare cell's open output has no net at all.
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
+        if {$net eq "" || $net eq "NULL"} {
             incr unloaded
             continue
         }
@@ -207,9 +212,13 @@ if {[catch {
         problem "[llength [dict get $listed partial]] drivers have parasitics in part only (annotation.rpt)"
     }
 
-    # Registers without a clock would drop their paths from the worst slack.
+    # Registers without a clock would drop their paths from the worst slack, and so would
+    # endpoints without a constraint. In shift, scan_en held at 1 leaves every functional D
+    # pin, and the outputs behind them, without a timed path by design (OpenSTA counts
+    # those as unconstrained), so there only unclocked registers fail.
+    set checks [expr {$mode eq "shift" ? {-no_clock} : {-no_clock -unconstrained_endpoints}}]
     sta::redirect_string_begin
-    set clean [check_setup -verbose -no_clock -unconstrained_endpoints]
+    set clean [check_setup -verbose {*}$checks]
     set text [sta::redirect_string_end]
     set report [open $out/check_setup.rpt w]
     puts -nonewline $report $text
