@@ -282,3 +282,42 @@ puts it, ``TOP_STRIP_UNITS`` is empty, and the placement with it empty equals
 the signed-off one. The corridor's cut count, which takes every read word to
 the east end, is an upper bound. The plan's section Floorplan and the
 floorplan script say so.
+
+Release 1.1: clk inputs against the flat reference
+--------------------------------------------------
+
+Port budgets count from the register whose clock arrives nearest the mean
+arrival. Flat timing takes that mean over the slices' registers too, so its
+reference lies about 6 ps before the top's own at FF, and each clk input's
+earliest arrival with it. Release 1.1's hold ECO repairs the clk inputs
+(``sym_*``, ``rst_n``, ``scan_in*``) with their minimum input delay read 6 ps
+earlier (``TOP_ECO_PORT_HOLD_OFFSET``, ``flow/top/eco.tcl``); the constraints
+are read again before the stage's reports, so only the repair sees it.
+
+Both ECOs ran on the same routed top of ``903c813`` (the second with the
+offset set to 0 in a build folder of its own), and flat timing of each with
+OpenSTA, the top on the flow's own extraction and the slices on their
+sign-off parasitics, at FF in ``func``. The worst hold of each input group:
+
+==================  ======================  ======================
+Inputs              Offset 0                Offset 6 ps (1.1)
+==================  ======================  ======================
+``sym_*``           +10.1 ps                +16.2 ps
+``scan_in*``        +21.1 ps                +29.2 ps
+``rst_n``           +16.6 ps                +16.5 ps
+``s_axi_*`` (not    +16.9 ps                +16.9 ps
+treated)
+Hold cells of the   251                     552
+ECO
+Worst flat hold     +6.2 ps, inside each    +6.2 ps, inside each
+                    slice                   slice
+==================  ======================  ======================
+
+The treatment raises the clk inputs' flat hold by 6 to 8 ps for 301 hold
+cells. It does not move the flat figure of 1.1, since the worst flat hold
+now lies inside the slices (a scan shift between two ``held_sign`` registers,
+the slice's own +6.2 ps), and no port path is among the 20 worst of either
+clock. In the 1.1 candidate, whose top had no treatment, the worst flat hold
+was a port path, ``scan_in[130]``, at +2.6 ps (read then in the router's
+timer, on sign-off's parasitics). The setup at SS did not move
+(flow figures +10.5 and +10.3 ps). The treatment stays in.
