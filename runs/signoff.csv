@@ -50,7 +50,7 @@ demap_top,bench_lost_words,0
 demap_top,bench_symbols_per_cycle,128
 demap_top,bench_workload_from_ns,776.568
 demap_top,bench_workload_to_ns,1476.07
-demap_top,cell_area_um2,5080.42
+demap_top,cell_area_um2,5182.65
 demap_top,core_area_um2,135483
 demap_top,die_area_um2,136301
 demap_top,excepted_endpoints,0
@@ -71,7 +71,7 @@ demap_top_eco,bench_lost_words,0
 demap_top_eco,bench_symbols_per_cycle,128
 demap_top_eco,bench_workload_from_ns,776.568
 demap_top_eco,bench_workload_to_ns,1476.07
-demap_top_eco,cell_area_um2,5080.42
+demap_top_eco,cell_area_um2,5182.65
 demap_top_eco,core_area_um2,135483
 demap_top_eco,die_area_um2,136301
 demap_top_eco,excepted_endpoints,0
@@ -83,3 +83,24 @@ demap_top_eco,setup_slack_ns,0.0487
 demap_top_eco,synth_cells,17978
 demap_top_eco,timed_endpoints,37206
 demap_top_eco,wire_length_um,1.05666e+06
+demap_top_metal,bench_cycles,1679
+demap_top_metal,bench_idle_after_loss_from_ns,2187.43
+demap_top_metal,bench_idle_after_loss_to_ns,2654.38
+demap_top_metal,bench_idle_from_ns,131.784
+demap_top_metal,bench_idle_to_ns,598.728
+demap_top_metal,bench_lost_words,0
+demap_top_metal,bench_symbols_per_cycle,128
+demap_top_metal,bench_workload_from_ns,776.568
+demap_top_metal,bench_workload_to_ns,1476.07
+demap_top_metal,cell_area_um2,5182.65
+demap_top_metal,core_area_um2,135483
+demap_top_metal,die_area_um2,136301
+demap_top_metal,excepted_endpoints,0
+demap_top_metal,exceptions,2
+demap_top_metal,hold_slack_ns,0.009777
+demap_top_metal,period_ns,0.912
+demap_top_metal,power_mw,362.874
+demap_top_metal,setup_slack_ns,0.035262
+demap_top_metal,synth_cells,17953
+demap_top_metal,timed_endpoints,37312
+demap_top_metal,wire_length_um,1.0607e+06
