@@ -617,6 +617,14 @@ script must lift that on the cells and tie nets it rewires.
      - 166
      - 166
 
+The islands' centres in the routed layouts (mean place of their spares, um
+from the level's origin) are: slice ``parse`` (54.4, 67.5) and ``status``
+(83.3, 87.6); top ``regs`` (226.5, 140.3), in the corridor beside the read
+path and ``ALARM_MASK``, ``cfg`` (227.3, 149.6) and ``core`` (241.3, 147.0).
+The plan's section Spare cells gives the distance from each island to the
+registers it serves (``runs/spare_reach.py`` writes that table from the
+DEFs).
+
 Gates other than flops and ties are of the RVT flavour. The slice holds 332
 spares (every placement of it the same) and the top 478 of its own. The
 metal-only change of release 1.1 used nine of ``regs`` (``flop_0``,

@@ -153,6 +153,27 @@ The slice signed off at +40.6 ps setup and +6.2 ps hold, 40.89 mW. Flat
 timing of the two levels gave +23.0 ps setup and +2.6 ps hold, against
 +2.8 and +3.2 ps in 1.0. The record Release 1.1 has the verdicts.
 
+The regs island in the release run
+----------------------------------
+
+In that run, and in the release candidate on ``2096dfb``, the ``regs`` island
+did not stand where the section above puts it. With the top's pins held at
+their 1.0 places, 42 of the AXI slave's 82 registers (its address, high write
+data and response registers) sit in the south strip, the centre of the
+island's units moved south on slice 4, and the clearance rule set the island
+in the south strip at y 15 um, 130 um from the read decode and ``ALARM_MASK``
+in the corridor. The metal-only change failed on it (record Metal-only
+change). Since ``6624ccf`` the centre is moved 70 um north
+(``TOP_SPARE_SHIFT_regs``), and the island stands in the corridor at about
+(226, 140) um, just above slice 4 and below the ``cfg`` island. The plan's
+reach table is now written from the layouts by ``runs/spare_reach.py``.
+
+The move changed the top's placement and clock tree. The flow's worst setup
+after the hold ECO fell from +36.5 to +10.5 ps, on full-adder paths of the
+aligner's chunk counters at the west end, 250 um from the island, where the
+tree now gives 55 ps between launch and capture. The release run's sign-off
+figures are in the record Release 1.1.
+
 Open
 ----
 
@@ -161,8 +182,9 @@ Open
 - The repair warns on each tie net that it holds too many pins,
   and leaves it.
 - The ``core`` island serves the aligner's front at the west end from 270 um,
-  beyond the reach derived in the plan. The alarms are 114 um from ``regs``,
-  reached with a spare buffer.
+  beyond the reach derived in the plan. The alarm flops and the slave's port
+  registers in the south strip are 120 to 142 um from ``regs``, reached with
+  a spare buffer.
 - The top's cell area is 98 um² over 1.0, 40 um² more than the spares. The
   experiment above puts 19 um² of that on the top's own spares and the rest
   on the changed slice views.

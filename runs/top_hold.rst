@@ -309,6 +309,7 @@ Inputs              Offset 0                Offset 6 ps (1.1)
 treated)
 Hold cells of the   251                     552
 ECO
+Cell area (flow)    5,165.0 um²             5,182.7 um²
 Worst flat hold     +6.2 ps, inside each    +6.2 ps, inside each
                     slice                   slice
 ==================  ======================  ======================

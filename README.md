@@ -13,10 +13,9 @@ eight placements of one hardened SRAM-based slice, `demap_slice`, in ASAP7.
 *`demap_top` with its spares after the metal-only change: eight slices in two
 rows facing the corridor, symbols in on the west edge, columns out on the
 east, registers, alarms and scan on the south. Drawn by `flow/top/picture.tcl`
-from the metal-only stage's DEF of a first run on `e83e3f4`, whose layouts
-equal the release candidate's.*
+from the metal-only stage's DEF of the release run on `903c813`.*
 
-## Release 1.1 (candidate)
+## Release 1.1 (second candidate, not tagged)
 
 Release 1.1 adds designed spare cells to both levels, takes `ID[7:0]` from
 kept tie pairs, makes the late change again on the slice with its spares, and
@@ -25,20 +24,23 @@ makes a first metal-only change of the top (`ALARM_MASK` bit 3 lets
 in a fifth configuration, `demap_top_metal`, which allows no cell added,
 removed or moved and keeps the base layers.
 
-The release candidate is commit `2096dfb`. On it, `make signoff
+The second release candidate is commit `903c813`. On it, `make signoff
 SIGNOFF_RUN_ARGS=--release` in a clean clone with an empty `build/` and the
 lock beside it rebuilt both levels to GDS with their spares, the late change
-and the metal-only change included, and gave SIGNOFF PASS with the release
-bars in four configurations (`demap_slice`, `demap_top`, `demap_slice_eco`,
-`demap_top_eco`, the lock item passing in each), and every own check that
-had ended passed (the metal-only change's flat timing waits for its run).
-The fifth, `demap_top_metal`, fails its electrical check: nine pins of two
-tapped nets exceed the 0.32 ns slew limit at SS (worst `spare_regs_and2_0/A`,
-0.451 ns), because the change hangs the wire to the `regs` island, 45 um
-away, on two small existing drivers. So the metal-only change stays out of
-the release, and release 1.1 as planned (five SIGNOFF PASS verdicts) is not
-reached and not tagged. Record: `runs/release_1_1.rst`. CI (`make ci`) passed
-on `2096dfb` in 19 min 40 s (15 steps).
+and the metal-only change, in 169 min 40 s. `demap_slice` and
+`demap_slice_eco` gave SIGNOFF PASS with the release bars. `demap_top`,
+`demap_top_eco` and `demap_top_metal` passed every check but one, the record:
+`runs/signoff.csv` still held release 1.0's figures for the tops, whose cell
+area is now 2.01% above them (the band is 2%), and it had no row for
+`demap_top_metal`. Every own check passed, flat timing of all three designs
+among them. The metal-only change now meets every limit, its electrical check
+included, with 0 cells added, removed, resized or moved. The figures were then
+recorded (`runs/signoff.csv`, with the sign-off command's `--record`), so
+release 1.1, with five SIGNOFF PASS verdicts from one clean run, waits for the
+next `make signoff --release`; `v1.1` is not tagged. Record:
+`runs/release_1_1.rst`, which also keeps the first candidate (`2096dfb`),
+whose metal-only change failed max slew. CI (`make ci`) passed on `a5bd2a5`,
+whose code equals `903c813`, in 18 min 43 s (15 steps).
 
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
@@ -47,24 +49,25 @@ same command from a clean checkout of `73d6ba9` with the lock beside it took
 
 ## Targets and results
 
-Figures from that run on `2096dfb` (`build/signoff/*/report.json` and the own checks'
-logs) unless a row names another run. The late change's figures differ from the
-frozen design's by at most 0.1 ps and 0.01 mW.
+Figures from the release run on `903c813` (`build/signoff/*/report.json` and
+the own checks' logs) unless a row names another run. The late change's and
+the metal-only change's figures differ from the frozen design's by at most
+0.3 ps and 0.01 mW.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | sign-off bench, RTL and gate level, both levels |
 | Setup and hold, slice | met in every mode, extracted | setup +40.6 ps (SS), hold +6.2 ps (FF) | slice sign-off |
-| Setup and hold, top | met in every mode, extracted | setup +57.6 ps (SS), hold +8.3 ps (FF) | top sign-off |
-| Setup and hold, flat | met across both levels, extracted | setup +23.0 ps (SS), hold +2.6 ps (FF, `scan_in[130]` to a distribution register); shift passes | `make check-flat` (late change +23.3 / +2.9 ps, metal-only change +23.2 / +2.8 ps) |
+| Setup and hold, top | met in every mode, extracted | setup +35.6 ps (SS), hold +9.9 ps (FF) | top sign-off (metal-only change +35.3 / +9.8 ps) |
+| Setup and hold, flat | met across both levels, extracted | setup +38.2 ps (SS), hold +6.2 ps (FF, inside the slices); shift passes | `make check-flat` in OpenSTA (late change +37.8 / +6.2 ps, metal-only change +38.4 / +6.2 ps) |
 | Late change keeps the slice's outline, pins and macros | unchanged | 17 cells added, 8 removed, none moved; every spare kept | `[frozen]` of `demap_slice_eco`, spare census, `runs/late_change.rst` |
-| Metal-only change keeps the top's base layers | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 9 spares wired; but max slew missed on 9 pins (0.451 ns against 0.32), so not signed off | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
-| Spare cells | about 1 to 2% of cell area | slice 332 cells, 42.0 um2 (1.2%); top 478 cells, 58.8 um2 (1.2%) | `runs/spares.rst`, `doc/integration.rst` |
+| Metal-only change keeps the top's base layers | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 9 spares wired, 176 um of wire; every limit met | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
+| Spare cells | about 1 to 2% of cell area | slice 332 cells, 42.0 um2 (1.2%); top 478 cells, 58.8 um2 (1.1%) | `runs/spares.rst`, `doc/integration.rst` |
 | Outlines and pins | as in 1.0 | slice 91.962 x 101.520 um, top 466.992 x 291.870 um; every pin at its 1.0 place | `goals` in every sign-off, pin tables |
 | SLVT share | at most 35% of cells | 0%: no SLVT cell at synthesis or in the layout netlists | `make count-cells` |
-| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.53% | own idle power check |
-| Whole block at full load | about 400 mW (plan) | 362.2 mW at TT, 8 x 40.9 mW in the slices | top sign-off |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.59%, top 1.36% | both sign-offs |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.64% | own idle power check |
+| Whole block at full load | about 400 mW (plan) | 362.9 mW at TT, 8 x 40.9 mW in the slices | top sign-off |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.59%, top 1.41% | both sign-offs |
 | Slice starting utilization | 54% | 54.07% without spares, 54.8% with them | `make slice-check-floorplan`, `runs/spares.rst` |
 | Scan chains | at most 300 flops, within a partition | 156 chains of 191 to 271 flops, each flushed through the top's ports | own scan flush check |
 | Size | slice about 22,000, top about 16,000 cells | slice 23,135, top 17,993 at synthesis | both sign-offs (`synth_cells`) |
@@ -76,36 +79,39 @@ of the sources (`eco/`, `eco/metal/`) made on the signed-off layouts
 
 ## Closed and open
 
-Closed: the specification's design at full size with its spares, both levels
-and the late change signed off at every target above with the release bars;
+Closed: the specification's design at full size with its spares, every
+check of all five configurations but the record item in the second
+candidate's run; the slice and the late-changed slice signed off with the
+release bars; the metal-only change meeting every limit from spares alone;
 the testbench of twelve runs from the specification (with the metal-only
 change's checks in four of them on its copy); the project's own checks (scan
 flush, four-state reset, idle power, flat timing, floorplan and chain
 lengths, SLVT share, ID ties, spare census), each seen to fail on its broken
 inputs; the hand-off views of all three designs (`make handoff`,
-`doc/integration.rst`); the design review rows S1 to S5 of the spares and the
+`doc/integration.rst`); the design review rows S1 to S6 of the spares and the
 metal-only change (`doc/design_review.rst`).
 
 Open, each with its record:
-- The metal-only change fails sign-off on max slew (nine pins of the read
-  decode net and the mask's hold net, 0.451 and 0.367 ns at SS against
-  0.32 ns), so it is not released and 1.1 is not tagged. Its frozen,
-  equivalence, bench, mutants, crossings and slack checks passed. A fix must
-  take those taps from stronger drivers or bring the island nearer
-  (`runs/metal_change.rst`).
-- Flat timing is thin: hold +2.6 ps at FF on a scan input (1.0: +3.2 ps).
-  Repairing the top's port paths against the flat reference in the hold ECO
-  was not tried in 1.1 either (`runs/top_hold.rst`).
+- Release 1.1 needs one more clean `make signoff SIGNOFF_RUN_ARGS=--release`
+  with the recorded figures, five SIGNOFF PASS verdicts, and then the tag
+  `v1.1` (`runs/release_1_1.rst`).
+- Flat timing now runs in OpenSTA. The router's own timer read the same flat inputs
+  at setup -2.7 ps on the aligner's full-adder chain (OpenSTA and sign-off:
+  +48.9 ps on that path), a full-adder delay above the Liberty table; not
+  explained (`tools/README.rst`).
+- The top's worst setup fell from +57.6 to +35.6 ps when the `regs` island
+  moved, on paths of the aligner's counters at the west end whose clocks the
+  new tree spreads by 55 ps (`runs/spares.rst`).
 - Surviving mutants (`runs/survivors.rst`): slice 28, 98 and top 97 have no
   proof, so `make survivors` fails and stays out of `make signoff` and CI;
   slice 7 differs only inside the read port contract; the idle check does not
-  catch top 101 and 106. The top's 1.1 draw has a new survivor, top 95
-  (`pack_keep` held at 1 in the packer's `word_index` logic of `u_slice_6`).
-  By an argument from the RTL it changes only a disabled SRAM's address; it
-  has no proof and no test.
+  catch top 101 and 106. Top 95 (`pack_keep` held at 1 in the packer's
+  `word_index` logic of `u_slice_6`) changes, by an argument from the RTL,
+  only a disabled SRAM's address; it has no proof and no test.
 - The `core` island lies 270 um from the aligner's counters at the west end,
-  beyond the reach derived in the plan; a fix there needs repeaters
-  (`runs/spares.rst`).
+  and the `regs` island 120 to 142 um from the AXI slave's port registers and
+  the alarm flops in the south strip, beyond one gate's reach derived in the
+  plan (`runs/spares.rst`).
 - The gearbox sits mid-corridor, the late change's cone repeats the
   exit-error lookup, and two of the scan flush's messages cannot be reached
   from a broken input, as in 1.0.
@@ -123,7 +129,7 @@ floorplan check, equivalence of the placed slice with the RTL, and the early
 constraint checks. `make signoff` rebuilds every level to GDS (about seven
 minutes of layout), the late change and the metal-only change included, and
 runs the sign-off command on all five configurations and the own checks, with
-at most two top runs at a time since each takes up to 15 GB (about two and a half hours, since the metal-only change runs after the other tops on 15
+at most two top runs at a time since each takes up to 15 GB (about two hours and 50 minutes, since the metal-only change runs after the other tops on 15
 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,

@@ -31,3 +31,7 @@ tree. Records are the `.rst` files named in the last column.
 | spare cells in both levels (release 1.1 base layers) | work tree on 73d6ba9, not committed | slice and top | routed (slice), hold ECO (top); slack and electrical sign-off checks | +32.6 slice, +14.2 top (flow, SS) | 0 | +6.2 slice, +10.6 top (flow, FF) | 0 | 0 router markers | 332 and 478 spares, 42.0 and 58.8 um2; cell area 3,589.0 and 5,178.7 | spares.rst |
 | release 1.1, first attempt: make signoff with --release, empty build | e83e3f4 | slice and top, frozen, late change, metal-only change | four sign-offs PASS; metal-only run killed for memory; flat check stopped on spare outputs | +40.6 slice, +57.6 top (sign-off, SS) | 0 | +6.2 slice, +8.3 top (sign-off, FF) | 0 | 0 | top cell area 5,034.7 | release_1_1.rst |
 | release 1.1 candidate: make signoff with --release from a clean clone, empty build, lock beside it | 2096dfb | slice and top, frozen, late change, metal-only change | four sign-offs PASS with the lock; demap_top_metal FAIL (max slew on 9 pins); own checks PASS | +40.6 slice, +57.6 top (sign-off, SS) | 0 | +6.2 slice, +8.3 top (sign-off, FF); flat +2.6 | 0 | 0 | spares 332 and 478 | release_1_1.rst |
+| metal-only stage with its electrical check, on the candidate's layout | 0521f97 | top (metal-only change) | stage FAIL on the 9 slew pins, database removed | | | | | | | metal_change.rst |
+| regs island in the corridor, clk inputs against the flat reference; slack, electrical and parasitics sign-off checks, flat timing in both timers | 903c813 (working checkout) | top, metal-only change | hold ECO, metal stage; partial sign-off: PASS | +35.6 top (sign-off, SS); flat +38.2 OpenSTA, -2.7 router timer | 0 | +9.9 top (sign-off, FF); flat +6.2 | 0 | 0 | cell area 5,182.7 | top_hold.rst, metal_change.rst |
+| release 1.1 second candidate: make signoff with --release from a clean clone, empty build, lock beside it | 903c813 | slice and top, frozen, late change, metal-only change | slice sign-offs PASS; three tops pass all but record (cell area 2.01% over 1.0's row, no metal row); own checks PASS; 169 min 40 s | +40.6 slice, +35.6 top, +35.3 metal (sign-off, SS) | 0 | +6.2 slice, +9.9 top, +9.8 metal (sign-off, FF); flat +6.2 | 0 | 0 | top cell area 5,182.7 | release_1_1.rst |
+| figures recorded for the tops and the metal-only change (--record, --only) | 903c813 (working checkout) | top, metal-only change | runs/signoff.csv renewed | | | | | | | release_1_1.rst |
