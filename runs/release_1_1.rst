@@ -75,7 +75,10 @@ checkout, which had no whole sign-off run of that slice, and gave 35.7 mW. The
 power figure was therefore recorded by ``--only power --record`` in the
 release clone, where the slice's report of the release run lies (362.874 mW),
 and that row replaced the wrong one. All 21 rows of ``demap_top_metal`` equal
-the release run's figures.
+the release run's figures. With the new file, runs of ``--only size,placement,record``
+on the release clone's layouts passed the record item for ``demap_top`` and
+``demap_top_metal`` (5 of 5 items each); the whole record item over every
+figure was not run again.
 
 Figures
 ~~~~~~~
