@@ -40,7 +40,8 @@ release 1.1, with five SIGNOFF PASS verdicts from one clean run, waits for the
 next `make signoff --release`; `v1.1` is not tagged. Record:
 `runs/release_1_1.rst`, which also keeps the first candidate (`2096dfb`),
 whose metal-only change failed max slew. CI (`make ci`) passed on `a5bd2a5`,
-whose code equals `903c813`, in 18 min 43 s (15 steps).
+whose code equals `903c813`, in 18 min 43 s (15 steps), and on `4b2e967`, with the
+recorded figures, in 18 min 14 s.
 
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
