@@ -254,6 +254,48 @@ Note that the synthesized candidate is an optimized netlist, so a proof of a mut
 also rests on the synthesis being correct for that copy. The control proves it for the
 design's own RTL only.
 
+Longer budget
+-------------
+
+To see whether the missing answers were only a matter of time, the three open
+proofs were run again with four times the budget, on a work tree at ``4596c88``
+(the changed design's sources as in release 1.1):
+
+.. code-block:: text
+
+   make -j3 survivors-proofs SURVIVORS="slice_28 slice_98 top_97" SURVIVOR_WALL_S=3600 SURVIVOR_THREADS=2
+
+The control was again equivalent in 6 s. None of the three was answered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Equivalence from reset, 3,600 s budget
+     - Port traces (3 x 20,000 clocks)
+   * - slice 28
+     - no answer, 3,233 s
+     - same
+   * - slice 98
+     - no answer, 3,364 s
+     - same
+   * - top 97 (on the slice)
+     - no answer, 2,637 s
+     - same
+
+In each report the checker found no relation between the registers and left 775
+registers of the design unknown. For slice 98 it names ``compact_append``,
+``compact_start`` and ``group_append`` of the compactor as the suspects, which is
+where the mutation lies. A longer budget is therefore not a way to close these
+three. A proof would need the invariant of the arguments above (after a clock with
+``in_active`` low the packer's fill and word count are 0) given to a checker that
+takes one, which was not done. One point of the reading of slice 98 is sharper than
+above: the stale ``compact_append`` after a one-clock gap meets a fill that the idle
+clock has cleared, so it cannot complete a word; the stale ``compact_start`` that the
+mutant also keeps would pass through ``pack_start`` and ``begin_pending`` to
+``sf_begin``. Both still need the
+one-clock gap, which the top does not make.
+
 What stays open
 ---------------
 
