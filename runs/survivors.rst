@@ -305,6 +305,14 @@ the checker for any mutant, and the arguments above for 98 and 97 rest on the re
 of the aligner and the register block, not on a run. The idle figures come from one
 seed of the idle and workload runs.
 
+The top's side of the argument for slice 98 and top 97, that no slice's
+``sym_active`` is ever low for exactly one clock between two active clocks, was
+also tried with an open model checker, on a scratch harness of the aligner, one
+column's distribution registers, the reset copies and the slice's port register,
+with the other inputs free. It returned a counterexample of about 720 clocks that
+the simulator's replay of the same witness did not reproduce, so it decided nothing.
+It was not pursued, and the harness is not in the repository.
+
 Release 1.1 draws
 -----------------
 
