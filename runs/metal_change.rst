@@ -19,6 +19,11 @@ built on ``903c813`` in the working checkout. The first layout of the change,
 on ``e83e3f4`` and in the release candidate on ``2096dfb``, is described at the
 end: it failed sign-off on max slew.
 
+The release run of version 1.1 on ``4596c88`` (record Release 1.1, section
+Release) built the same metal stage again: its list of edits, its stage
+summary and its DEF are byte for byte those of the run on ``903c813``, and
+``demap_top_metal`` gave SIGNOFF PASS there with the record item passing.
+
 Edits
 -----
 

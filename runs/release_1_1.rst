@@ -1,6 +1,156 @@
 Release 1.1
 ===========
 
+Release: ``4596c88``
+--------------------
+
+Release 1.1 is commit ``4596c88``, tagged ``v1.1``. Its design, scripts,
+configurations and records of figures are those of the second candidate
+(``903c813``) with the figures recorded after that run (``9e1ac99``); the
+commits between them change only records, the README, the integration notes,
+the layout picture and, in ``9e1ac99``, ``runs/signoff.csv``.
+
+We cloned ``4596c88`` into a fresh folder beside the working checkout, so that
+the sign-off command finds the lock, with ``build/`` linked to an empty
+folder, and ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_JOBS=4
+
+from 04:24:11. The layout stages of both levels ended at about 04:31, the
+slice runs at 04:50, the two top runs at 06:02, and the metal-only change's
+run at 07:19:44, after which its flat timing check ran; the command ended at
+07:25:44, after 181 min 33 s (29 items, 0 failed). For its first hour three
+equivalence runs of two threads each ran beside it on the same machine
+(record Surviving mutants, section Longer budget), and CI for 18 minutes
+during the metal-only run, so the time is longer than the second
+candidate's 169 min 40 s for the same work.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS demap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS demap_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS demap_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS demap_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS demap_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   check-flat, check-flat-eco, check-flat-metal           PASS (351 s, 347 s, 350 s)
+   check-scan, check-reset, check-power                   PASS on all five designs' levels
+   check-revision (0x01 and 0x02), spare census of both changes, slice-check-floorplan, count-cells   PASS
+   signoff: 29 items, 0 failed
+
+Every configuration ran with the release bars (``"release": true`` in each
+report), and the ``lock`` item passed in all five, judged in this run against
+the lock beside the clone. The ``record`` item passed in all five against
+``runs/signoff.csv`` as committed. The sign-off runs took 1,158 s (slice),
+1,208 s (changed slice), 4,301 s (top), 4,313 s (top on the changed slice)
+and 4,618 s (metal-only change).
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure that the README gives equals this run's to the digit shown: the
+layouts came out the same as the second candidate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``demap_slice``
+     - ``demap_slice_eco``
+     - ``demap_top``
+     - ``demap_top_eco``
+     - ``demap_top_metal``
+   * - Setup, SS (ps)
+     - +40.6
+     - +40.6
+     - +35.6
+     - +35.6
+     - +35.3
+   * - Hold, FF (ps)
+     - +6.2
+     - +6.2
+     - +9.9
+     - +9.9
+     - +9.8
+   * - Power, TT (mW)
+     - 40.894
+     - 40.895
+     - 362.87
+     - 362.87
+     - 362.87
+   * - Static IR drop
+     - 0.59%
+     - 0.59%
+     - 1.41%
+     - 1.41%
+     - 1.41%
+   * - Cell area (um2)
+     - 3,589.0
+     - 3,589.2
+     - 5,182.7
+     - 5,182.7
+     - 5,182.7
+   * - Cells at synthesis
+     - 23,135
+     - 23,320
+     - 17,993
+     - 17,993
+     - 17,953
+   * - Cells added, removed, moved
+     -
+     - 17, 8, 0
+     -
+     -
+     - 0, 0, 0 (none resized; 25 nets rerouted)
+   * - Mutants caught (all, control)
+     - 93.3%, 85%
+     - 93.3%, 85%
+     - 100%, 80%
+     - 100%, 85%
+     - 100%, 80%
+   * - Idle against full load (own check)
+     - 0.16%
+     - 0.16%
+     - 3.64%
+     - 3.64%
+     - 3.64%
+
+The mutant draws left the same survivors as the second candidate's (slice 8,
+28, 98, 103, 109; changed slice 7, 28, 98, 102, 108; tops 95, 97, 101, 106,
+with 95 set aside in the top on the changed slice), as listed in the record
+Surviving mutants. Flat timing, in OpenSTA: setup +38.2 ps (SS) and hold +6.2
+ps (FF) in ``func``, setup +5,394.8 ps and hold +9.9 ps in ``shift``; the
+late change's +37.8 and +6.2 ps; the metal-only change's +38.4 and +6.2 ps
+(``shift`` +5,394.8 and +9.8 ps). The scan flush passed 156 chains of 191 to
+271 flops at the top of each design, the slice's floorplan check read 54.07%
+starting utilization with 16 chains of 231 to 245 flops, ``ID`` traced to the
+revision ties gave ``0x01`` and ``0x02``, and the spare census passed for both
+changes (332 spares in 2 islands, 478 in 3). The metal-only stage's own
+summary: 9 spares used, setup +10.3 ps at SS and hold +11.7 ps at FF over the
+whole top in the router's timer, +492.6 ps of setup at SS and +95.2 ps of
+hold at FF through the new ``STATUS.SHORT`` term, 0 route DRC markers and 0 electrical violations.
+
+Own checks on broken inputs and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-fail`` in the release clone after the run failed every
+broken input as it must (scan flush 14 and 31 copies and four runs without a
+copy, reset 2, idle power 4, flat timing 2, floorplan 2, cell count 2, ID
+ties 2, spare census 6) and exited 0 in 25 min 14 s. ``make handoff`` there
+then collected 52 files in ``build/handoff`` from ``4596c88`` in 12 min 55 s,
+the metal-only change's folder among them; every written SDC gave the same
+worst slacks as the project's own, and the views check of the top passed.
+
+CI
+~~
+
+CI (``.ci/run`` with ``HOME`` empty, on a fresh clone of ``4596c88``) passed
+15 steps, 0 failed, in 1,114 s (18 min 34 s), beside the metal-only run.
+
 Second candidate: ``903c813``
 -----------------------------
 

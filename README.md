@@ -13,9 +13,9 @@ eight placements of one hardened SRAM-based slice, `demap_slice`, in ASAP7.
 *`demap_top` with its spares after the metal-only change: eight slices in two
 rows facing the corridor, symbols in on the west edge, columns out on the
 east, registers, alarms and scan on the south. Drawn by `flow/top/picture.tcl`
-from the metal-only stage's DEF of the release run on `903c813`.*
+from the metal-only stage's DEF of the release run on `4596c88`.*
 
-## Release 1.1 (second candidate, not tagged)
+## Release 1.1
 
 Release 1.1 adds designed spare cells to both levels, takes `ID[7:0]` from
 kept tie pairs, makes the late change again on the slice with its spares, and
@@ -24,24 +24,18 @@ makes a first metal-only change of the top (`ALARM_MASK` bit 3 lets
 in a fifth configuration, `demap_top_metal`, which allows no cell added,
 removed or moved and keeps the base layers.
 
-The second release candidate is commit `903c813`. On it, `make signoff
+Version 1.1 is commit `4596c88`, tagged `v1.1`. On it, `make signoff
 SIGNOFF_RUN_ARGS=--release` in a clean clone with an empty `build/` and the
 lock beside it rebuilt both levels to GDS with their spares, the late change
-and the metal-only change, in 169 min 40 s. `demap_slice` and
-`demap_slice_eco` gave SIGNOFF PASS with the release bars. `demap_top`,
-`demap_top_eco` and `demap_top_metal` passed every check but one, the record:
-`runs/signoff.csv` still held release 1.0's figures for the tops, whose cell
-area is now 2.01% above them (the band is 2%), and it had no row for
-`demap_top_metal`. Every own check passed, flat timing of all three designs
-among them. The metal-only change now meets every limit, its electrical check
-included, with 0 cells added, removed, resized or moved. The figures were then
-recorded (`runs/signoff.csv`, with the sign-off command's `--record`), so
-release 1.1, with five SIGNOFF PASS verdicts from one clean run, waits for the
-next `make signoff --release`; `v1.1` is not tagged. Record:
-`runs/release_1_1.rst`, which also keeps the first candidate (`2096dfb`),
-whose metal-only change failed max slew. CI (`make ci`) passed on `a5bd2a5`,
-whose code equals `903c813`, in 18 min 43 s (15 steps), and on `4b2e967`, with the
-recorded figures, in 18 min 14 s.
+and the metal-only change, and gave SIGNOFF PASS for all five configurations
+(`demap_slice`, `demap_slice_eco`, `demap_top`, `demap_top_eco`,
+`demap_top_metal`) with the release bars, the lock and record items passing in
+each, and every own check passing: 29 items, 0 failed, in 181 min 33 s with
+other work beside it (the second candidate, `903c813`, took 169 min 40 s for
+the same work). `make own-checks-fail` and `make handoff` passed in the same
+clone after it, and CI (`make ci`) passed on `4596c88` in 18 min 34 s (15
+steps). Record: `runs/release_1_1.rst`, which also keeps both earlier
+candidates.
 
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
@@ -50,8 +44,9 @@ same command from a clean checkout of `73d6ba9` with the lock beside it took
 
 ## Targets and results
 
-Figures from the release run on `903c813` (`build/signoff/*/report.json` and
-the own checks' logs) unless a row names another run. The late change's and
+Figures from the release run on `4596c88` (`build/signoff/*/report.json` and
+the own checks' logs) unless a row names another run; the second candidate's
+run on `903c813` gave the same figures. The late change's and
 the metal-only change's figures differ from the frozen design's by at most
 0.3 ps and 0.01 mW.
 
@@ -80,10 +75,9 @@ of the sources (`eco/`, `eco/metal/`) made on the signed-off layouts
 
 ## Closed and open
 
-Closed: the specification's design at full size with its spares, every
-check of all five configurations but the record item in the second
-candidate's run; the slice and the late-changed slice signed off with the
-release bars; the metal-only change meeting every limit from spares alone;
+Closed: release 1.1, the specification's design at full size with its
+spares, signed off with the release bars in all five configurations from one
+clean run; the metal-only change meeting every limit from spares alone;
 the testbench of twelve runs from the specification (with the metal-only
 change's checks in four of them on its copy); the project's own checks (scan
 flush, four-state reset, idle power, flat timing, floorplan and chain
@@ -93,9 +87,6 @@ inputs; the hand-off views of all three designs (`make handoff`,
 metal-only change (`doc/design_review.rst`).
 
 Open, each with its record:
-- Release 1.1 needs one more clean `make signoff SIGNOFF_RUN_ARGS=--release`
-  with the recorded figures, five SIGNOFF PASS verdicts, and then the tag
-  `v1.1` (`runs/release_1_1.rst`).
 - Flat timing now runs in OpenSTA. The router's own timer read the same flat inputs
   at setup -2.7 ps on the aligner's full-adder chain (OpenSTA and sign-off:
   +48.9 ps on that path), a full-adder delay above the Liberty table; not
@@ -130,7 +121,7 @@ floorplan check, equivalence of the placed slice with the RTL, and the early
 constraint checks. `make signoff` rebuilds every level to GDS (about seven
 minutes of layout), the late change and the metal-only change included, and
 runs the sign-off command on all five configurations and the own checks, with
-at most two top runs at a time since each takes up to 15 GB (about two hours and 50 minutes, since the metal-only change runs after the other tops on 15
+at most two top runs at a time since each takes up to 15 GB (170 to 182 minutes in the release runs of 1.1, since the metal-only change runs after the other tops on 15
 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,

@@ -35,3 +35,5 @@ tree. Records are the `.rst` files named in the last column.
 | regs island in the corridor, clk inputs against the flat reference; slack, electrical and parasitics sign-off checks, flat timing in both timers | 903c813 (working checkout) | top, metal-only change | hold ECO, metal stage; partial sign-off: PASS | +35.6 top (sign-off, SS); flat +38.2 OpenSTA, -2.7 router timer | 0 | +9.9 top (sign-off, FF); flat +6.2 | 0 | 0 | cell area 5,182.7 | top_hold.rst, metal_change.rst |
 | release 1.1 second candidate: make signoff with --release from a clean clone, empty build, lock beside it | 903c813 | slice and top, frozen, late change, metal-only change | slice sign-offs PASS; three tops pass all but record (cell area 2.01% over 1.0's row, no metal row); own checks PASS; 169 min 40 s | +40.6 slice, +35.6 top, +35.3 metal (sign-off, SS) | 0 | +6.2 slice, +9.9 top, +9.8 metal (sign-off, FF); flat +6.2 | 0 | 0 | top cell area 5,182.7 | release_1_1.rst |
 | figures recorded for the tops and the metal-only change (--record, --only) | 903c813 (working checkout) | top, metal-only change | runs/signoff.csv renewed | | | | | | | release_1_1.rst |
+| release 1.1: make signoff with --release from a clean clone, empty build, lock beside it | 4596c88 | slice and top, frozen, late change, metal-only change | five sign-offs PASS with the release bars, lock and record items; own checks PASS; 181 min 33 s | +40.6 slice, +35.6 top, +35.3 metal (sign-off, SS); flat +38.2 | 0 | +6.2 slice, +9.9 top, +9.8 metal (sign-off, FF); flat +6.2 | 0 | 0 | top cell area 5,182.7 | release_1_1.rst |
+| three open survivor proofs with a 3,600 s budget | work tree on 4596c88 | slice (slice 28, 98, top 97) | equivalence from reset: no answer (3,233, 3,364, 2,637 s) | | | | | | | survivors.rst |
