@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import json
 import re
 import sys
 from pathlib import Path
@@ -315,6 +316,55 @@ def idle_from_workload(args):
         link.symlink_to(runs / target)
 
 
+def open_gate(args):
+    # The first clock gate of the first layout scope that has one opens for a single clock
+    # inside the idle window: a pulse too short to move idle power, which only the test of
+    # the clock gates can see.
+    runs = Path(args.source).resolve()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    parts = json.loads((runs / "parts.json").read_text())
+    gated = [part for part in parts if part.get("clock_gates")]
+    if not gated:
+        sys.exit(f"break copy: {runs / 'parts.json'} lists no clock gate")
+    scope, net = gated[0]["scope"], gated[0]["clock_gates"][0][1].lstrip("\\").strip()
+    log = (runs / "idle.log").read_text()
+    window = dict(re.findall(r"^FIGURE idle_(from|to)_ns (\S+)$", log, re.M))
+    if set(window) != {"from", "to"}:
+        sys.exit(f"break copy: no idle window in {runs / 'idle.log'}")
+    target_ps = (float(window["from"]) + float(window["to"])) * 500.0
+    code = None
+    stage = 0
+    path = []
+    with open(runs / "idle.vcd") as source, open(out / "idle.vcd", "w") as target:
+        for line in source:
+            if code is None:
+                fields = line.split()
+                if fields[:1] == ["$scope"]:
+                    path.append(fields[2])
+                elif fields[:1] == ["$upscope"]:
+                    path.pop()
+                elif fields[:1] == ["$var"] and "/".join(path) == scope and fields[4].lstrip("\\") == net:
+                    code = fields[3]
+                elif fields[:1] == ["$enddefinitions"]:
+                    sys.exit(f"break copy: {runs / 'idle.vcd'} has no net {net} in {scope}")
+            elif line.startswith("#"):
+                if stage == 0 and float(line[1:]) >= target_ps:
+                    stage = 1
+                elif stage in (1, 2):
+                    target.write(f"{'1' if stage == 1 else '0'}{code}\n")
+                    stage += 1
+            target.write(line)
+    if stage != 3:
+        sys.exit(f"break copy: {runs / 'idle.vcd'} ends before the middle of its idle window")
+    (out / "idle.log").write_text(log)
+    for name in ("workload.vcd", "workload.log"):
+        link = out / name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to(runs / name)
+
+
 def hide_nets(args):
     # The generated net names (_01234_) of the dump get another name, so most pins of the
     # layout find no signal while the ports and clock nets still do.
@@ -509,6 +559,7 @@ def main():
                            ("lengthen-chain", lengthen_chain), ("shorten-chain", shorten_chain),
                            ("move-flop", move_flop), ("drop-line", drop_line),
                            ("idle-from-workload", idle_from_workload), ("hide-nets", hide_nets),
+                           ("open-gate", open_gate),
                            ("swap-revision-tie", swap_revision_tie), ("drop-revision-tie", drop_revision_tie),
                            ("add-spares", add_spares), ("drop-spare-flop", drop_spare_flop),
                            ("drop-spare-tie", drop_spare_tie),

@@ -340,7 +340,8 @@ check-power-analyse:
 	    --layout-command '$(PNR)' --threads $(THREADS) --jobs $(CHECK_POWER_JOBS) \
 	    --limit-pct $(CHECK_IDLE_LIMIT_PCT) --annotation-pct $(CHECK_ANNOTATION_PCT)
 
-# The workload's window given as the idle window, and dumps with most nets renamed.
+# The workload's window given as the idle window, dumps with most nets renamed, and an idle
+# dump in which one clock gate opens for a clock.
 # Both take the runs of check-power, which are made first where they are missing.
 check_power_bad = $(CHECK_DIR)/bad/power
 
@@ -363,7 +364,15 @@ check-power-fail:
 	if [ $$status -eq 0 ]; then echo "check-power-fail: the power check passed a dump that annotates few pins"; exit 1; fi; \
 	if ! grep -q 'of the pins have activity' $(check_power_bad)/hidden_nets.log; then \
 	    echo "check-power-fail: the power check failed on a dump that annotates few pins, but for another reason"; exit 1; fi
-	@echo "check-power-fail: the power check failed on both broken copies, as it must"
+	@$(PYTHON) checks/break_copy.py open-gate $(CHECK_POWER_DIR) $(check_power_bad)/open_gate
+	@$(check_make) check-power-analyse CHECK_POWER_RUNS=$(check_power_bad)/open_gate \
+	    CHECK_POWER_REPORTS=$(check_power_bad)/open_gate/reports > $(check_power_bad)/open_gate.log 2>&1; \
+	status=$$?; grep 'idle power:' $(check_power_bad)/open_gate.log | tail -2; \
+	if [ $$status -eq 0 ]; then echo "check-power-fail: the power check passed a clock gate that opens in idle"; exit 1; fi; \
+	if ! grep -q '^idle power: clock gate .* opens 1 times in window idle$$' $(check_power_bad)/open_gate.log \
+	    || grep -q 'of full load, over' $(check_power_bad)/open_gate.log; then \
+	    echo "check-power-fail: the power check failed on a clock gate that opens in idle, but for another reason"; exit 1; fi
+	@echo "check-power-fail: the power check failed on all three broken copies, as it must"
 
 # Flat timing
 # The top's netlist and parasitics come from its sign-off run, and each slice placement takes

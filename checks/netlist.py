@@ -7,6 +7,7 @@ MODULE = re.compile(r"^\s*module\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;(.*?)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
+GATED_CLOCK = re.compile(r"\.GCLK\s*\(\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\)")
 NOT_CELLS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 
 
@@ -23,9 +24,14 @@ class Module:
             for port in names.split(","):
                 self.ports[port.strip()] = (direction, width)
         self.instances = []
+        # integrated clock gates of the kit, with the net on their gated clock output
+        self.clock_gates = []
         for cell, instance, connections in INSTANCE.findall(body):
             if cell not in NOT_CELLS:
                 self.instances.append((cell, instance, set(PIN.findall(connections))))
+                if cell.startswith("ICG"):
+                    output = GATED_CLOCK.search(connections)
+                    self.clock_gates.append((instance, output.group(1) if output else None))
 
 
 def read_modules(paths):

@@ -454,6 +454,11 @@ input registers, the register block with the configuration copies (650), the
 status counters (106) and the reset copies, about 2,300 of the block's
 36,500 flops.
 
+The idle-power check holds the layouts to this: besides the 15% share, every
+root gate (the top's and each slice's) must stay shut through both idle
+windows of the bench's idle run and open in its workload window, counted on
+the gate's output net in the gate-level run.
+
 Root-gate enable
 ~~~~~~~~~~~~~~~~
 

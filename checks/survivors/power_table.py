@@ -29,11 +29,16 @@ def read_run(folder):
                 if line.startswith("idle power:") and "of the pins have activity" in line]
     if problems:
         sys.exit(f"survivors: the idle run in {folder} is not fully annotated: {problems[0]}")
-    if code not in (0, 1) or (code == 1 and "of full load, over" not in log.read_text()):
-        sys.exit(f"survivors: the idle run in {folder} failed for another reason than its limit")
+    text = log.read_text()
+    over = "of full load, over" in text
+    opened = re.findall(r"^idle power: clock gate (\S+) of (\S+) opens \d+ times in window \w+$", text, re.M)
+    other = [line for line in text.splitlines() if line.startswith("idle power: clock gate") and " opens " not in line]
+    if code not in (0, 1) or (code == 1 and not (over or opened)) or other:
+        sys.exit(f"survivors: the idle run in {folder} failed for another reason than its limit or a clock gate")
     share, window, limit = float(match.group(1)), match.group(2), float(match.group(3))
+    reasons = (["over the limit"] if over else []) + sorted({f"{label} gate open" for _, label in opened})
     return {"share": share, "window": window, "limit": limit, "idle": windows[window],
-            "full": windows["workload"], "caught": code == 1}
+            "full": windows["workload"], "caught": code == 1, "reasons": reasons}
 
 
 def main():
@@ -72,7 +77,8 @@ def main():
         where = "slice" if measure == "slice" else ("top, " + placement if measure == "placed" else "top")
         if args.layout:
             where += ", layout"
-        verdict = "caught" if run["caught"] else f"not caught (limit {run['limit']:g}%)"
+        verdict = (f"caught ({', '.join(run['reasons'])})" if run["caught"]
+                   else f"not caught (limit {run['limit']:g}%, every clock gate shut)")
         table.append(f"| {mutant} | {configuration} {number} | {where} | {run['idle']:.4f} | {run['full']:.4f} | "
                      f"{run['share']:.2f}% | {base['share']:.2f}% | {verdict} |")
     text = "\n".join(table) + "\n"
