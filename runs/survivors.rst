@@ -200,6 +200,61 @@ At the top the same open gate in one slice adds 7.33 mW (101), and the open core
 9.52 mW (106), to 6.09 mW of idle, which stays well inside 15% of 166.93 mW. The limit
 would catch one open slice gate only at about 19 mW of added idle power.
 
+Clock gates in idle
+~~~~~~~~~~~~~~~~~~~
+
+The plan (section Clock gating) keeps only the ungated flops clocked in idle. The idle
+check now also holds the layouts to that: every root gate, the top's and each slice's,
+must stay shut through both idle windows and open in the workload window, counted as
+rising edges on the gate's output net in the same gate-level runs (``f87bd4e``). The
+design passes at both levels (1 of 1 gates in the slice, 9 of 9 in the top, ``make
+check-power`` for both levels on the working checkout's layouts of 1.1), and a copy of
+the idle dump in which one gate opens for a single clock fails that test alone at both
+levels (``make check-power-fail``).
+
+The four clock-gate mutants were measured again with it, on a work tree at ``f87bd4e``,
+the layout runs on the working checkout's 1.1 layouts:
+
+.. code-block:: text
+
+   make -j2 survivors-power survivors-power-layout THREADS=4 \
+       SURVIVOR_SLICE_LEF=MAIN/build/eco/demap_slice/views/demap_slice.lef SURVIVOR_LAYOUT_BUILD=MAIN/build
+                                                   # 652 s; MAIN is the working checkout
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Synthesized, unplaced: idle share (design's)
+     - Check
+     - Layout: idle share (design's)
+     - Check
+   * - slice 102
+     - 99.04% (0.01%)
+     - caught: over the limit, root gate open
+     - 45.55% (0.16%)
+     - caught: over the limit, root gate open
+   * - slice 108
+     - 99.04% (0.01%)
+     - caught: over the limit, root gate open
+     - 45.55% (0.16%)
+     - caught: over the limit, root gate open
+   * - top 101
+     - 13.50% (3.25%)
+     - caught: ``u_slice_3``'s root gate open
+     - 8.06% (3.64%)
+     - caught: ``u_slice_3``'s root gate open
+   * - top 106
+     - 17.39% (3.25%)
+     - caught: over the limit, core gate open
+     - 9.23% (3.64%)
+     - caught: core gate open
+
+So every clock-gate survivor of the draws is now caught by an own check, top 101 and
+106 by the clock gate test alone. They stay survivors of the sign-off command's draws,
+whose bench does not measure power. The layout shares differ from the table above by
+up to 0.25 points because these runs take the layouts of 1.1.
+
 Failure run
 -----------
 
@@ -303,7 +358,8 @@ What stays open
 stays unproved. Slice 7 passes only as a shown difference. The top was not run through
 the checker for any mutant, and the arguments above for 98 and 97 rest on the reading
 of the aligner and the register block, not on a run. The idle figures come from one
-seed of the idle and workload runs.
+seed of the idle and workload runs. The clock-gate mutants are caught by the idle
+check's clock gate test (section Clock gates in idle), not by the bench.
 
 The top's side of the argument for slice 98 and top 97, that no slice's
 ``sym_active`` is ever low for exactly one clock between two active clocks, was

@@ -37,6 +37,11 @@ clone after it, and CI (`make ci`) passed on `4596c88` in 18 min 34 s (15
 steps). Record: `runs/release_1_1.rst`, which also keeps both earlier
 candidates.
 
+After the tag, the idle check gained a test that every root clock gate stays
+shut in idle (`f87bd4e`); it passed on both levels of the 1.1 layouts and
+catches the four clock-gate mutants, but has not yet run inside a whole
+`make signoff`.
+
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
 same command from a clean checkout of `73d6ba9` with the lock beside it took
@@ -80,7 +85,7 @@ spares, signed off with the release bars in all five configurations from one
 clean run; the metal-only change meeting every limit from spares alone;
 the testbench of twelve runs from the specification (with the metal-only
 change's checks in four of them on its copy); the project's own checks (scan
-flush, four-state reset, idle power, flat timing, floorplan and chain
+flush, four-state reset, idle power with the root gates shut in idle, flat timing, floorplan and chain
 lengths, SLVT share, ID ties, spare census), each seen to fail on its broken
 inputs; the hand-off views of all three designs (`make handoff`,
 `doc/integration.rst`); the design review rows S1 to S6 of the spares and the
@@ -96,8 +101,10 @@ Open, each with its record:
   new tree spreads by 55 ps (`runs/spares.rst`).
 - Surviving mutants (`runs/survivors.rst`): slice 28, 98 and top 97 have no
   proof, so `make survivors` fails and stays out of `make signoff` and CI;
-  slice 7 differs only inside the read port contract; the idle check does not
-  catch top 101 and 106. Top 95 (`pack_keep` held at 1 in the packer's
+  a 3,600 s budget gave no answer either; slice 7 differs only inside the read
+  port contract. The clock-gate survivors (slice 102, 108, top 101, 106) are
+  caught by the idle check's test that every root gate stays shut in idle
+  (`f87bd4e`), not by the bench. Top 95 (`pack_keep` held at 1 in the packer's
   `word_index` logic of `u_slice_6`) changes, by an argument from the RTL,
   only a disabled SRAM's address; it has no proof and no test.
 - The `core` island lies 270 um from the aligner's counters at the west end,

@@ -37,3 +37,4 @@ tree. Records are the `.rst` files named in the last column.
 | figures recorded for the tops and the metal-only change (--record, --only) | 903c813 (working checkout) | top, metal-only change | runs/signoff.csv renewed | | | | | | | release_1_1.rst |
 | release 1.1: make signoff with --release from a clean clone, empty build, lock beside it | 4596c88 | slice and top, frozen, late change, metal-only change | five sign-offs PASS with the release bars, lock and record items; own checks PASS; 181 min 33 s | +40.6 slice, +35.6 top, +35.3 metal (sign-off, SS); flat +38.2 | 0 | +6.2 slice, +9.9 top, +9.8 metal (sign-off, FF); flat +6.2 | 0 | 0 | top cell area 5,182.7 | release_1_1.rst |
 | three open survivor proofs with a 3,600 s budget | work tree on 4596c88 | slice (slice 28, 98, top 97) | equivalence from reset: no answer (3,233, 3,364, 2,637 s) | | | | | | | survivors.rst |
+| idle check with root clock gates shut in idle; clock-gate mutants again | f87bd4e (working checkout's 1.1 layouts; mutants on a work tree) | slice and top | check-power and check-power-fail at both levels: PASS; slice 102, 108, top 101, 106 caught | | | | | | | survivors.rst |
