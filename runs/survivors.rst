@@ -210,7 +210,12 @@ rising edges on the gate's output net in the same gate-level runs (``f87bd4e``).
 design passes at both levels (1 of 1 gates in the slice, 9 of 9 in the top, ``make
 check-power`` for both levels on the working checkout's layouts of 1.1), and a copy of
 the idle dump in which one gate opens for a single clock fails that test alone at both
-levels (``make check-power-fail``).
+levels (``make check-power-fail``). In the clone of the release run, brought to
+``6262c4a`` with its build kept, ``make check-power`` and the late and metal-only
+changes' power checks passed with every gate shut in idle for all five designs' levels
+(slice levels 1 of 1, tops 9 of 9), and ``make check-flat-fail`` failed both bad inputs
+as it must; the other parts of ``make own-checks-fail`` passed on the working checkout,
+whose build lacks the whole sign-off outputs that the flat check's failure run needs.
 
 The four clock-gate mutants were measured again with it, on a work tree at ``f87bd4e``,
 the layout runs on the working checkout's 1.1 layouts:

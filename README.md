@@ -38,9 +38,11 @@ steps). Record: `runs/release_1_1.rst`, which also keeps both earlier
 candidates.
 
 After the tag, the idle check gained a test that every root clock gate stays
-shut in idle (`f87bd4e`); it passed on both levels of the 1.1 layouts and
-catches the four clock-gate mutants, but has not yet run inside a whole
-`make signoff`.
+shut in idle (`f87bd4e`). Run at `6262c4a` on the release run's layouts, it
+passed for all five designs' levels (1 of 1 gates in each slice level, 9 of
+9 in each top) and catches the four clock-gate mutants; its own broken copy
+fails it at both levels, and CI passed on `6262c4a` in 16 min 47 s. It has
+not yet run inside a whole `make signoff`.
 
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
