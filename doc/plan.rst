@@ -219,6 +219,7 @@ Distribution               gated ``clk``   One register stage beside each slice 
 Gearbox                    gated ``clk``   The read strobes and pops on the fixed schedule, the landing
                                            registers, the lane multiplexers and the ``col_`` output registers.
 Configuration copies       ``clk``         Core-domain copies of the registers, and the ``cfg_restart`` pulses.
+                                           The static copies move only once ``ENABLE`` has left the datapath.
 Status counters            ``clk``         The four counters and the sticky status bits.
 Reset copies               ``clk``         The registered core reset and its local copies.
 Register block and alarms  ``axi_aclk``    The AXI4-Lite slave, the register map and the alarm outputs.
@@ -249,7 +250,12 @@ the pin's path.
 
 Slice events are counted in the core domain (review row O4). Because
 ``axi_aclk`` is generated from ``clk``, the configuration copies and the
-counter reads are single-cycle paths without synchronizers.
+counter reads are single-cycle paths without synchronizers. The copies of
+``CODEBOOK``, ``WORDS`` and ``PARITY`` follow their registers only after the
+copy of ``ENABLE`` has been low for two clocks, the two register stages by
+which a cleared ``ENABLE`` reaches the slices' port registers behind them, so
+no active stage of the datapath sees them change, also when an AXI reset
+clears ``ENABLE`` and the static registers at one edge.
 
 Clocks, resets and gating
 -------------------------

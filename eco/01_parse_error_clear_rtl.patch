@@ -66,7 +66,7 @@ index b637e09..6d7fb78 100644
    input  logic table_valid,
    input  logic table_start,
    input  logic table_half,
-@@ -50,25 +50,10 @@ module parse_carry
+@@ -50,27 +50,10 @@ module parse_carry
    logic [ENTRY_BITS-1:0] entry;
    logic [1:0] quarter;
    logic error_state;
@@ -77,9 +77,11 @@ index b637e09..6d7fb78 100644
    assign cycle_error = table_valid & ~error_state & exit_error_table[entry];
  
 -  // Error exit. A restart arms the exit until the next superframe start,
--  // whether it comes before or after the error. An error found in the cycle
--  // that shares its slot with the start is set all the same, so it wins.
--  assign exit_armed = table_start & armed;
+-  // whether it comes before or after the error, and a restart in the clock of
+-  // a start takes effect at that start, since the start clears the arm. An
+-  // error found in the cycle that shares its slot with the start is set all
+-  // the same, so it wins.
+-  assign exit_armed = table_start & (armed | restart);
 -
 -  always_ff @(posedge clk) begin
 -    if (!rst_n || !in_active) begin
@@ -92,7 +94,7 @@ index b637e09..6d7fb78 100644
    // carry
    always_ff @(posedge clk) begin
      if (!rst_n || !in_active) begin
-@@ -83,7 +68,10 @@ module parse_carry
+@@ -85,7 +68,10 @@ module parse_carry
          entry <= exit_offset_table[entry];
          quarter <= quarter + 2'd1;
        end

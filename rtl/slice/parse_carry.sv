@@ -57,9 +57,11 @@ module parse_carry
   assign cycle_error = table_valid & ~error_state & exit_error_table[entry];
 
   // Error exit. A restart arms the exit until the next superframe start,
-  // whether it comes before or after the error. An error found in the cycle
-  // that shares its slot with the start is set all the same, so it wins.
-  assign exit_armed = table_start & armed;
+  // whether it comes before or after the error, and a restart in the clock of
+  // a start takes effect at that start, since the start clears the arm. An
+  // error found in the cycle that shares its slot with the start is set all
+  // the same, so it wins.
+  assign exit_armed = table_start & (armed | restart);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !in_active) begin

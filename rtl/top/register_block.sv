@@ -222,14 +222,29 @@ module register_block
 
   // Core-domain copies. axi_aclk is clk divided by two and rises with it, so
   // these are single-cycle synchronous paths and need no synchronizer.
+  //
+  // The copies of CODEBOOK, WORDS and PARITY move only while the datapath is
+  // stopped. A cleared ENABLE passes the aligner's output register and the
+  // distribution register before it reaches the slices' port registers, two
+  // clocks behind the static copies, so the copies wait until cfg_enable has
+  // been low for two clocks (enable_trail). This matters when an AXI reset
+  // clears ENABLE and the static registers at one edge; writes cannot do it,
+  // since the static registers refuse writes while ENABLE is set. A static
+  // write is accepted at least one axi_aclk cycle after the write that clears
+  // ENABLE and at least one before the write that sets it, so the copies
+  // always take its value before cfg_enable rises.
   logic [SLICES-1:0] restart_seen;
+  logic [1:0] enable_trail;
 
   always_ff @(posedge clk) begin
     cfg_enable <= ctrl_enable;
-    cfg_codebook <= codebook;
-    cfg_words <= words;
-    for (int p = 0; p < PARITY_WORDS; p++) begin
-      cfg_parity[p*32 +: 32] <= parity[p];
+    enable_trail <= {enable_trail[0], cfg_enable};
+    if (!cfg_enable && enable_trail == 2'b00) begin
+      cfg_codebook <= codebook;
+      cfg_words <= words;
+      for (int p = 0; p < PARITY_WORDS; p++) begin
+        cfg_parity[p*32 +: 32] <= parity[p];
+      end
     end
     restart_seen <= restart_request;
     cfg_restart <= restart_request & ~restart_seen;
