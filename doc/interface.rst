@@ -38,19 +38,21 @@ Clocks and resets
 The two resets are separate domains and either can be asserted alone.
 
 * A core reset empties the datapath (input stage, aligner, slices, gearbox),
-  drops lock and clears the status counters and sticky status bits. The
-  configuration registers keep their values. While ``rst_n`` is low the
-  symbol bus is ignored and ``col_valid`` and ``col_sf_start`` are low.
+  drops lock without setting ``LOF``, and clears the status counters and
+  sticky status bits. The configuration registers keep their values. While
+  ``rst_n`` is low the symbol bus is ignored and ``col_valid`` and
+  ``col_sf_start`` are low.
 * An AXI reset returns every register to its reset value, which clears
   ``ENABLE`` and so stops the datapath as a disable does (see Resync). It also
-  clears the status counters and sticky status bits. While ``axi_aresetn`` is
-  low the AXI4-Lite port accepts nothing: ``s_axi_awready``,
-  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-  are low.
+  clears the status counters and sticky status bits. They are held clear
+  while ``axi_aresetn`` is low, so events during the reset are not recorded.
+  While ``axi_aresetn`` is low the AXI4-Lite port accepts nothing:
+  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+  and ``s_axi_rvalid`` are low.
 * A transfer on either port is accepted in the first cycle after its reset
   ends. A register access in the first ``axi_aclk`` cycle after
-  ``axi_aresetn`` rises completes normally. A symbol cycle in the first
-  ``clk`` cycle after ``rst_n`` rises is taken by the aligner.
+  ``axi_aresetn`` rises completes normally. A symbol cycle sampled at the
+  first ``clk`` edge at which ``rst_n`` is high is taken by the aligner.
 
 Symbol bus
 ----------
@@ -255,8 +257,10 @@ incomplete last word is dropped as well, and the superframe is short: its
 missing words are sent as zeros. A slice's superframe is counted once in
 ``SHORT_FRAMES`` when its word ``W-1`` was not stored: its stream was too
 short, a parse error stopped it first, or that word was lost. The count is
-made at the latest when the superframe leaves. A superframe whose stream
-reached ``256W`` bits before a parse error is not short.
+made at the latest when the superframe leaves. A superframe that a resync
+discards no later than the next alignment cycle (the fourth miss included) is
+not counted. A superframe whose stream reached ``256W`` bits before a parse
+error is not short.
 
 Local-rate bound
 ~~~~~~~~~~~~~~~~
@@ -292,7 +296,7 @@ The error state is left at a superframe start when software has written a 1
 to the slice's bit in ``RESTART`` since the previous superframe start, before
 or after the error. The slice then parses the new superframe from its start.
 Every superframe start drops the ``RESTART`` request, so a request that finds
-no error state at the next start has no effect. A ``RESTART`` written within
+no error state at the next start has no effect. A ``RESTART`` accepted within
 16 clocks of the clock in which an alignment cycle enters can take effect at
 that start or at the next one (the order is free). A resync clears the error
 state and the request.
@@ -373,7 +377,9 @@ Transfers
   from the next cycle until ``s_axi_rready``.
 * When a write and a read are both offered while the slave is idle, the write
   goes first, and the read is taken after the write response has been
-  accepted. The read then returns the value as written.
+  accepted. The read then returns the value as written. A transfer offered
+  while the slave is idle is taken in the next cycle, so one offered a cycle
+  before the other goes first.
 * ``s_axi_wstrb`` is ignored: every write writes all 32 bits.
 * The response is OKAY (``2'b00``), or SLVERR (``2'b10``) where the table
   says. A write that gets SLVERR changes nothing. A read of an address not in
@@ -473,10 +479,10 @@ stays set.
 
 ``CODEBOOK``, ``WORDS`` and ``PARITY`` can change only while ``ENABLE`` is 0.
 A write of ``ENABLE`` takes effect on the symbol path in some clock from the
-one in which the write is accepted to 16 ``clk`` cycles after its response,
-and a loss of lock within 16 cycles after the clock in which it happens. An
-alignment cycle within such a window may or may not start a superframe that
-leaves (when it leaves, it is exact).
+one in which the write is accepted to 16 ``clk`` cycles after ``s_axi_bvalid``
+rises, and a loss of lock within 16 cycles after the clock in which it
+happens. An alignment cycle within such a window may or may not start a
+superframe that leaves (when it leaves, it is exact).
 The reset value of ``PARITY`` (32 parity signs in each quarter) is legal for
 every codebook.
 

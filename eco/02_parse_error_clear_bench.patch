@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -285,25 +285,22 @@
+@@ -289,25 +289,22 @@
  ``PARSE`` bit and enters its error state, in which it parses and stores
  nothing. The payload cycle in which the error is found adds nothing to the
  stream (a no-match head that would run into the next cycle is an error of the
@@ -13,7 +13,7 @@
 -to the slice's bit in ``RESTART`` since the previous superframe start, before
 -or after the error. The slice then parses the new superframe from its start.
 -Every superframe start drops the ``RESTART`` request, so a request that finds
--no error state at the next start has no effect. A ``RESTART`` written within
+-no error state at the next start has no effect. A ``RESTART`` accepted within
 -16 clocks of the clock in which an alignment cycle enters can take effect at
 -that start or at the next one (the order is free). A resync clears the error
 -state and the request.
@@ -39,7 +39,7 @@
  
  Output
  ------
-@@ -419,8 +416,8 @@
+@@ -425,8 +422,8 @@
       - ``RESTART``
       - WO
       - 0
@@ -50,7 +50,7 @@
     * - ``0x014``
       - ``STATUS``
       - RO, W1C
-@@ -515,5 +512,5 @@
+@@ -521,5 +518,5 @@
  2. The aligner locks on the third alignment cycle it sees. The superframe that
     begins there leaves on ``col_data`` after the next alignment cycle, and
     every later one follows it.

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -394,7 +394,7 @@
+@@ -400,7 +400,7 @@
     * - ``0x000``
       - ``ID``
       - RO
@@ -9,7 +9,7 @@
       - Block identifier.
     * - ``0x004``
       - ``CTRL``
-@@ -431,7 +431,8 @@
+@@ -437,7 +437,8 @@
       - RW
       - 7
       - Bit 0 enables ``alarm_lof``, bit 1 ``alarm_parse``, bit 2
@@ -19,7 +19,7 @@
     * - ``0x01C``
       - ``PARSE_ERRORS``
       - RO, write clears
-@@ -490,11 +491,17 @@
+@@ -496,11 +497,17 @@
     * - ``alarm_parse``
       - ``STATUS.PARSE`` and ``ALARM_MASK`` bit 1.
     * - ``alarm_lost_word``
