@@ -83,7 +83,9 @@
       "+test=relock",
       "+test=registers",
       "+test=model_case",
-      "+test=codebooks"
+      "+test=codebooks",
+      "+test=restart_edges",
+      "+test=axi_reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

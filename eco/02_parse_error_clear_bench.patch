@@ -200,16 +200,16 @@
  
 --- a/tb/demap_tb.sv
 +++ b/tb/demap_tb.sv
-@@ -334,7 +334,7 @@
+@@ -340,7 +340,7 @@
            else
              shadow_words = int'(data);
          end
--        REG_RESTART: sb.restart_written(data[7:0], current);
+-        REG_RESTART: sb.restart_written(data[7:0], current, cycle);
 +        REG_RESTART: ;
          REG_STATUS: begin
            for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
              if (data[i])
-@@ -559,8 +559,6 @@
+@@ -569,8 +569,6 @@
                && !(core_reset_level && enable_activity(clock) != 0
                     && lof_clock >= 0 && clock - lof_clock <= LOCK_LOSS_LATENCY);
      sb.record_activity(clock, activity, settled);
@@ -218,7 +218,7 @@
      if (new_frame)
        sb.frame_started(current, clock, activity != 0);
      else if (valid && position_now > 0 && !replay_active) begin
-@@ -1168,37 +1166,63 @@
+@@ -1178,37 +1176,63 @@
      check_counters(0);
    endtask
  
@@ -302,7 +302,7 @@
      wait_frame(3, 40);
      check_status();
      if (alarm_parse !== 1'b1)
-@@ -1209,37 +1233,25 @@
+@@ -1219,37 +1243,25 @@
      if (alarm_parse !== 1'b0)
        fail("alarm_parse high after STATUS.PARSE was cleared");
  
@@ -351,7 +351,7 @@
          expect_done(n);
        for (int k = 0; k < SLICES; k++)
          unparsed[k] = frame.unparsed[k];
-@@ -1247,40 +1259,44 @@
+@@ -1257,40 +1269,44 @@
          fail($sformatf("bench: superframe %0d starts with slices %b in error, planned %b", n, unparsed,
                         planned_unparsed[n]));
      end
@@ -423,7 +423,7 @@
      check_status();
      check_counters(1);
    endtask
-@@ -1340,8 +1356,8 @@
+@@ -1350,8 +1366,8 @@
        end
    endfunction
  
@@ -434,7 +434,7 @@
    task automatic run_sweep(int first);
      int checked;
      int straddling;
-@@ -1355,7 +1371,6 @@
+@@ -1365,7 +1381,6 @@
        superframe frame;
        wait_frame(first + step, SF_CYCLES / 2);
        if (step < SWEEP_FRAMES) begin
@@ -442,7 +442,7 @@
          frame = sb.find(first + step);
          for (int k = 0; k < SLICES; k++) begin
            if (frame.unparsed[k])
-@@ -1445,14 +1460,15 @@
+@@ -1455,14 +1470,15 @@
      wait_resolved(2);
      expect_done(2);
  
@@ -463,14 +463,58 @@
      expect_done(5);
  
      // just before an alignment cycle
+@@ -2017,15 +2033,13 @@
+     gap_left = 1;
+   endtask
+ 
+-  // RESTART taken around a superframe start. In trial t, slice k = t mod 8
+-  // has a no-match start in payload cycle 20 of superframe e = 3 + 2t, and
+-  // RESTART bit k is taken at the axi_aclk edge A+o, where A is the clock in
+-  // which the alignment cycle of e+1 enters. From A-16 to A+16 the request
+-  // may end the error at that start or at the next one, so the slice's words
+-  // of e+1 may be its payload or zeros (the scoreboard takes word 0 as the
+-  // answer); further out the model knows the start. Its words of e+2 must be
+-  // its payload in every case, and every superframe must leave whole. The
+-  // offsets run from -10 to +12, with -24 and +24 for the two sure cases.
++  // Parse errors end at the next start whatever RESTART does. In trial t,
++  // slice k = t mod 8 has a no-match start in payload cycle 20 of superframe
++  // e = 3 + 2t, and RESTART bit k, which has no effect, is taken at the
++  // axi_aclk edge A+o, where A is the clock in which the alignment cycle of
++  // e+1 enters. The start of e+1 ends the error, so the slice's words of e+1
++  // and e+2 must be its payload, and every superframe must leave whole. The
++  // offsets run from -10 to +12, with -24 and +24 further out.
+   // Each offset is reachable on one phase of A, and a clock without
+   // sym_valid in mid-superframe moves the next A to the phase with more
+   // offsets left. CODEBOOK 3, WORDS 50 and the reset PARITY.
+@@ -2060,8 +2074,8 @@
+                      k, offset < 0 ? "" : "+", offset, next.start_clock + offset, e + 1, next.wrong_words,
+                      next.out_state == OUT_DONE ? "" : " and did not leave whole"));
+     acted = next.unparsed[k] ? 2 : 1;
+-    if ((offset < -RESTART_GUARD && acted != 1) || (offset > RESTART_GUARD && acted != 2))
+-      fail($sformatf("bench: RESTART at A%s%0d acted at start %0d of 2", offset < 0 ? "" : "+", offset, acted));
++    if (acted != 1)
++      fail($sformatf("bench: slice %0d does not parse superframe %0d, after its error", k, e + 1));
+     restart_acted.push_back(acted);
+   endtask
+ 
+@@ -2130,7 +2144,7 @@
+       if (line[p][s] == "")
+         line[p][s] = " no offset";
+     for (int p = 1; p >= 0; p--)
+-      note($sformatf("RESTART with A %s axi_aclk edge: acted at the first start when taken at%s, at the second when taken at%s",
++      note($sformatf("RESTART with A %s axi_aclk edge: the error ended at the first start with RESTART taken at%s, at the second at%s",
+                      p ? "an" : "not an", line[p][0], line[p][1]));
+     check_status();
+     check_counters(1);
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
-@@ -23,11 +23,9 @@
+@@ -23,12 +23,9 @@
    localparam logic [63:0] ALIGN_SIGN = 64'h8f9c1493_725652af;
  
    // ENABLE acts within 16 clocks after its write response and a loss of lock
--  // within 16 clocks after the clock in which it happens. A RESTART written
--  // within 16 clocks of an alignment cycle may act at either of two starts.
+-  // within 16 clocks after the clock in which it happens. A RESTART accepted
+-  // within 16 clocks of the clock in which an alignment cycle enters may act
+-  // at that start or at the next one.
 +  // within 16 clocks after the clock in which it happens.
    localparam int ENABLE_LATENCY = 16;
    localparam int LOCK_LOSS_LATENCY = 16;
@@ -478,19 +522,70 @@
    localparam int EVENT_ALARM_LATENCY = 40;
    localparam int WRITE_ALARM_LATENCY = 12;
  
-@@ -845,11 +843,6 @@
+@@ -349,11 +346,6 @@
+     int stream_to [SLICES][SF_CYCLES];
+     bit unparsed [SLICES];
+     bit short_slice [SLICES];
+-
+-    // A RESTART near this start may or may not have ended the slice's error
+-    // state at it; word 0 of the slice tells which (restart_resolved).
+-    bit restart_either [SLICES];
+-    bit restart_resolved [SLICES];
+     int slice_pair_bits [SLICES];
+     int max_pair_bits;
+     int quarter_pair_bits [4];
+@@ -412,8 +404,6 @@
+         error_entry[k] = 0;
+         unparsed[k] = 0;
+         short_slice[k] = 0;
+-        restart_either[k] = 0;
+-        restart_resolved[k] = 0;
+         slice_pair_bits[k] = 0;
+         last_word_lost[k] = 0;
+         for (int j = 0; j < MAX_WORDS; j++)
+@@ -458,26 +448,11 @@
+       int count;
+       count = 0;
+       for (int k = 0; k < SLICES; k++)
+-        if (short_slice[k] || (restart_either[k] && !restart_resolved[k]) || (words > 0 && may_lose(k)))
++        if (short_slice[k] || (words > 0 && may_lose(k)))
+           count++;
+       return count;
+     endfunction
+ 
+-    // Word 0 of a slice whose RESTART may have acted at this start or at the
+-    // next: the parsed word, or zeros when the slice stayed in its error
+-    // state through this superframe. Any other word stays judged against the
+-    // parsed words.
+-    function void resolve_restart(int slice, logic [255:0] first_word);
+-      restart_resolved[slice] = 1;
+-      if (first_word === expected[slice][0] || first_word !== '0)
+-        return;
+-      unparsed[slice] = 1;
+-      short_slice[slice] = (words > 0);
+-      stream_bits[slice] = 0;
+-      for (int j = 0; j < MAX_WORDS; j++)
+-        expected[slice][j] = '0;
+-    endfunction
+-
+     function logic [255:0] word_in_order(int position);
+       return expected[position % SLICES][position / SLICES];
+     endfunction
+@@ -868,13 +843,6 @@
      int sending_position;
      bit count_losses;
  
 -    // slice parse state
 -    bit in_error [SLICES];
 -    bit restart_armed [SLICES];
+-    int restart_clock [SLICES];
 -    bit error_at_end [SLICES];
 -    int error_at_end_clock [SLICES];
+-    bit coincided [SLICES];
  
      // counts since the last clear
      int parse_errors;
-@@ -877,19 +870,9 @@
+@@ -902,21 +870,9 @@
          unsure_sum[t] = 0;
          settled_sum[t] = 0;
        end
@@ -502,44 +597,69 @@
 -      for (int k = 0; k < SLICES; k++) begin
 -        in_error[k] = 0;
 -        restart_armed[k] = 0;
+-        restart_clock[k] = -1;
 -        error_at_end[k] = 0;
 -        error_at_end_clock[k] = -1;
+-        coincided[k] = 0;
 -      end
 -    endfunction
 -
      function void clear_counts();
        parse_errors = 0;
        clear_short_frames();
-@@ -1008,21 +991,12 @@
+@@ -1035,53 +991,22 @@
        frame.legal = parity_legal(frame.codebook, frame.parity);
        frames.push_back(frame);
  
 -      // Slice states at the superframe start. An error of payload cycle 255
--      // found in this very clock wins over the start and over RESTART.
+-      // found in this very clock wins over the start and over RESTART. A
+-      // RESTART accepted within RESTART_GUARD clocks before the start may act
+-      // here or at the next start.
 -      if (active) begin
 -        for (int k = 0; k < SLICES; k++) begin
--          bit coinciding;
--          coinciding = error_at_end[k] && error_at_end_clock[k] == clock;
+-          bit late;
+-          coincided[k] = error_at_end[k] && error_at_end_clock[k] == clock;
 -          if (error_at_end[k])
 -            in_error[k] = 1;
 -          error_at_end[k] = 0;
--          if (in_error[k] && restart_armed[k] && !coinciding)
+-          late = restart_armed[k] && clock - restart_clock[k] <= RESTART_GUARD;
+-          if (late && coincided[k])
+-            fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of a start where a cycle 255 error coincides",
+-                           k, restart_clock[k], RESTART_GUARD));
+-          if (late && !in_error[k] && frame.planned_error_cycle[k] != 0)
+-            fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of the start of superframe %0d, which has a parse error",
+-                           k, restart_clock[k], RESTART_GUARD, frame.index));
+-          if (in_error[k] && restart_armed[k] && !coincided[k]) begin
 -            in_error[k] = 0;
+-            frame.restart_either[k] = late;
+-          end
 -          restart_armed[k] = 0;
 -          frame.unparsed[k] = in_error[k];
 -        end
--      end
+-      end else
 +      // Every start ends the error state, also one that payload cycle 255 of
 +      // the old superframe finds in this very clock, so every slice parses
 +      // the new superframe from its start.
 +      if (active)
-+        for (int k = 0; k < SLICES; k++)
+         for (int k = 0; k < SLICES; k++)
+-          coincided[k] = 0;
 +          frame.unparsed[k] = 0;
        encoder.reference(frame);
-       for (int k = 0; k < SLICES; k++)
+-      check_reference(frame);
+-    endfunction
+-
+-    // A slice left open by a RESTART near the start must have no parse
+-    // error, so that both ways meet again at the next start.
+-    function void check_reference(superframe frame);
+-      for (int k = 0; k < SLICES; k++) begin
+-        if (frame.restart_either[k] && frame.planned_error_cycle[k] != 0)
+-          fail($sformatf("bench test construction: superframe %0d slice %0d has a parse error, but a RESTART within %0d clocks of its start leaves open whether it is parsed",
+-                         frame.index, k, RESTART_GUARD));
++      for (int k = 0; k < SLICES; k++)
          if (!frame.unparsed[k] && frame.error_cycle[k] != frame.planned_error_cycle[k])
-@@ -1030,8 +1004,9 @@
+           fail($sformatf("bench encoder and reference parse disagree: superframe %0d slice %0d error cycle %0d, planned %0d",
                           frame.index, k, frame.error_cycle[k], frame.planned_error_cycle[k]));
+-      end
      endfunction
  
 -    // A payload cycle entered at clock; a parse error in it takes effect now,
@@ -550,7 +670,7 @@
      function bit payload_cycle(superframe frame, int cycle, int clock, bit active);
        bit error_found;
        error_found = 0;
-@@ -1041,33 +1016,11 @@
+@@ -1091,53 +1016,11 @@
          if (!frame.unparsed[k] && frame.error_cycle[k] == cycle) begin
            error_found = 1;
            parse_errors++;
@@ -568,15 +688,35 @@
 -      clear_slices();
 -    endfunction
 -
--    // A RESTART within 16 clocks of an alignment cycle may act at either of
--    // two starts, so the bench keeps its writes well clear of the starts.
--    function void restart_written(logic [7:0] mask, superframe current);
+-    // RESTART accepted at clock. Within RESTART_GUARD clocks after the start
+-    // of the current superframe it may still act at that start: a slice in
+-    // its error state then may parse the superframe or send zeros, and either
+-    // way parses the next one. frame_started judges one accepted within
+-    // RESTART_GUARD clocks before a start.
+-    function void restart_written(logic [7:0] mask, superframe current, int clock);
+-      bit early;
+-      early = 0;
 -      if (current != null)
--        if (current.sent_cycles < 2 * RESTART_GUARD || current.sent_cycles > SF_CYCLES - 2 * RESTART_GUARD)
--          fail("bench test construction: RESTART written too close to a superframe start");
--      for (int k = 0; k < SLICES; k++)
--        if (mask[k])
--          restart_armed[k] = 1;
+-        early = current.start_clock >= 0 && clock - current.start_clock <= RESTART_GUARD;
+-      for (int k = 0; k < SLICES; k++) begin
+-        if (!mask[k])
+-          continue;
+-        if (early && coincided[k])
+-          fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of a start where a cycle 255 error coincides",
+-                         k, clock, RESTART_GUARD));
+-        else if (early && current.unparsed[k]) begin
+-          current.unparsed[k] = 0;
+-          current.restart_either[k] = 1;
+-          in_error[k] = 0;
+-          encoder.reference(current);
+-          check_reference(current);
+-          continue;
+-        end else if (early && current.planned_error_cycle[k] != 0)
+-          fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of the start of superframe %0d, which has a parse error",
+-                         k, clock, RESTART_GUARD, current.index));
+-        restart_armed[k] = 1;
+-        restart_clock[k] = clock;
+-      end
 -    endfunction
 -
      function void core_reset();
@@ -584,6 +724,15 @@
        clear_counts();
        short_status_cleared();
      endfunction
+@@ -1255,8 +1138,6 @@
+       int word;
+       slice = sending_position % SLICES;
+       word = sending_position / SLICES;
+-      if (word == 0 && sending.restart_either[slice])
+-        sending.resolve_restart(slice, observed);
+       wanted = sending.word_in_order(sending_position);
+       if (observed !== wanted) begin
+         sending.wrong_words++;
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
 @@ -52,8 +52,8 @@

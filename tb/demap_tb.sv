@@ -183,6 +183,12 @@ module demap_tb;
   logic [31:0] read_data_expected [$];
   logic [31:0] read_data_mask [$];
 
+  // clocks of the last write accepted and of the last axi_aclk edge with
+  // axi_aresetn low, and how many such edges there have been
+  int write_taken_clock = -1;
+  int axi_reset_clock = -1;
+  int axi_reset_edges = 0;
+
   // replay of model cases
   bit replay_active = 0;
   bit replay_checking = 0;
@@ -334,7 +340,7 @@ module demap_tb;
           else
             shadow_words = int'(data);
         end
-        REG_RESTART: sb.restart_written(data[7:0], current);
+        REG_RESTART: sb.restart_written(data[7:0], current, cycle);
         REG_STATUS: begin
           for (int i = STATUS_LOF; i <= STATUS_SHORT; i++)
             if (data[i])
@@ -393,11 +399,15 @@ module demap_tb;
     forever begin
       @(posedge axi_aclk);
       if (axi_aresetn !== 1'b1) begin
+        axi_reset_clock = cycle;
+        axi_reset_edges++;
         register_reset();
         continue;
       end
-      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+        write_taken_clock = cycle;
         register_write(s_axi_awaddr, s_axi_wdata);
+      end
       if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
         if (write_resp_expected.size() == 0)
           fail("write response without a write");
@@ -1944,6 +1954,299 @@ module demap_tb;
     check_status();
   endtask
 
+  // Register port actions at planned clocks. axi_aclk rises with clk in the
+  // odd clocks.
+  function automatic bit axi_edge_at(int clock);
+    return clock % 2 == 1;
+  endfunction
+
+  // The slave raises s_axi_awready one axi_aclk cycle after it sees the
+  // valids, so a write offered at the drive point after clock c-3 is taken
+  // at clock c.
+  localparam int WRITE_LEAD = 3;
+
+  task automatic write_taken_at(logic [11:0] address, logic [31:0] data, int clock);
+    if (!axi_edge_at(clock) || cycle > clock - WRITE_LEAD) begin
+      fail($sformatf("bench test construction: a write cannot be taken at clock %0d from clock %0d", clock, cycle));
+      return;
+    end
+    while (cycle < clock - WRITE_LEAD)
+      @(posedge clk);
+    reg_write_expect(address, data, RESP_OKAY);
+    if (write_taken_clock != clock)
+      fail($sformatf("bench test construction: write to %h taken at clock %0d, planned at clock %0d", address,
+                     write_taken_clock, clock));
+  endtask
+
+  // axi_aresetn low at 'edges' axi_aclk edges from clock 'clock' on, and high
+  // at the edges before and after them.
+  task automatic axi_reset_at(int clock, int edges);
+    int seen;
+    if (!axi_edge_at(clock) || cycle > clock - 1) begin
+      fail($sformatf("bench test construction: an AXI reset cannot start at clock %0d from clock %0d", clock, cycle));
+      return;
+    end
+    while (cycle < clock - 1)
+      @(posedge clk);
+    seen = axi_reset_edges;
+    for (int i = 0; i < edges; i++)
+      u_axi.set_reset(1'b0);
+    u_axi.set_reset(1'b1);
+    if (axi_reset_edges - seen != edges || axi_reset_clock != clock + 2 * (edges - 1))
+      fail($sformatf("bench test construction: axi_aresetn low at %0d edges up to clock %0d, planned %0d from clock %0d",
+                     axi_reset_edges - seen, axi_reset_clock, edges, clock));
+  endtask
+
+  // Clock in which the next alignment cycle enters, with a symbol in every
+  // clock until then.
+  function automatic int next_alignment();
+    if (current == null || gap_left != 0 || gap_permille != 0 || current.gap_after_last != 0
+        || (driven_position < LAST_CYCLE && current.gap_before_last != 0))
+      fail("bench test construction: the next alignment cycle cannot be foreseen");
+    return current.entry[driven_position] + SF_CYCLES - driven_position;
+  endfunction
+
+  // One clock without sym_valid now, in mid-superframe, when the alignment
+  // cycle at clock 'alignment' should enter on the other phase of axi_aclk.
+  task automatic steer_phase(int alignment, bit on_edge);
+    if (axi_edge_at(alignment) == on_edge)
+      return;
+    if (gap_left != 0 || driven_position < 1 || driven_position > LAST_CYCLE - 8)
+      fail($sformatf("bench test construction: no clock without sym_valid at cycle %0d of superframe %0d",
+                     driven_position, driven_index));
+    gap_left = 1;
+  endtask
+
+  // RESTART taken around a superframe start. In trial t, slice k = t mod 8
+  // has a no-match start in payload cycle 20 of superframe e = 3 + 2t, and
+  // RESTART bit k is taken at the axi_aclk edge A+o, where A is the clock in
+  // which the alignment cycle of e+1 enters. From A-16 to A+16 the request
+  // may end the error at that start or at the next one, so the slice's words
+  // of e+1 may be its payload or zeros (the scoreboard takes word 0 as the
+  // answer); further out the model knows the start. Its words of e+2 must be
+  // its payload in every case, and every superframe must leave whole. The
+  // offsets run from -10 to +12, with -24 and +24 for the two sure cases.
+  // Each offset is reachable on one phase of A, and a clock without
+  // sym_valid in mid-superframe moves the next A to the phase with more
+  // offsets left. CODEBOOK 3, WORDS 50 and the reset PARITY.
+  localparam int RESTART_FIRST = 3;
+  localparam int RESTART_ERROR_CYCLE = 20;
+  localparam int RESTART_FAR = 24;
+  int restart_offset [$];
+  int restart_acted [$];
+
+  task automatic check_restart_trial(int trial);
+    superframe next;
+    superframe after;
+    int e;
+    int k;
+    int offset;
+    int acted;
+    e = RESTART_FIRST + 2 * trial;
+    k = trial % SLICES;
+    offset = restart_offset[trial];
+    next = sb.find(e + 1);
+    after = sb.find(e + 2);
+    if (next == null || after == null) begin
+      fail($sformatf("superframes %0d and %0d were not both received", e + 1, e + 2));
+      return;
+    end
+    if (after.out_state != OUT_DONE || after.wrong_words != 0 || after.unparsed[k])
+      fail($sformatf("RESTART of slice %0d taken at A%s%0d (clock %0d): superframe %0d, two starts on, has %0d wrong words%s",
+                     k, offset < 0 ? "" : "+", offset, next.start_clock + offset, e + 2,
+                     after.wrong_words, after.out_state == OUT_DONE ? "" : " and did not leave whole"));
+    if (next.out_state != OUT_DONE || next.wrong_words != 0)
+      fail($sformatf("RESTART of slice %0d taken at A%s%0d (clock %0d): superframe %0d, the next one, has %0d wrong words%s",
+                     k, offset < 0 ? "" : "+", offset, next.start_clock + offset, e + 1, next.wrong_words,
+                     next.out_state == OUT_DONE ? "" : " and did not leave whole"));
+    acted = next.unparsed[k] ? 2 : 1;
+    if ((offset < -RESTART_GUARD && acted != 1) || (offset > RESTART_GUARD && acted != 2))
+      fail($sformatf("bench: RESTART at A%s%0d acted at start %0d of 2", offset < 0 ? "" : "+", offset, acted));
+    restart_acted.push_back(acted);
+  endtask
+
+  task automatic run_restart_edges();
+    int on_edge [$];
+    int off_edge [$];
+    bit phase [$];
+    int trials;
+    string line [2][2];
+    for (int o = -10; o <= 12; o++)
+      if (o % 2 == 0)
+        on_edge.push_back(o);
+      else
+        off_edge.push_back(o);
+    on_edge.push_front(-RESTART_FAR);
+    on_edge.push_back(RESTART_FAR);
+    trials = on_edge.size() + off_edge.size();
+    watchdog_clocks = (RESTART_FIRST + 2 * trials + 12) * SF_CYCLES;
+    default_permille = 600;
+    for (int t = 0; t < trials; t++)
+      plan_for(RESTART_FIRST + 2 * t).set_error(t % SLICES, ERROR_NO_MATCH, RESTART_ERROR_CYCLE,
+                                               $urandom_range(0, DIMS - LONGEST));
+    reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
+    reg_write_expect(REG_WORDS, 50, RESP_OKAY);
+    enable(1);
+    start_traffic();
+
+    for (int t = 0; t < trials; t++) begin
+      int e;
+      int a;
+      int offset;
+      e = RESTART_FIRST + 2 * t;
+      wait_frame(e, 200);
+      if (sb.find(e).unparsed[t % SLICES] || sb.find(e).error_cycle[t % SLICES] != RESTART_ERROR_CYCLE)
+        fail($sformatf("bench test construction: superframe %0d slice %0d has no error in payload cycle %0d",
+                       e, t % SLICES, RESTART_ERROR_CYCLE));
+      a = next_alignment();
+      if ((axi_edge_at(a) ? on_edge.size() : off_edge.size()) == 0) begin
+        fail("bench test construction: no offset left for the phase of the alignment cycle");
+        break;
+      end
+      offset = axi_edge_at(a) ? on_edge.pop_front() : off_edge.pop_front();
+      restart_offset.push_back(offset);
+      phase.push_back(axi_edge_at(a));
+      write_taken_at(REG_RESTART, 32'(1) << (t % SLICES), a + offset);
+      wait_frame(e + 1, 0);
+      if (sb.find(e + 1).start_clock != a)
+        fail($sformatf("bench test construction: superframe %0d started at clock %0d, foreseen %0d", e + 1,
+                       sb.find(e + 1).start_clock, a));
+      wait_resolved(e);
+      if (t > 0)
+        check_restart_trial(t - 1);
+      steer_phase(a + 2 * SF_CYCLES, on_edge.size() >= off_edge.size());
+      check_status();
+      check_counters(1);
+    end
+    wait_resolved(RESTART_FIRST + 2 * trials);
+    check_restart_trial(trials - 1);
+
+    foreach (line[p, s])
+      line[p][s] = "";
+    foreach (restart_acted[t])
+      line[phase[t]][restart_acted[t] - 1] = {line[phase[t]][restart_acted[t] - 1],
+                                              $sformatf(" A%s%0d", restart_offset[t] < 0 ? "" : "+", restart_offset[t])};
+    foreach (line[p, s])
+      if (line[p][s] == "")
+        line[p][s] = " no offset";
+    for (int p = 1; p >= 0; p--)
+      note($sformatf("RESTART with A %s axi_aclk edge: acted at the first start when taken at%s, at the second when taken at%s",
+                     p ? "an" : "not an", line[p][0], line[p][1]));
+    check_status();
+    check_counters(1);
+  endtask
+
+  // One-cycle AXI resets while a superframe leaves. Superframe n, whose next
+  // alignment cycle enters at clock A, was received whole in Lock with
+  // ENABLE 1, CODEBOOK 0 to 3, WORDS 30 or 40, the reset PARITY, a symbol
+  // every clock and no parse error. axi_aresetn is low at exactly one
+  // axi_aclk edge from A+17 to A+57, every offset once over the two phases
+  // of A, and then for two edges from A+31 and from A+32. The reset stops
+  // the datapath as a disable does and clears the counters and sticky bits,
+  // so once the words of n would have left SHORT_FRAMES must read 0 and
+  // STATUS 0x01 (LOCKED alone), with every alarm low. CODEBOOK and WORDS are
+  // then written again and ENABLE set before the next start, whose
+  // superframe is the next trial's n. A clock without sym_valid after the
+  // reset moves the next A to the phase with more offsets left.
+  localparam int RESET_FIRST_OFFSET = 17;
+  localparam int RESET_LAST_OFFSET = 57;
+  localparam int RESET_READ_AFTER = 185;
+
+  task automatic run_axi_reset_edges();
+    int on_edge [$];
+    int on_length [$];
+    int off_edge [$];
+    int off_length [$];
+    int trials;
+    int n;
+    int codebook;
+    int words;
+    int passed [2];
+    int tried [2];
+    for (int o = RESET_FIRST_OFFSET; o <= RESET_LAST_OFFSET; o++)
+      if (o % 2 == 0) begin
+        on_edge.push_back(o);
+        on_length.push_back(1);
+      end else begin
+        off_edge.push_back(o);
+        off_length.push_back(1);
+      end
+    on_edge.push_back(32);
+    on_length.push_back(2);
+    off_edge.push_back(31);
+    off_length.push_back(2);
+    trials = on_edge.size() + off_edge.size();
+    watchdog_clocks = (2 * trials + 16) * SF_CYCLES;
+    default_permille = 500;
+    passed = '{0, 0};
+    tried = '{0, 0};
+    codebook = 0;
+    words = 30;
+    reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
+    reg_write_expect(REG_WORDS, words, RESP_OKAY);
+    enable(1);
+    start_traffic();
+    n = 2;
+
+    for (int t = 0; t < trials; t++) begin
+      superframe frame;
+      int a;
+      int offset;
+      int length;
+      bit on;
+      logic [31:0] shorts;
+      logic [31:0] status;
+      wait_frame(n, 200);
+      frame = sb.find(n);
+      if (sb.unsure_between(frame.start_clock, cycle) != 0 || sb.inactive_between(frame.start_clock, cycle) != 0
+          || frame.short_count() != 0 || frame.codebook != codebook || frame.words != words)
+        fail($sformatf("bench test construction: superframe %0d is not received whole and active with CODEBOOK %0d, WORDS %0d and no short slice",
+                       n, codebook, words));
+      a = next_alignment();
+      on = axi_edge_at(a);
+      if ((on ? on_edge.size() : off_edge.size()) == 0) begin
+        fail("bench test construction: no offset left for the phase of the alignment cycle");
+        break;
+      end
+      offset = on ? on_edge.pop_front() : off_edge.pop_front();
+      length = on ? on_length.pop_front() : off_length.pop_front();
+      tried[on]++;
+      axi_reset_at(a + offset, length);
+      if (sb.find(n + 1) == null || sb.find(n + 1).start_clock != a)
+        fail($sformatf("bench test construction: superframe %0d did not start at clock %0d", n + 1, a));
+      steer_phase(a + 2 * SF_CYCLES, on_edge.size() >= off_edge.size());
+
+      codebook = (t + 1) % CODEBOOKS;
+      words = ((t + 1) / CODEBOOKS % 2 == 0) ? 30 : 40;
+      reg_write_expect(REG_ALARM_MASK, 32'h7, RESP_OKAY);
+      reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
+      reg_write_expect(REG_WORDS, words, RESP_OKAY);
+      while (cycle < a + RESET_READ_AFTER)
+        @(posedge clk);
+      reg_read(REG_SHORT_FRAMES, shorts);
+      reg_read(REG_STATUS, status);
+      if (shorts !== 32'd0 || status !== 32'h01)
+        fail($sformatf("AXI reset low at %0d axi_aclk edge%s from A+%0d (clock %0d): SHORT_FRAMES reads %0d and STATUS %h, expected 0 and 01",
+                       length, length > 1 ? "s" : "", offset, a + offset, shorts, status));
+      else
+        passed[on]++;
+      if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0 || alarm_lost_word !== 1'b0)
+        fail($sformatf("AXI reset from A+%0d: alarms %b%b%b, expected all low", offset, alarm_lost_word, alarm_parse,
+                       alarm_lof));
+      enable(1);
+      if (enable_settle_clock >= next_alignment())
+        fail($sformatf("bench test construction: ENABLE may act until clock %0d, the alignment cycle enters at clock %0d",
+                       enable_settle_clock, next_alignment()));
+      n += 2;
+    end
+    wait_resolved(n);
+    expect_done(n);
+    note($sformatf("AXI resets: %0d of %0d with A an axi_aclk edge and %0d of %0d with A not one left SHORT_FRAMES 0 and STATUS 01",
+                   passed[1], tried[1], passed[0], tried[0]));
+    check_status();
+    check_counters(1);
+  endtask
+
   // Main
 
   initial begin
@@ -1969,6 +2272,8 @@ module demap_tb;
       "registers": run_registers();
       "model_case": run_model_case();
       "codebooks": run_codebooks();
+      "restart_edges": run_restart_edges();
+      "axi_reset_edges": run_axi_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -23,8 +23,9 @@ package tb_pkg;
   localparam logic [63:0] ALIGN_SIGN = 64'h8f9c1493_725652af;
 
   // ENABLE acts within 16 clocks after its write response and a loss of lock
-  // within 16 clocks after the clock in which it happens. A RESTART written
-  // within 16 clocks of an alignment cycle may act at either of two starts.
+  // within 16 clocks after the clock in which it happens. A RESTART accepted
+  // within 16 clocks of the clock in which an alignment cycle enters may act
+  // at that start or at the next one.
   localparam int ENABLE_LATENCY = 16;
   localparam int LOCK_LOSS_LATENCY = 16;
   localparam int RESTART_GUARD = 16;
@@ -348,6 +349,11 @@ package tb_pkg;
     int stream_to [SLICES][SF_CYCLES];
     bit unparsed [SLICES];
     bit short_slice [SLICES];
+
+    // A RESTART near this start may or may not have ended the slice's error
+    // state at it; word 0 of the slice tells which (restart_resolved).
+    bit restart_either [SLICES];
+    bit restart_resolved [SLICES];
     int slice_pair_bits [SLICES];
     int max_pair_bits;
     int quarter_pair_bits [4];
@@ -406,6 +412,8 @@ package tb_pkg;
         error_entry[k] = 0;
         unparsed[k] = 0;
         short_slice[k] = 0;
+        restart_either[k] = 0;
+        restart_resolved[k] = 0;
         slice_pair_bits[k] = 0;
         last_word_lost[k] = 0;
         for (int j = 0; j < MAX_WORDS; j++)
@@ -450,9 +458,24 @@ package tb_pkg;
       int count;
       count = 0;
       for (int k = 0; k < SLICES; k++)
-        if (short_slice[k] || (words > 0 && may_lose(k)))
+        if (short_slice[k] || (restart_either[k] && !restart_resolved[k]) || (words > 0 && may_lose(k)))
           count++;
       return count;
+    endfunction
+
+    // Word 0 of a slice whose RESTART may have acted at this start or at the
+    // next: the parsed word, or zeros when the slice stayed in its error
+    // state through this superframe. Any other word stays judged against the
+    // parsed words.
+    function void resolve_restart(int slice, logic [255:0] first_word);
+      restart_resolved[slice] = 1;
+      if (first_word === expected[slice][0] || first_word !== '0)
+        return;
+      unparsed[slice] = 1;
+      short_slice[slice] = (words > 0);
+      stream_bits[slice] = 0;
+      for (int j = 0; j < MAX_WORDS; j++)
+        expected[slice][j] = '0;
     endfunction
 
     function logic [255:0] word_in_order(int position);
@@ -848,8 +871,10 @@ package tb_pkg;
     // slice parse state
     bit in_error [SLICES];
     bit restart_armed [SLICES];
+    int restart_clock [SLICES];
     bit error_at_end [SLICES];
     int error_at_end_clock [SLICES];
+    bit coincided [SLICES];
 
     // counts since the last clear
     int parse_errors;
@@ -885,8 +910,10 @@ package tb_pkg;
       for (int k = 0; k < SLICES; k++) begin
         in_error[k] = 0;
         restart_armed[k] = 0;
+        restart_clock[k] = -1;
         error_at_end[k] = 0;
         error_at_end_clock[k] = -1;
+        coincided[k] = 0;
       end
     endfunction
 
@@ -1009,25 +1036,48 @@ package tb_pkg;
       frames.push_back(frame);
 
       // Slice states at the superframe start. An error of payload cycle 255
-      // found in this very clock wins over the start and over RESTART.
+      // found in this very clock wins over the start and over RESTART. A
+      // RESTART accepted within RESTART_GUARD clocks before the start may act
+      // here or at the next start.
       if (active) begin
         for (int k = 0; k < SLICES; k++) begin
-          bit coinciding;
-          coinciding = error_at_end[k] && error_at_end_clock[k] == clock;
+          bit late;
+          coincided[k] = error_at_end[k] && error_at_end_clock[k] == clock;
           if (error_at_end[k])
             in_error[k] = 1;
           error_at_end[k] = 0;
-          if (in_error[k] && restart_armed[k] && !coinciding)
+          late = restart_armed[k] && clock - restart_clock[k] <= RESTART_GUARD;
+          if (late && coincided[k])
+            fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of a start where a cycle 255 error coincides",
+                           k, restart_clock[k], RESTART_GUARD));
+          if (late && !in_error[k] && frame.planned_error_cycle[k] != 0)
+            fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of the start of superframe %0d, which has a parse error",
+                           k, restart_clock[k], RESTART_GUARD, frame.index));
+          if (in_error[k] && restart_armed[k] && !coincided[k]) begin
             in_error[k] = 0;
+            frame.restart_either[k] = late;
+          end
           restart_armed[k] = 0;
           frame.unparsed[k] = in_error[k];
         end
-      end
+      end else
+        for (int k = 0; k < SLICES; k++)
+          coincided[k] = 0;
       encoder.reference(frame);
-      for (int k = 0; k < SLICES; k++)
+      check_reference(frame);
+    endfunction
+
+    // A slice left open by a RESTART near the start must have no parse
+    // error, so that both ways meet again at the next start.
+    function void check_reference(superframe frame);
+      for (int k = 0; k < SLICES; k++) begin
+        if (frame.restart_either[k] && frame.planned_error_cycle[k] != 0)
+          fail($sformatf("bench test construction: superframe %0d slice %0d has a parse error, but a RESTART within %0d clocks of its start leaves open whether it is parsed",
+                         frame.index, k, RESTART_GUARD));
         if (!frame.unparsed[k] && frame.error_cycle[k] != frame.planned_error_cycle[k])
           fail($sformatf("bench encoder and reference parse disagree: superframe %0d slice %0d error cycle %0d, planned %0d",
                          frame.index, k, frame.error_cycle[k], frame.planned_error_cycle[k]));
+      end
     endfunction
 
     // A payload cycle entered at clock; a parse error in it takes effect now,
@@ -1055,15 +1105,35 @@ package tb_pkg;
       clear_slices();
     endfunction
 
-    // A RESTART within 16 clocks of an alignment cycle may act at either of
-    // two starts, so the bench keeps its writes well clear of the starts.
-    function void restart_written(logic [7:0] mask, superframe current);
+    // RESTART accepted at clock. Within RESTART_GUARD clocks after the start
+    // of the current superframe it may still act at that start: a slice in
+    // its error state then may parse the superframe or send zeros, and either
+    // way parses the next one. frame_started judges one accepted within
+    // RESTART_GUARD clocks before a start.
+    function void restart_written(logic [7:0] mask, superframe current, int clock);
+      bit early;
+      early = 0;
       if (current != null)
-        if (current.sent_cycles < 2 * RESTART_GUARD || current.sent_cycles > SF_CYCLES - 2 * RESTART_GUARD)
-          fail("bench test construction: RESTART written too close to a superframe start");
-      for (int k = 0; k < SLICES; k++)
-        if (mask[k])
-          restart_armed[k] = 1;
+        early = current.start_clock >= 0 && clock - current.start_clock <= RESTART_GUARD;
+      for (int k = 0; k < SLICES; k++) begin
+        if (!mask[k])
+          continue;
+        if (early && coincided[k])
+          fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of a start where a cycle 255 error coincides",
+                         k, clock, RESTART_GUARD));
+        else if (early && current.unparsed[k]) begin
+          current.unparsed[k] = 0;
+          current.restart_either[k] = 1;
+          in_error[k] = 0;
+          encoder.reference(current);
+          check_reference(current);
+          continue;
+        end else if (early && current.planned_error_cycle[k] != 0)
+          fail($sformatf("bench test construction: RESTART of slice %0d at clock %0d, within %0d clocks of the start of superframe %0d, which has a parse error",
+                         k, clock, RESTART_GUARD, current.index));
+        restart_armed[k] = 1;
+        restart_clock[k] = clock;
+      end
     endfunction
 
     function void core_reset();
@@ -1185,6 +1255,8 @@ package tb_pkg;
       int word;
       slice = sending_position % SLICES;
       word = sending_position / SLICES;
+      if (word == 0 && sending.restart_either[slice])
+        sending.resolve_restart(slice, observed);
       wanted = sending.word_in_order(sending_position);
       if (observed !== wanted) begin
         sending.wrong_words++;

@@ -16,7 +16,7 @@
    int enable_change_clock = -1000;
    bit enable_pending = 0;
    int enable_settle_clock = -1000;
-@@ -205,6 +206,7 @@
+@@ -211,6 +212,7 @@
      for (int i = 0; i < 3; i++) begin
        alarm_changed[i] = 0;
        alarm_latency[i] = EVENT_ALARM_LATENCY;
@@ -24,7 +24,7 @@
      end
      for (int t = 0; t < TIMELINE_SIZE; t++)
        reset_timeline[t] = 1'b0;
-@@ -214,7 +216,9 @@
+@@ -220,7 +222,9 @@
  
    function automatic void update_alarms(int latency);
      logic [2:0] wanted;
@@ -35,7 +35,7 @@
      for (int i = 0; i < 3; i++)
        if (wanted[i] != expected_alarm[i]) begin
          alarm_changed[i] = cycle;
-@@ -246,6 +250,12 @@
+@@ -252,6 +256,12 @@
      update_alarms(latency);
    endfunction
  
@@ -48,7 +48,7 @@
    function automatic void check_alarms();
      string alarm_names [3];
      logic [2:0] seen;
-@@ -253,12 +263,19 @@
+@@ -259,12 +269,19 @@
      if (!alarm_checking)
        return;
      seen = {alarm_lost_word, alarm_parse, alarm_lof};
@@ -73,7 +73,7 @@
      end
    endfunction
  
-@@ -297,7 +314,7 @@
+@@ -303,7 +320,7 @@
      shadow_codebook = 0;
      shadow_words = MAX_WORDS;
      shadow_parity = {8{PARITY_RESET}};
@@ -82,7 +82,7 @@
      write_resp_expected.delete();
      write_enable_change.delete();
      read_resp_expected.delete();
-@@ -343,7 +360,7 @@
+@@ -349,7 +366,7 @@
              sb.short_status_cleared();
          end
          REG_ALARM_MASK: begin
@@ -91,7 +91,7 @@
            update_alarms(WRITE_ALARM_LATENCY);
          end
          REG_PARSE_ERRORS: sb.parse_errors = 0;
-@@ -379,7 +396,7 @@
+@@ -385,7 +402,7 @@
          REG_WORDS: data = 32'(shadow_words);
          REG_RESTART: data = '0;
          REG_STATUS: mask = 32'hFFFF_FFE0;
@@ -100,7 +100,7 @@
          REG_PARSE_ERRORS, REG_LOST_WORDS, REG_SHORT_FRAMES, REG_SUPERFRAMES: mask = 32'hFFFF_0000;
          default: resp = RESP_SLVERR;
        endcase
-@@ -736,6 +753,18 @@
+@@ -746,6 +763,18 @@
        fail($sformatf("STATUS reads %h, expected %h on bits %h", data, wanted, judged));
    endtask
  
@@ -119,7 +119,7 @@
    task automatic check_counters(bit lost_zero);
      logic [31:0] data;
      reg_read(REG_PARSE_ERRORS, data);
-@@ -921,7 +950,7 @@
+@@ -931,7 +960,7 @@
      default_permille = 500;
      parity = parity_pattern(40, 40, 40, 40);
      configure(2, 90, parity);
@@ -128,7 +128,7 @@
      plan_for(2).set_error(5, ERROR_NO_MATCH, 80, 10);
      enable(1);
      start_traffic();
-@@ -930,6 +959,7 @@
+@@ -940,6 +969,7 @@
      check_status();
      if (!sticky[STATUS_PARSE] || !sticky[STATUS_SHORT])
        fail("bench: PARSE and SHORT should be set before the core reset");
@@ -136,7 +136,7 @@
  
      // core reset while superframe 3 leaves
      core_reset_level = 1'b0;
-@@ -947,7 +977,7 @@
+@@ -957,7 +987,7 @@
      reg_expect(REG_WORDS, 32'd90);
      for (int k = 0; k < 8; k++)
        reg_expect(REG_PARITY + 12'(4 * k), parity[32*k +: 32]);
@@ -145,7 +145,7 @@
      reg_expect(REG_PARSE_ERRORS, 32'd0);
      reg_expect(REG_LOST_WORDS, 32'd0);
      reg_expect(REG_SHORT_FRAMES, 32'd0);
-@@ -974,7 +1004,7 @@
+@@ -984,7 +1014,7 @@
      default_permille = 500;
      parity = parity_pattern(40, 40, 40, 40);
      configure(2, 90, parity);
@@ -154,7 +154,7 @@
      plan_for(2).set_error(3, ERROR_NO_MATCH, 60, 20);
      enable(1);
      start_traffic();
-@@ -982,6 +1012,7 @@
+@@ -992,6 +1022,7 @@
      reg_write_expect(REG_RESTART, 32'h08, RESP_OKAY);
      wait_frame(4, 120);
      check_status();
@@ -162,7 +162,7 @@
  
      // AXI reset while superframe 3 leaves, with a write waiting through it
      u_axi.set_reset(1'b0);
-@@ -1025,6 +1056,14 @@
+@@ -1035,6 +1066,14 @@
        fail($sformatf("first superframe after re-enable is %0d, expected %0d", sent, index));
      check_status();
      check_counters(1);
@@ -177,7 +177,7 @@
    endtask
  
    task automatic run_gaps();
-@@ -1156,6 +1195,17 @@
+@@ -1166,6 +1205,17 @@
      wait_clocks(WRITE_ALARM_LATENCY + 2);
      if (alarm_lost_word !== 1'b1)
        fail("alarm_lost_word low with its mask bit set");
@@ -195,7 +195,7 @@
      reg_write_expect(REG_STATUS, 32'h8, RESP_OKAY);
      wait_clocks(WRITE_ALARM_LATENCY + 2);
      check_status();
-@@ -1663,12 +1713,18 @@
+@@ -1673,12 +1723,18 @@
        reg_write_expect(REG_PARITY + 12'(4 * k), data, RESP_OKAY);
        reg_expect(REG_PARITY + 12'(4 * k), data);
      end
@@ -216,7 +216,7 @@
      reg_write_expect(REG_CTRL, 32'hFFFF_FFFE, RESP_OKAY);
      reg_expect(REG_CTRL, 0);
      reg_write_expect(REG_CTRL, 32'hFFFF_FFFF, RESP_OKAY);
-@@ -1714,7 +1770,7 @@
+@@ -1724,7 +1780,7 @@
      reg_expect(REG_WORDS, 96);
      for (int k = 0; k < 8; k++)
        reg_expect(REG_PARITY + 12'(4 * k), parity[32*k +: 32]);
@@ -225,7 +225,7 @@
  
      // traffic: a parse error, short superframes, then loss of carrier
      default_permille = 500;
-@@ -1734,12 +1790,13 @@
+@@ -1744,12 +1800,13 @@
      check_status();
      reg_expect(REG_STATUS, 32'h16);
      check_counters(1);
@@ -242,7 +242,7 @@
          fail($sformatf("alarms %b%b%b with mask %0d", alarm_lost_word, alarm_parse, alarm_lof, mask));
      end
  
-@@ -1750,10 +1807,11 @@
+@@ -1760,10 +1817,11 @@
      reg_expect(REG_STATUS, 32'h14);
      reg_write_expect(REG_STATUS, 32'h0000_0004, RESP_OKAY);
      reg_expect(REG_STATUS, 32'h10);
@@ -255,6 +255,34 @@
        fail("alarms high after STATUS was cleared");
  
      // counters cleared by a write
+@@ -2158,7 +2216,9 @@
+   // of A, and then for two edges from A+31 and from A+32. The reset stops
+   // the datapath as a disable does and clears the counters and sticky bits,
+   // so once the words of n would have left SHORT_FRAMES must read 0 and
+-  // STATUS 0x01 (LOCKED alone), with every alarm low. CODEBOOK and WORDS are
++  // STATUS 0x01 (LOCKED alone), with every alarm low. ALARM_MASK is written
++  // as 0xF right after the reset, so a short superframe counted in error
++  // would raise alarm_lost_word through STATUS.SHORT. CODEBOOK and WORDS are
+   // then written again and ENABLE set before the next start, whose
+   // superframe is the next trial's n. A clock without sym_valid after the
+   // reset moves the next A to the phase with more offsets left.
+@@ -2232,7 +2292,7 @@
+ 
+       codebook = (t + 1) % CODEBOOKS;
+       words = ((t + 1) / CODEBOOKS % 2 == 0) ? 30 : 40;
+-      reg_write_expect(REG_ALARM_MASK, 32'h7, RESP_OKAY);
++      reg_write_expect(REG_ALARM_MASK, 32'hF, RESP_OKAY);
+       reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
+       reg_write_expect(REG_WORDS, words, RESP_OKAY);
+       while (cycle < a + RESET_READ_AFTER)
+@@ -2247,6 +2307,7 @@
+       if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0 || alarm_lost_word !== 1'b0)
+         fail($sformatf("AXI reset from A+%0d: alarms %b%b%b, expected all low", offset, alarm_lost_word, alarm_parse,
+                        alarm_lof));
++      expect_lost_word_alarm(1'b0, $sformatf("after the AXI reset from A+%0d with ALARM_MASK 0xF", offset));
+       enable(1);
+       if (enable_settle_clock >= next_alignment())
+         fail($sformatf("bench test construction: ENABLE may act until clock %0d, the alignment cycle enters at clock %0d",
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
 @@ -46,7 +46,7 @@
