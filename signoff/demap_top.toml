@@ -1,6 +1,9 @@
 # The bump feed points come from the power grid stage (flow/top/pdn.tcl).
 include = ["signoff/demap_top.limits.toml", "signoff/demap_top.bumps.toml"]
 design = "design.json"
+# The bench has fourteen runs, and the top's gate-level runs of them are the
+# longest item; its time-outs are doubled.
+patience = 2
 
 [files]
 synth = "build/demap_top/synth/demap_top.v"

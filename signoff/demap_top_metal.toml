@@ -4,6 +4,9 @@
 include = ["signoff/demap_top.limits.toml", "signoff/demap_top.bumps.toml"]
 name = "demap_top_metal"
 design = "build/metal/designs/demap_top.json"
+# The bench has fourteen runs, and the top's gate-level runs of them are the
+# longest item; its time-outs are doubled.
+patience = 2
 
 [files]
 synth = "build/metal/demap_top/synth/demap_top.v"
