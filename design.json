@@ -83,9 +83,7 @@
       "+test=relock",
       "+test=registers",
       "+test=model_case",
-      "+test=codebooks",
-      "+test=restart_edges",
-      "+test=axi_reset_edges"
+      "+test=codebooks"
     ]
   },
   "spec": "doc/interface.rst",

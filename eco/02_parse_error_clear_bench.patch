@@ -463,30 +463,34 @@
      expect_done(5);
  
      // just before an alignment cycle
-@@ -2017,15 +2033,13 @@
+@@ -2017,17 +2033,15 @@
      gap_left = 1;
    endtask
  
--  // RESTART taken around a superframe start. In trial t, slice k = t mod 8
--  // has a no-match start in payload cycle 20 of superframe e = 3 + 2t, and
--  // RESTART bit k is taken at the axi_aclk edge A+o, where A is the clock in
+-  // RESTART taken around a superframe start, after the parse error run with
+-  // the stream stopped and set up again. In trial t, slice k = t mod 8 has a
+-  // no-match start in payload cycle 20 of superframe e = f + 2t, where f is
+-  // the fifth superframe driven after the trials are planned, and RESTART bit
+-  // k is taken at the axi_aclk edge A+o, where A is the clock in
 -  // which the alignment cycle of e+1 enters. From A-16 to A+16 the request
 -  // may end the error at that start or at the next one, so the slice's words
 -  // of e+1 may be its payload or zeros (the scoreboard takes word 0 as the
 -  // answer); further out the model knows the start. Its words of e+2 must be
 -  // its payload in every case, and every superframe must leave whole. The
--  // offsets run from -10 to +12, with -24 and +24 for the two sure cases.
-+  // Parse errors end at the next start whatever RESTART does. In trial t,
-+  // slice k = t mod 8 has a no-match start in payload cycle 20 of superframe
-+  // e = 3 + 2t, and RESTART bit k, which has no effect, is taken at the
-+  // axi_aclk edge A+o, where A is the clock in which the alignment cycle of
-+  // e+1 enters. The start of e+1 ends the error, so the slice's words of e+1
-+  // and e+2 must be its payload, and every superframe must leave whole. The
-+  // offsets run from -10 to +12, with -24 and +24 further out.
+-  // offsets run from -2 to +4, with -24 and +24 for the two sure cases.
++  // Parse errors end at the next start whatever RESTART does. After the parse
++  // error run the stream is stopped and set up again, and in trial t slice
++  // k = t mod 8 has a no-match start in payload cycle 20 of superframe
++  // e = f + 2t, where f is the fifth superframe driven after the trials are
++  // planned. RESTART bit k, which has no effect, is taken at the axi_aclk edge
++  // A+o, where A is the clock in which the alignment cycle of e+1 enters. The
++  // start of e+1 ends the error, so the slice's words of e+1 and e+2 must be
++  // its payload, and every superframe must leave whole. The offsets run from
++  // -2 to +4, with -24 and +24 further out.
    // Each offset is reachable on one phase of A, and a clock without
    // sym_valid in mid-superframe moves the next A to the phase with more
    // offsets left. CODEBOOK 3, WORDS 50 and the reset PARITY.
-@@ -2060,8 +2074,8 @@
+@@ -2062,8 +2076,8 @@
                       k, offset < 0 ? "" : "+", offset, next.start_clock + offset, e + 1, next.wrong_words,
                       next.out_state == OUT_DONE ? "" : " and did not leave whole"));
      acted = next.unparsed[k] ? 2 : 1;
@@ -497,7 +501,7 @@
      restart_acted.push_back(acted);
    endtask
  
-@@ -2130,7 +2144,7 @@
+@@ -2134,7 +2148,7 @@
        if (line[p][s] == "")
          line[p][s] = " no offset";
      for (int p = 1; p >= 0; p--)

@@ -1,8 +1,8 @@
 # The bump feed points come from the power grid stage (flow/top/pdn.tcl).
 include = ["signoff/demap_top.limits.toml", "signoff/demap_top.bumps.toml"]
 design = "design.json"
-# The bench has fourteen runs, and the top's gate-level runs of them are the
-# longest item; its time-outs are doubled.
+# The top's gate-level bench runs are its longest item, and the parse error
+# and AXI reset runs have grown, so its time-outs are doubled.
 patience = 2
 
 [files]

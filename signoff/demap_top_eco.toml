@@ -4,8 +4,8 @@
 include = ["signoff/demap_top.limits.toml", "signoff/demap_top.bumps.toml"]
 name = "demap_top_eco"
 design = "build/eco/designs/demap_top.json"
-# The bench has fourteen runs, and the top's gate-level runs of them are the
-# longest item; its time-outs are doubled.
+# The top's gate-level bench runs are its longest item, and the parse error
+# and AXI reset runs have grown, so its time-outs are doubled.
 patience = 2
 
 [files]

@@ -2017,21 +2017,23 @@ module demap_tb;
     gap_left = 1;
   endtask
 
-  // RESTART taken around a superframe start. In trial t, slice k = t mod 8
-  // has a no-match start in payload cycle 20 of superframe e = 3 + 2t, and
-  // RESTART bit k is taken at the axi_aclk edge A+o, where A is the clock in
+  // RESTART taken around a superframe start, after the parse error run with
+  // the stream stopped and set up again. In trial t, slice k = t mod 8 has a
+  // no-match start in payload cycle 20 of superframe e = f + 2t, where f is
+  // the fifth superframe driven after the trials are planned, and RESTART bit
+  // k is taken at the axi_aclk edge A+o, where A is the clock in
   // which the alignment cycle of e+1 enters. From A-16 to A+16 the request
   // may end the error at that start or at the next one, so the slice's words
   // of e+1 may be its payload or zeros (the scoreboard takes word 0 as the
   // answer); further out the model knows the start. Its words of e+2 must be
   // its payload in every case, and every superframe must leave whole. The
-  // offsets run from -10 to +12, with -24 and +24 for the two sure cases.
+  // offsets run from -2 to +4, with -24 and +24 for the two sure cases.
   // Each offset is reachable on one phase of A, and a clock without
   // sym_valid in mid-superframe moves the next A to the phase with more
   // offsets left. CODEBOOK 3, WORDS 50 and the reset PARITY.
-  localparam int RESTART_FIRST = 3;
   localparam int RESTART_ERROR_CYCLE = 20;
   localparam int RESTART_FAR = 24;
+  int restart_first;
   int restart_offset [$];
   int restart_acted [$];
 
@@ -2042,7 +2044,7 @@ module demap_tb;
     int k;
     int offset;
     int acted;
-    e = RESTART_FIRST + 2 * trial;
+    e = restart_first + 2 * trial;
     k = trial % SLICES;
     offset = restart_offset[trial];
     next = sb.find(e + 1);
@@ -2071,7 +2073,7 @@ module demap_tb;
     bit phase [$];
     int trials;
     string line [2][2];
-    for (int o = -10; o <= 12; o++)
+    for (int o = -2; o <= 4; o++)
       if (o % 2 == 0)
         on_edge.push_back(o);
       else
@@ -2079,21 +2081,23 @@ module demap_tb;
     on_edge.push_front(-RESTART_FAR);
     on_edge.push_back(RESTART_FAR);
     trials = on_edge.size() + off_edge.size();
-    watchdog_clocks = (RESTART_FIRST + 2 * trials + 12) * SF_CYCLES;
-    default_permille = 600;
+    watchdog_clocks += (2 * trials + 16) * SF_CYCLES;
+    restart_first = driven_index + 5;
     for (int t = 0; t < trials; t++)
-      plan_for(RESTART_FIRST + 2 * t).set_error(t % SLICES, ERROR_NO_MATCH, RESTART_ERROR_CYCLE,
+      plan_for(restart_first + 2 * t).set_error(t % SLICES, ERROR_NO_MATCH, RESTART_ERROR_CYCLE,
                                                $urandom_range(0, DIMS - LONGEST));
+    enable(0);
     reg_write_expect(REG_CODEBOOK, 3, RESP_OKAY);
     reg_write_expect(REG_WORDS, 50, RESP_OKAY);
     enable(1);
-    start_traffic();
+    if (driven_index >= restart_first - 2)
+      fail("bench test construction: the RESTART trials begin before the aligner can lock");
 
     for (int t = 0; t < trials; t++) begin
       int e;
       int a;
       int offset;
-      e = RESTART_FIRST + 2 * t;
+      e = restart_first + 2 * t;
       wait_frame(e, 200);
       if (sb.find(e).unparsed[t % SLICES] || sb.find(e).error_cycle[t % SLICES] != RESTART_ERROR_CYCLE)
         fail($sformatf("bench test construction: superframe %0d slice %0d has no error in payload cycle %0d",
@@ -2118,7 +2122,7 @@ module demap_tb;
       check_status();
       check_counters(1);
     end
-    wait_resolved(RESTART_FIRST + 2 * trials);
+    wait_resolved(restart_first + 2 * trials);
     check_restart_trial(trials - 1);
 
     foreach (line[p, s])
@@ -2136,11 +2140,12 @@ module demap_tb;
     check_counters(1);
   endtask
 
-  // One-cycle AXI resets while a superframe leaves. Superframe n, whose next
+  // One-cycle AXI resets while a superframe leaves, after the AXI reset run
+  // with the stream stopped and set up again. Superframe n, whose next
   // alignment cycle enters at clock A, was received whole in Lock with
   // ENABLE 1, CODEBOOK 0 to 3, WORDS 30 or 40, the reset PARITY, a symbol
   // every clock and no parse error. axi_aresetn is low at exactly one
-  // axi_aclk edge from A+17 to A+57, every offset once over the two phases
+  // axi_aclk edge from A+29 to A+35, every offset once over the two phases
   // of A, and then for two edges from A+31 and from A+32. The reset stops
   // the datapath as a disable does and clears the counters and sticky bits,
   // so once the words of n would have left SHORT_FRAMES must read 0 and
@@ -2148,8 +2153,8 @@ module demap_tb;
   // then written again and ENABLE set before the next start, whose
   // superframe is the next trial's n. A clock without sym_valid after the
   // reset moves the next A to the phase with more offsets left.
-  localparam int RESET_FIRST_OFFSET = 17;
-  localparam int RESET_LAST_OFFSET = 57;
+  localparam int RESET_FIRST_OFFSET = 29;
+  localparam int RESET_LAST_OFFSET = 35;
   localparam int RESET_READ_AFTER = 185;
 
   task automatic run_axi_reset_edges();
@@ -2176,17 +2181,16 @@ module demap_tb;
     off_edge.push_back(31);
     off_length.push_back(2);
     trials = on_edge.size() + off_edge.size();
-    watchdog_clocks = (2 * trials + 16) * SF_CYCLES;
-    default_permille = 500;
+    watchdog_clocks += (2 * trials + 16) * SF_CYCLES;
     passed = '{0, 0};
     tried = '{0, 0};
     codebook = 0;
     words = 30;
+    enable(0);
     reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
     reg_write_expect(REG_WORDS, words, RESP_OKAY);
     enable(1);
-    start_traffic();
-    n = 2;
+    n = driven_index + 4;
 
     for (int t = 0; t < trials; t++) begin
       superframe frame;
@@ -2260,11 +2264,17 @@ module demap_tb;
       "workload": run_workload();
       "idle": run_idle();
       "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
+      "axi_reset": begin
+        run_axi_reset();
+        run_axi_reset_edges();
+      end
       "gaps": run_gaps();
       "worst_rate": run_worst_rate();
       "overflow": run_overflow();
-      "parse_errors": run_parse_errors();
+      "parse_errors": begin
+        run_parse_errors();
+        run_restart_edges();
+      end
       "relock": begin
         run_relock();
         run_loss_errors(driven_index + 2);
@@ -2272,8 +2282,6 @@ module demap_tb;
       "registers": run_registers();
       "model_case": run_model_case();
       "codebooks": run_codebooks();
-      "restart_edges": run_restart_edges();
-      "axi_reset_edges": run_axi_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -255,7 +255,7 @@
        fail("alarms high after STATUS was cleared");
  
      // counters cleared by a write
-@@ -2158,7 +2216,9 @@
+@@ -2163,7 +2221,9 @@
    // of A, and then for two edges from A+31 and from A+32. The reset stops
    // the datapath as a disable does and clears the counters and sticky bits,
    // so once the words of n would have left SHORT_FRAMES must read 0 and
@@ -266,7 +266,7 @@
    // then written again and ENABLE set before the next start, whose
    // superframe is the next trial's n. A clock without sym_valid after the
    // reset moves the next A to the phase with more offsets left.
-@@ -2232,7 +2292,7 @@
+@@ -2236,7 +2296,7 @@
  
        codebook = (t + 1) % CODEBOOKS;
        words = ((t + 1) / CODEBOOKS % 2 == 0) ? 30 : 40;
@@ -275,7 +275,7 @@
        reg_write_expect(REG_CODEBOOK, codebook, RESP_OKAY);
        reg_write_expect(REG_WORDS, words, RESP_OKAY);
        while (cycle < a + RESET_READ_AFTER)
-@@ -2247,6 +2307,7 @@
+@@ -2251,6 +2311,7 @@
        if (alarm_lof !== 1'b0 || alarm_parse !== 1'b0 || alarm_lost_word !== 1'b0)
          fail($sformatf("AXI reset from A+%0d: alarms %b%b%b, expected all low", offset, alarm_lost_word, alarm_parse,
                         alarm_lof));
