@@ -19,7 +19,7 @@ demap_slice,power_mw,40.824
 demap_slice,setup_slack_ns,0.03064
 demap_slice,synth_cells,23135
 demap_slice,timed_endpoints,15932
-demap_slice,wire_length_um,151330
+demap_slice,wire_length_um,147895
 demap_slice_eco,bench_cycles,1679
 demap_slice_eco,bench_idle_after_loss_from_ns,2187.43
 demap_slice_eco,bench_idle_after_loss_to_ns,2654.38
@@ -40,7 +40,7 @@ demap_slice_eco,power_mw,40.8252
 demap_slice_eco,setup_slack_ns,0.030677
 demap_slice_eco,synth_cells,23320
 demap_slice_eco,timed_endpoints,15924
-demap_slice_eco,wire_length_um,151498
+demap_slice_eco,wire_length_um,148059
 demap_top,bench_cycles,1679
 demap_top,bench_idle_after_loss_from_ns,2187.43
 demap_top,bench_idle_after_loss_to_ns,2654.38
@@ -61,7 +61,7 @@ demap_top,power_mw,362.474
 demap_top,setup_slack_ns,0.004115
 demap_top,synth_cells,18255
 demap_top,timed_endpoints,37222
-demap_top,wire_length_um,1.05666e+06
+demap_top,wire_length_um,1.08152e+06
 demap_top_eco,bench_cycles,1679
 demap_top_eco,bench_idle_after_loss_from_ns,2187.43
 demap_top_eco,bench_idle_after_loss_to_ns,2654.38
@@ -82,7 +82,7 @@ demap_top_eco,power_mw,362.484
 demap_top_eco,setup_slack_ns,0.004115
 demap_top_eco,synth_cells,18255
 demap_top_eco,timed_endpoints,37206
-demap_top_eco,wire_length_um,1.05666e+06
+demap_top_eco,wire_length_um,1.08152e+06
 demap_top_metal,bench_cycles,1679
 demap_top_metal,bench_idle_after_loss_from_ns,2187.43
 demap_top_metal,bench_idle_after_loss_to_ns,2654.38
@@ -103,4 +103,4 @@ demap_top_metal,power_mw,362.874
 demap_top_metal,setup_slack_ns,0.003963
 demap_top_metal,synth_cells,18250
 demap_top_metal,timed_endpoints,37312
-demap_top_metal,wire_length_um,1.0607e+06
+demap_top_metal,wire_length_um,1.08173e+06
