@@ -168,22 +168,22 @@ standard cells with the carrier down is at most 15% of their full-load power.
      - Value
      - Source
    * - Block at full load, TT
-     - 362.5 mW, of which 8 x 40.8 mW in the slices (plan: about 400 mW)
-     - Whole sign-off run of the top in ``make signoff`` on ``0eb1292``
+     - 361.6 mW, of which 8 x 40.6 mW in the slices (plan: about 400 mW)
+     - Whole sign-off run of the top in ``make signoff`` on ``860e376``
    * - One slice on the workload, TT
-     - 40.8 mW, of which 24.8 mW in its four SRAMs
-     - First whole sign-off run of the routed slice
+     - 40.6 mW, of which 24.7 mW in its four SRAMs
+     - Whole sign-off run of the slice in the same ``make signoff``
    * - Static drop in one slice
-     - 0.47% on VDD, 0.38% on VSS, from its M6 supply pins
+     - 0.42% (2.9 mV) on the worst rail, from its M6 supply pins
      - The same run
    * - Static drop in the top, from the bumps
-     - 1.31% on VDD, 1.20% on VSS (9.2 and 8.4 mV), feeds as above
-     - The same run
+     - 1.54% (10.8 mV) on the worst rail, feeds as above
+     - The top's run above
    * - Idle standard-cell power of one slice
      - 0.16% of its full-load figure
-     - The project's idle-power check on the routed slice
+     - The project's idle-power check on the routed slice in the same ``make signoff``
    * - Idle standard-cell power of the block
-     - 3.65% (6.09 mW against 166.9 mW of cells, slices included)
+     - 3.70% (6.19 mW against 167.2 mW of cells, slices included)
      - The project's idle-power check on the top in the same ``make signoff``
 
 The SRAM figures come from the kit's SRAM model only.
@@ -205,7 +205,8 @@ shift.
      - Flops per chain
    * - ``16k`` to ``16k + 15``
      - Slice ``k`` (``u_slice_k``), for ``k`` from 0 to 7
-     - 231 or 232 (record Slice placement at L = 5)
+     - 231 to 251 in the frozen slice, 229 to 251 in the changed one (record
+       Restart and reset fixes)
    * - 128 to 155
      - The top's own flops, 28 chains on ``clk`` and ``axi_aclk``
      - At most 300 (record Top placement)
@@ -457,12 +458,12 @@ After the late change a parse error ends at the next superframe start, and
 the ``RESTART`` register has no effect (demapper interface specification,
 section Parse errors). The slice keeps its outline, pins, pin order and
 macro placement, and its ``cfg_restart`` pin has no load and no timing arc.
-Two of its chains are one flop shorter (230 flops), so the top's chains of
-slice ``k`` hold 230 to 232 flops. Everything else at the ports is as
-before.
+One of its chains is two flops shorter (229 flops), so the top's chains of
+slice ``k`` hold 229 to 251 flops (record Restart and reset fixes).
+Everything else at the ports is as before.
 
 The table gives both designs side by side from one ``make signoff`` run on
-``0eb1292``. It is made by ``runs/late_change_table.py`` from that run's
+``860e376``. It is made by ``runs/late_change_table.py`` from that run's
 sign-off reports, chain lists and flat timing summaries. Slacks are the
 functional mode's at sign-off, and the flat row is ``make check-flat`` and
 ``make eco-check-flat``. The record Late change tells how the change was made.
@@ -481,39 +482,39 @@ functional mode's at sign-off, and the flat row is ``make check-flat`` and
      -
      - none (layout kept)
    * - Setup SS (ps)
-     - +37.8
-     - +37.8
-     - +48.7
-     - +48.7
+     - +30.6
+     - +30.7
+     - +4.1
+     - +4.1
    * - Hold SS (ps)
-     - +27.6
-     - +27.7
-     - +33.2
-     - +33.2
+     - +26.3
+     - +26.3
+     - +27.0
+     - +27.0
    * - Setup FF (ps)
-     - +319.5
-     - +314.2
-     - +217.1
-     - +216.8
+     - +325.8
+     - +324.9
+     - +241.0
+     - +240.9
    * - Hold FF (ps)
-     - +6.9
-     - +6.9
-     - +9.5
-     - +9.5
+     - +6.7
+     - +6.7
+     - +8.4
+     - +8.4
    * - Power at TT (mW)
-     - 40.82
-     - 40.83
-     - 362.47
-     - 362.48
+     - 40.64
+     - 40.64
+     - 361.58
+     - 361.60
    * - Static IR drop, worst rail (%)
-     - 0.47
-     - 0.47
-     - 1.31
-     - 1.31
+     - 0.42
+     - 0.42
+     - 1.54
+     - 1.54
    * - Slice chain lengths (flops)
-     - 231 to 232
-     - 230 to 232
-     - 185 to 251 (top's own)
+     - 231 to 251
+     - 229 to 251
+     - 186 to 271 (top's own)
      - the same
    * - Sign-off verdict
      - PASS
@@ -523,8 +524,8 @@ functional mode's at sign-off, and the flat row is ``make check-flat`` and
    * - Flat setup SS, hold FF (ps)
      -
      -
-     - +2.8, +3.2 (PASS)
-     - +2.5, +3.3 (PASS)
+     - +17.5, +6.7 (PASS)
+     - +17.4, +6.7 (PASS)
 
 
 Spare cells

@@ -13,7 +13,35 @@ eight placements of one hardened SRAM-based slice, `demap_slice`, in ASAP7.
 *`demap_top` with its spares after the metal-only change: eight slices in two
 rows facing the corridor, symbols in on the west edge, columns out on the
 east, registers, alarms and scan on the south. Drawn by `flow/top/picture.tcl`
-from the metal-only stage's DEF of the release run on `4596c88`.*
+from the metal-only stage's DEF of the sign-off run on `860e376`.*
+
+## Mended after release 1.1
+
+Two faults of release 1.1 are mended in `ba10fa4`. In the frozen slice a
+`RESTART` that reached the parse carry in the clock of a superframe start was
+lost, so the slice stayed in its error state and sent zeros; the error exit
+now also takes the request of that clock. A one-cycle AXI reset let the reset
+`WORDS` reach the slices while the datapath was still active, and eight short
+superframes were counted that never happened; the core copies of `CODEBOOK`,
+`WORDS` and `PARITY` now move only after the copy of `ENABLE` has been low
+for two clocks. The parse error and AXI reset bench runs end with sweeps of
+both cases, which fail on the RTL of 1.1 and pass on the mended RTL.
+
+Both levels were laid out again from the mended RTL, the late change and the
+metal-only change were made again on the new layouts with the same scripts,
+and `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_JOBS=4`, started on
+`860e376` in the working checkout (layout stages built from the same files,
+`runs/signoff.csv` as committed in `0875a47`), gave SIGNOFF PASS with the
+release bars for `demap_slice`, `demap_slice_eco`, `demap_top` and
+`demap_top_eco`, the lock and record items passing in each, and every own
+check of those four passed. The sign-off of `demap_top_metal` on its new
+layout was still running when this was written, so the metal-only change is
+not yet signed off on the mended RTL (its slack item, run alone, reads +4.0
+ps setup and +8.3 ps hold). The hold on the
+static copies costs the top 265 multiplexers, and the new top layout has
++4.1 ps of setup slack, on `sym_valid`'s paths into the input
+registers through two hold cells. Record: `runs/restart_reset.rst`. No
+release has been tagged on it.
 
 ## Release 1.1
 
@@ -41,8 +69,8 @@ After the tag, the idle check gained a test that every root clock gate stays
 shut in idle (`f87bd4e`). Run at `6262c4a` on the release run's layouts, it
 passed for all five designs' levels (1 of 1 gates in each slice level, 9 of
 9 in each top) and catches the four clock-gate mutants; its own broken copy
-fails it at both levels, and CI passed on `6262c4a` in 16 min 47 s. It has
-not yet run inside a whole `make signoff`.
+fails it at both levels, and CI passed on `6262c4a` in 16 min 47 s. It ran
+inside a whole `make signoff` first in the run on `860e376`.
 
 Version 1.0 is commit `08ca823`, tagged `v1.0`, and stays buildable from its
 tag (record `runs/release.rst`). Its release run took 77 min 3 s, and the
@@ -51,29 +79,29 @@ same command from a clean checkout of `73d6ba9` with the lock beside it took
 
 ## Targets and results
 
-Figures from the release run on `4596c88` (`build/signoff/*/report.json` and
-the own checks' logs) unless a row names another run; the second candidate's
-run on `903c813` gave the same figures. The late change's and
-the metal-only change's figures differ from the frozen design's by at most
-0.3 ps and 0.01 mW.
+Figures from the sign-off run on `860e376` (`build/signoff/*/report.json` and
+the own checks' logs) unless a row names another run. The late change's
+figures differ from the frozen design's by at most 0.1 ps and 0.02 mW. Release 1.1's figures are in
+`runs/release_1_1.rst`.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | sign-off bench, RTL and gate level, both levels |
-| Setup and hold, slice | met in every mode, extracted | setup +40.6 ps (SS), hold +6.2 ps (FF) | slice sign-off |
-| Setup and hold, top | met in every mode, extracted | setup +35.6 ps (SS), hold +9.9 ps (FF) | top sign-off (metal-only change +35.3 / +9.8 ps) |
-| Setup and hold, flat | met across both levels, extracted | setup +38.2 ps (SS), hold +6.2 ps (FF, inside the slices); shift passes | `make check-flat` in OpenSTA (late change +37.8 / +6.2 ps, metal-only change +38.4 / +6.2 ps) |
+| Setup and hold, slice | met in every mode, extracted | setup +30.6 ps (SS), hold +6.7 ps (FF) | slice sign-off |
+| Setup and hold, top | met in every mode, extracted | setup +4.1 ps (SS), hold +8.4 ps (FF) | top sign-off (metal-only change +4.0 / +8.3 ps, slack item alone) |
+| Setup and hold, flat | met across both levels, extracted | setup +17.5 ps (SS), hold +6.7 ps (FF); shift passes | `make check-flat` in OpenSTA (late change +17.4 / +6.7 ps; metal-only change not yet run) |
 | Late change keeps the slice's outline, pins and macros | unchanged | 17 cells added, 8 removed, none moved; every spare kept | `[frozen]` of `demap_slice_eco`, spare census, `runs/late_change.rst` |
-| Metal-only change keeps the top's base layers | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 9 spares wired, 176 um of wire; every limit met | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
+| Metal-only change keeps the top's base layers | no cell added, removed or moved | 1,672,331 instances before and after, every one as before (metal stage's census); 9 spares wired, 22 nets rerouted; sign-off not yet finished | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
 | Spare cells | about 1 to 2% of cell area | slice 332 cells, 42.0 um2 (1.2%); top 478 cells, 58.8 um2 (1.1%) | `runs/spares.rst`, `doc/integration.rst` |
 | Outlines and pins | as in 1.0 | slice 91.962 x 101.520 um, top 466.992 x 291.870 um; every pin at its 1.0 place | `goals` in every sign-off, pin tables |
 | SLVT share | at most 35% of cells | 0%: no SLVT cell at synthesis or in the layout netlists | `make count-cells` |
-| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.64% | own idle power check |
-| Whole block at full load | about 400 mW (plan) | 362.9 mW at TT, 8 x 40.9 mW in the slices | top sign-off |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.59%, top 1.41% | both sign-offs |
-| Slice starting utilization | 54% | 54.07% without spares, 54.8% with them | `make slice-check-floorplan`, `runs/spares.rst` |
-| Scan chains | at most 300 flops, within a partition | 156 chains of 191 to 271 flops, each flushed through the top's ports | own scan flush check |
-| Size | slice about 22,000, top about 16,000 cells | slice 23,135, top 17,993 at synthesis | both sign-offs (`synth_cells`) |
+| Idle power | at most 15% of full load at TT | slice 0.16%, top 3.70%; every root clock gate shut in idle (1 of 1, 9 of 9) | own idle power check |
+| Whole block at full load | about 400 mW (plan) | 361.6 mW at TT, 8 x 40.6 mW in the slices | top sign-off |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.42%, top 1.54% | both sign-offs |
+| Slice starting utilization | 54% | 53.87% without spares | `make slice-check-floorplan` |
+| Plain channels between slices | at most 12 um wide | 8.262 um, all three | top floorplan (`floorplan.txt` of its floorplan stage) |
+| Scan chains | at most 300 flops, within a partition | 156 chains of 186 to 271 flops, each flushed through the top's ports; slice chains 231 to 251 flops (229 to 251 after the late change) | own scan flush check, `make slice-check-floorplan` |
+| Size | slice about 22,000, top about 16,000 cells | slice 23,002, top 18,255 at synthesis | both sign-offs (`synth_cells`) |
 
 SRAM figures rest on the kit's typical-only `fakeram_256x64` model and are
 estimates. The late change and the metal-only change are patches on a copy
@@ -82,11 +110,15 @@ of the sources (`eco/`, `eco/metal/`) made on the signed-off layouts
 
 ## Closed and open
 
-Closed: release 1.1, the specification's design at full size with its
-spares, signed off with the release bars in all five configurations from one
-clean run; the metal-only change meeting every limit from spares alone;
-the testbench of twelve runs from the specification (with the metal-only
-change's checks in four of them on its copy); the project's own checks (scan
+Closed: the two faults found after release 1.1 (a `RESTART` lost at a
+superframe start, short superframes counted after a one-cycle AXI reset),
+mended, tested and signed off again in the four configurations of the
+frozen and the late-changed design; release 1.1,
+the specification's design at full size with its spares, signed off with the
+release bars in all five configurations from one clean run; the metal-only
+change meeting every limit from spares alone; the testbench of twelve runs
+from the specification (with the metal-only change's checks in four of them
+on its copy); the project's own checks (scan
 flush, four-state reset, idle power with the root gates shut in idle, flat timing, floorplan and chain
 lengths, SLVT share, ID ties, spare census), each seen to fail on its broken
 inputs; the hand-off views of all three designs (`make handoff`,
@@ -94,13 +126,20 @@ inputs; the hand-off views of all three designs (`make handoff`,
 metal-only change (`doc/design_review.rst`).
 
 Open, each with its record:
+- The metal-only change on the layout of the mended RTL: its sign-off run
+  had not ended when this was written, nor had its flat timing and own
+  checks (`runs/restart_reset.rst`).
 - Flat timing now runs in OpenSTA. The router's own timer read the same flat inputs
   at setup -2.7 ps on the aligner's full-adder chain (OpenSTA and sign-off:
   +48.9 ps on that path), a full-adder delay above the Liberty table; not
   explained (`tools/README.rst`).
-- The top's worst setup fell from +57.6 to +35.6 ps when the `regs` island
-  moved, on paths of the aligner's counters at the west end whose clocks the
-  new tree spreads by 55 ps (`runs/spares.rst`).
+- The top's worst setup is +4.1 ps since the layout on the mended RTL
+  (+35.6 ps in release 1.1), on `sym_valid`'s paths into the input registers,
+  which carry two hold cells each; no ECO for setup was tried
+  (`runs/restart_reset.rst`).
+- The `RESTART` sweep accepts either start for a request within 16 clocks of
+  a start, as the specification allows, so a design that always acted at the
+  later start would pass it; only the offsets A-24 and A+24 fix the start.
 - Surviving mutants (`runs/survivors.rst`): slice 28, 98 and top 97 have no
   proof, so `make survivors` fails and stays out of `make signoff` and CI;
   a 3,600 s budget gave no answer either; slice 7 differs only inside the read
