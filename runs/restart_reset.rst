@@ -205,9 +205,15 @@ and mutant runs repeat a longer bench. The mutant draws of the changed
 design left the same survivors as before (slice 7, 28, 98, 102, 108; top 95,
 97, 101, 106).
 
-When this record was written the sign-off run of ``demap_top_metal`` on the
-new layout was still running, and the metal-only change's flat timing, idle,
-scan, reset, revision and spare checks had not run inside this ``make
-signoff``. Its slack item, run alone with ``--record``, read +4.0 ps setup
-and +8.3 ps hold, and its stage's census found every one of the 1,672,331
-instances as before.
+The metal-only change's sign-off and checks followed:
+
+.. code-block:: text
+
+   SIGNOFF PASS demap_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   check-scan, check-reset, check-power, check-revision, check-spares of demap_top_metal: PASS
+   check-flat-metal: SS func setup 17.4 ps, FF func hold 6.7 ps: PASS
+   signoff: 29 items, 0 failed
+
+Its setup and hold read +4.0 and +8.3 ps, its power 361.60 mW and
+its static drop 1.54%, and its stage's census found every one of the
+1,672,331 instances as before. The whole command took 290 min 33 s.

@@ -32,12 +32,9 @@ metal-only change were made again on the new layouts with the same scripts,
 and `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_JOBS=4`, started on
 `860e376` in the working checkout (layout stages built from the same files,
 `runs/signoff.csv` as committed in `0875a47`), gave SIGNOFF PASS with the
-release bars for `demap_slice`, `demap_slice_eco`, `demap_top` and
-`demap_top_eco`, the lock and record items passing in each, and every own
-check of those four passed. The sign-off of `demap_top_metal` on its new
-layout was still running when this was written, so the metal-only change is
-not yet signed off on the mended RTL (its slack item, run alone, reads +4.0
-ps setup and +8.3 ps hold). The hold on the
+release bars for all five configurations, the lock and record items passing
+in each, and every own check passing: 29 items, 0 failed, in 290 min 33 s.
+The hold on the
 static copies costs the top 265 multiplexers, and the new top layout has
 +4.1 ps of setup slack, on `sym_valid`'s paths into the input
 registers through two hold cells. Record: `runs/restart_reset.rst`. No
@@ -81,17 +78,18 @@ same command from a clean checkout of `73d6ba9` with the lock beside it took
 
 Figures from the sign-off run on `860e376` (`build/signoff/*/report.json` and
 the own checks' logs) unless a row names another run. The late change's
-figures differ from the frozen design's by at most 0.1 ps and 0.02 mW. Release 1.1's figures are in
+figures differ from the frozen design's by at most 0.1 ps and 0.02 mW, and
+the metal-only change's top reads +4.0 / +8.3 ps and 361.6 mW. Release 1.1's figures are in
 `runs/release_1_1.rst`.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, sustained run | 128 symbols per cycle, no lost word | 128 symbols per cycle, 0 lost words | sign-off bench, RTL and gate level, both levels |
 | Setup and hold, slice | met in every mode, extracted | setup +30.6 ps (SS), hold +6.7 ps (FF) | slice sign-off |
-| Setup and hold, top | met in every mode, extracted | setup +4.1 ps (SS), hold +8.4 ps (FF) | top sign-off (metal-only change +4.0 / +8.3 ps, slack item alone) |
-| Setup and hold, flat | met across both levels, extracted | setup +17.5 ps (SS), hold +6.7 ps (FF); shift passes | `make check-flat` in OpenSTA (late change +17.4 / +6.7 ps; metal-only change not yet run) |
+| Setup and hold, top | met in every mode, extracted | setup +4.1 ps (SS), hold +8.4 ps (FF) | top sign-off (metal-only change +4.0 / +8.3 ps) |
+| Setup and hold, flat | met across both levels, extracted | setup +17.5 ps (SS), hold +6.7 ps (FF); shift passes | `make check-flat` in OpenSTA (late change +17.4 / +6.7 ps, metal-only change +17.4 / +6.7 ps) |
 | Late change keeps the slice's outline, pins and macros | unchanged | 17 cells added, 8 removed, none moved; every spare kept | `[frozen]` of `demap_slice_eco`, spare census, `runs/late_change.rst` |
-| Metal-only change keeps the top's base layers | no cell added, removed or moved | 1,672,331 instances before and after, every one as before (metal stage's census); 9 spares wired, 22 nets rerouted; sign-off not yet finished | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
+| Metal-only change keeps the top's base layers | no cell added, removed or moved | 1,672,331 instances before and after, every one as before (metal stage's census); 9 spares wired, 22 nets rerouted; every limit met | `[frozen]` and `electrical` of `demap_top_metal`, `runs/metal_change.rst` |
 | Spare cells | about 1 to 2% of cell area | slice 332 cells, 42.0 um2 (1.2%); top 478 cells, 58.8 um2 (1.1%) | `runs/spares.rst`, `doc/integration.rst` |
 | Outlines and pins | as in 1.0 | slice 91.962 x 101.520 um, top 466.992 x 291.870 um; every pin at its 1.0 place | `goals` in every sign-off, pin tables |
 | SLVT share | at most 35% of cells | 0%: no SLVT cell at synthesis or in the layout netlists | `make count-cells` |
@@ -112,8 +110,7 @@ of the sources (`eco/`, `eco/metal/`) made on the signed-off layouts
 
 Closed: the two faults found after release 1.1 (a `RESTART` lost at a
 superframe start, short superframes counted after a one-cycle AXI reset),
-mended, tested and signed off again in the four configurations of the
-frozen and the late-changed design; release 1.1,
+mended, tested and signed off again in all five configurations; release 1.1,
 the specification's design at full size with its spares, signed off with the
 release bars in all five configurations from one clean run; the metal-only
 change meeting every limit from spares alone; the testbench of twelve runs
@@ -126,9 +123,6 @@ inputs; the hand-off views of all three designs (`make handoff`,
 metal-only change (`doc/design_review.rst`).
 
 Open, each with its record:
-- The metal-only change on the layout of the mended RTL: its sign-off run
-  had not ended when this was written, nor had its flat timing and own
-  checks (`runs/restart_reset.rst`).
 - Flat timing now runs in OpenSTA. The router's own timer read the same flat inputs
   at setup -2.7 ps on the aligner's full-adder chain (OpenSTA and sign-off:
   +48.9 ps on that path), a full-adder delay above the Liberty table; not
@@ -169,7 +163,7 @@ floorplan check, equivalence of the placed slice with the RTL, and the early
 constraint checks. `make signoff` rebuilds every level to GDS (about seven
 minutes of layout), the late change and the metal-only change included, and
 runs the sign-off command on all five configurations and the own checks, with
-at most two top runs at a time since each takes up to 15 GB (170 to 182 minutes in the release runs of 1.1, since the metal-only change runs after the other tops on 15
+at most two top runs at a time since each takes up to 15 GB (170 to 182 minutes in the release runs of 1.1 and 291 minutes on `860e376`, with CI beside it and a bench that now takes 43 s, since the metal-only change runs after the other tops on 15
 cores; `SIGNOFF_RUN_ARGS=--release` for the release bars).
 `make handoff` collects the views for the chip into `build/handoff`. Other
 targets: `make sim TEST=NAME`, `make checks`, `make check-flat`, `make eco`,

@@ -40,4 +40,4 @@ tree. Records are the `.rst` files named in the last column.
 | idle check with root clock gates shut in idle; clock-gate mutants again | f87bd4e (working checkout's 1.1 layouts; mutants on a work tree) | slice and top | check-power and check-power-fail at both levels: PASS; slice 102, 108, top 101, 106 caught | | | | | | | survivors.rst |
 | mended RTL (RESTART at a start, static copies under an AXI reset): layouts and pre-checks | ba10fa4 and bb9e300 (working checkout) | slice and top, frozen, late change, metal-only change | rebuilt to GDS; sign-off slack, size, placement and routing with --record | +30.6 slice, +4.1 top, +4.0 metal (sign-off, SS) | 0 | +6.7 slice, +8.4 top, +8.3 metal (sign-off, FF) | 0 | 0 | top cell area 5,322.6, synthesis 18,255 cells | restart_reset.rst |
 | make signoff with --release on the mended RTL, first attempt | a58041f (working checkout) | slice and top, frozen, late change, metal-only change | slices FAIL on record (wire length); tops stopped, since CI showed the design check failing on 14 bench runs | +30.6 slice (sign-off, SS) | 0 | +6.7 slice (sign-off, FF) | 0 | 0 | | restart_reset.rst |
-| make signoff with --release on the mended RTL, second run | 860e376 with runs/signoff.csv of 0875a47 (working checkout) | slice and top, frozen, late change, metal-only change | four sign-offs PASS with the release bars, lock and record items; own checks of those four PASS; metal-only sign-off still running when recorded | +30.6 slice, +4.1 top (sign-off, SS); flat +17.5 | 0 | +6.7 slice, +8.4 top (sign-off, FF); flat +6.7 | 0 | 0 | top cell area 5,322.6 | restart_reset.rst |
+| make signoff with --release on the mended RTL, second run | 860e376 with runs/signoff.csv of 0875a47 (working checkout) | slice and top, frozen, late change, metal-only change | five sign-offs PASS with the release bars, lock and record items; own checks PASS; 290 min 33 s | +30.6 slice, +4.1 top, +4.0 metal (sign-off, SS); flat +17.5 | 0 | +6.7 slice, +8.4 top, +8.3 metal (sign-off, FF); flat +6.7 | 0 | 0 | top cell area 5,322.6 | restart_reset.rst |
